@@ -1,0 +1,225 @@
+===========================
+Erromango-CDO design review
+===========================
+
+Before design work began, the plan of the engine was checked against the
+statement of work by working concrete cases through it. The checks covered area
+and pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards, and the
+budgets were recomputed. Only faults that could be shown with a failing case
+were kept. The first check found DR-01 to DR-12. A second check of the revised
+plan found SR-1 to SR-5, which changed the resets, the register port and the
+descriptor storage. The specification and the interface specification describe
+the design with all fixes in place.
+
+A test marked *exists* is part of the repository. A run marked *planned*
+belongs to a layout stage that has not been run yet. The results of both are
+recorded in runs/, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 27 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - DR-01
+     - The collector counted room only for rows already in P5 to P9, not for
+       the reads in its issue register and in the tile command registers.
+       With an 8-entry result FIFO and res_ready low from cycle 0, reads
+       issued in cycles 0 to 9 bring ten rows for eight entries.
+     - serious
+     - One credit counter over the whole loop, taken when a read is issued
+       and returned when the row's last beat is taken at the port. The result
+       FIFO has one entry per credit.
+     - bench run backpressure
+     - exists
+   * - DR-02
+     - A site's N did not travel with the site. Site A runs at N = 64, SIZE
+       is written to 24 during A, and site B follows at once. A is read out
+       with N = 24, rows 24 to 63 are lost, slots 2 and 3 never free, and a
+       later site with N of 33 or more deadlocks.
+     - serious
+     - A descriptor with N, S and the scales is copied at each site's first
+       beat and goes with the site to the collector and the slot bookkeeping.
+     - bench runs sizes and three_live
+     - exists
+   * - DR-03
+     - The ports took transfers during a core reset. Behind a two-flop
+       synchronizer and a registered ready, link_ready, vec_ready and
+       res_valid stayed high for up to three edges after rst_n fell, so beats
+       were taken and results handed out while the logic was in reset.
+     - serious
+     - The reset chains gate link_ready, vec_ready, res_valid and reg_ack
+       directly, so each port closes before the logic behind it enters reset.
+       After SR-3 the port closes one edge ahead of the logic.
+     - bench run core_reset, with the monitor that no transfer completes
+       while the logic is in reset
+     - exists
+   * - DR-04
+     - A core reset in mid-site left the streams out of step. After a reset
+       at link beat 1,001 of a site at N = 64, the link source resumed after
+       that beat and the vector source a few columns later, and every later
+       site was framed wrongly with no error.
+     - serious
+     - None in the engine, because the streams carry no site marker. Both
+       sources must restart at a site's first beat after a core reset, as the
+       interface specification and the integration notes say. The engine
+       frames sites by count from the first beat after the reset.
+     - bench run core_reset, with resets in mid-column, at a column
+       boundary, at a site's last beat and during a drain
+     - exists
+   * - DR-05
+     - A core reset just after the core acknowledged a write left a 2 ns
+       acknowledge pulse that the reg_clk synchronizer might miss, so one
+       host sequence had two outcomes. A request raised while reg_rst_n was
+       low went from the pin to the core and was performed.
+     - serious
+     - A request register on the reg_clk side, loaded only while that side
+       is idle and out of reset, crosses to the core instead of the pin.
+       rst_n has its own chain into the reg_clk domain, which gates reg_ack.
+       An access acknowledged before the core reset took effect before it,
+       and any other is performed once after it.
+     - bench run reg_reset
+     - exists
+   * - DR-06
+     - The spine could not carry its signals. About 710 signals cross above
+       the south tile row at L = 2, and 830 at L = 3, against about 480
+       usable tracks on M3, M5 and M7 in a 10 um spine, before its own cells.
+       Spine rows shorter than 14 um would also get no tap cells.
+     - serious
+     - The spine is the top's logic region, sized from its wiring at about
+       40 usable tracks per micron, which gives 20 um at L = 2. Channels
+       between tile rows stay at most 10 um. A band of M7 over the inner
+       15 um of each column is kept free of straps, and each spine row is
+       tapped.
+     - global route of cdo_top (spine overflow), and signoff run --early on
+       the placed cdo_top (tap items)
+     - planned
+   * - DR-07
+     - At the expected 1.3 to 1.6 W/mm2, one feed point per bump at a 50 um
+       pitch gives about 2.2% to 2.7% of static drop in the top, against its
+       2.0% share of the 3% per rail.
+     - serious
+     - Bumps on a 40 um pitch per rail, each modelled as several source
+       points on the M9 straps under its pad. The split stays 1.0% in the
+       tile and 2.0% in the top.
+     - signoff ir on cdo_top with bump sources
+     - planned
+   * - DR-08
+     - A clock trunk tapped in order from the base of the spine reached the
+       north strip about 190 ps after the south strip at SS, against the
+       50 ps that sign-off allows between port registers.
+     - serious
+     - The clk root wire runs to the middle of the spine, and a balanced tree
+       with matched north and south arms feeds the tile rows and both strips.
+     - clock arrival report at port registers after the top's clock tree
+     - planned
+   * - DR-09
+     - At L = 3 the vector path could not keep up. A two-beat vector FIFO
+       holds one column, so at N = 24 a column took 3 cycles instead of 2,
+       and a site 648 cycles instead of 432.
+     - moderate
+     - The vector FIFO holds two columns (2 x ceil(L/2) beats), and
+       link_ready counts a vector beat accepted in the deciding cycle.
+     - bench run rates, which expects 9 x N x S cycles a site, also at
+       L = 3 while L is chosen
+     - exists
+   * - DR-10
+     - Scan area was left out of the 62% sizing. About 2,100 flops grow from
+       DFFHQNx1 to SDFHx1 after the floorplan, adding about 150 um2 and
+       taking the example tile from 62% to about 66%.
+     - moderate
+     - The tile core is sized with each flop counted at the area of its scan
+       flop.
+     - scripts/check_floorplan.py on the placed cdo_tile (utilization)
+     - exists
+   * - DR-11
+     - Balancing the top's tree to the tile clock pins leaves the tile
+       registers late by the tile's own insertion delay, about 100 ps at FF,
+       so the lane and broadcast paths into the south tile rows miss hold by
+       about 60 ps.
+     - moderate
+     - The top's tree is balanced to the tiles' internal registers using the
+       insertion delay in the tile's timing views, and the tile boundary has
+       a hold budget.
+     - flat timing at FF across the hierarchy
+     - planned
+   * - DR-12
+     - The locked cell counts are twice the estimates, and the size check
+       allows 1.5 times the locked count, so a tile of up to 78,000
+       synthesized cells would pass.
+     - moderate
+     - None. The locked count is a ceiling against the spread that synthesis
+       settings alone give. The size target is met by choosing L at the first
+       synthesis so that the tile's cell count lies nearest 26,000, and the
+       README reports both levels' counts against their estimates.
+     - first-synthesis cell counts in runs/
+     - exists
+   * - SR-1
+     - A request held through reg_rst_n had no defined outcome. A host that
+       raises a CTRL write while reg_rst_n is low and holds reg_req through
+       the release could wait for an acknowledge that never comes, because
+       the plan said only that a request raised during the reset is never
+       performed.
+     - moderate
+     - A request still high at the release is loaded then, performed and
+       acknowledged. A request withdrawn before the release is never
+       performed.
+     - bench run reg_reset
+     - exists
+   * - SR-2
+     - A core reset could repeat an acknowledged write. The host writes
+       CTRL.enable = 1, sees reg_ack and keeps reg_req high, as the handshake
+       allows. rst_n then pulses, the request still crosses to the core, and
+       the core performs the write again after the reset, so enable ends at 1
+       instead of its reset value.
+     - serious
+     - A completed flag in the reg_clk domain, set once reg_ack has been high
+       at a reg_clk edge and not cleared by rst_n, stops the register side
+       from requesting again until reg_req falls.
+     - bench run reg_reset
+     - exists
+   * - SR-3
+     - Handshake outputs fell asynchronously into running neighbours. With
+       reset synchronizers that assert at once, link_ready, vec_ready,
+       res_valid and reg_ack could fall just before a neighbour's clock edge
+       and leave the neighbour's capture flops metastable, or let the two
+       sides disagree about a transfer, while the neighbour keeps running.
+     - serious
+     - Each reset passes through a three-flop chain that asserts and releases
+       on its own clock. The outputs come from flops ANDed with the second
+       and third stages, so they change only just after their own clock's
+       edge and close one edge before the logic enters reset.
+     - bench run core_reset, with the monitor that outputs change only just
+       after their own clock's edge
+     - exists
+   * - SR-4
+     - Three sites can be live at once, and the plan did not say how many
+       descriptors are kept. Site A at N = 64 drains slot 3 with res_ready
+       low, site B at N = 24 has completed into hold slots 0 and 1, and site
+       C runs. With one descriptor for the running site and one for the
+       draining site, B's is lost when C starts, and B is read with C's N and
+       scales. The stall rule also named only the previous site's rows, while
+       a slot can hold B's rows as A drains.
+     - serious
+     - Storage for three descriptors (draining, waiting and running) and one
+       busy flag per hold slot, set when the slot is written and cleared when
+       its drain token arrives.
+     - bench run three_live
+     - exists
+   * - SR-5
+     - A register-port reset during a write could capture changing address
+       or data. A SIZE write is crossing when reg_rst_n falls, and the host,
+       reset too, changes reg_addr and reg_wdata. The core read address and
+       data from the pins when the synchronized request arrived, so it could
+       write SCALE, or SIZE with a mixture of old and new bits.
+     - serious
+     - At the load edge the request also captures direction, address and
+       data into hold flops that no reset clears, and the core performs the
+       access from them. The write happens completely or not at all.
+     - bench run reg_reset
+     - exists

@@ -1,0 +1,30 @@
+=======================
+Erromango-CDO documents
+=======================
+
+Erromango-CDO is the coarse-grid Dirac operator engine of a multigrid lattice
+QCD accelerator, built in ASAP7 from 16 hardened tiles and a top level. These
+documents describe it for the block owner and for chip integration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Document
+     - Use it for
+   * - `Specification <specification.rst>`__
+     - what the engine computes, its data order, arithmetic, pipeline, flow
+       control, clocks, resets and floorplan, with the derivation of its
+       sizes and margins
+   * - `Interface specification <interface.rst>`__
+     - the ports of both levels, the data formats, the register map and
+       handshake, and the outcome wherever requests or resets meet
+   * - `Integration notes <integration.rst>`__
+     - start-up, port timing budgets, tile placement, scan chains, power
+       feed and the hand-off views
+   * - `Design review <design_review.rst>`__
+     - the faults found in the plan, their fixes and the tests that cover
+       them
+
+The tools and the steps they run are listed in tools/README.rst. Run records
+are in runs/.
