@@ -1,0 +1,45 @@
+# Tile flow settings
+
+# Constraints
+set sdc_file constraints/cdo_tile/func.sdc
+
+# Floorplan
+# The outline, rows, tracks and pins come from floorplan.py, which sizes them from the netlist.
+set floorplan_tcl build/cdo_tile/floorplan/floorplan.tcl
+set core_utilization 0.62
+set core_aspect 2.0
+set core_margin_rows 1
+set core_margin_sites 4
+set pin_edge east
+set pin_layers {M4 M6}
+set pin_track_step 2
+
+# Pin order along the east edge, from the south end to the clock and from the clock to the north end
+set input_pin_order {scan_en scan_in drain_sel drain_slot beat_valid beat_slot beat_first beat_last bcast_data lane_data}
+set output_pin_order {drain_data scan_out}
+
+# Power grid
+set rail_layers {M1 M2}
+set strap_v_layer M5
+set strap_v_width 0.12
+set strap_v_spacing 0.072
+set strap_v_pitch 5.4
+set strap_v_offset 0.3
+set strap_h_layer M6
+set strap_h_width 0.288
+set strap_h_spacing 0.096
+set strap_h_pitch 5.4
+set strap_h_offset 0.513
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Scan
+set scan_enable_port scan_en
+# Chain index and the clock port whose flops it takes.
+set scan_chains {0 clk 1 clk 2 clk 3 clk}
+set sync_first_stages {}
+
+# Placement
+set place_density 0.70

@@ -1,0 +1,169 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+
+# Follow a clock pin back through clock gates and buffers to its port
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc first_sync_stage {inst} {
+    foreach pattern $::sync_first_stages {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Group the scan flops by clock port
+set scan_flops {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} {
+        dict lappend scan_flops [clock_port [$inst findITerm CLK]] $inst
+    }
+}
+dict for {clock flops} $scan_flops {
+    puts "scan: [llength $flops] scan flops on clock port '$clock'"
+    if {$clock ni [dict values $scan_chains]} {
+        error "scan: no chain takes the flops on clock port '$clock'"
+    }
+}
+
+# Share each clock's flops among its chains in bands from south to north
+set chain_flops {}
+foreach clock [lsort -unique [dict values $scan_chains]] {
+    set chains [lsort -integer [dict keys [dict filter $scan_chains value $clock]]]
+    set by_place {}
+    foreach inst [dict get $scan_flops $clock] {
+        lassign [$inst getLocation] x y
+        lappend by_place [list $y $x $inst]
+    }
+    set by_place [lsort -integer -index 0 [lsort -integer -index 1 $by_place]]
+    set count [llength $by_place]
+    set start 0
+    set position 0
+    foreach index $chains {
+        set share [expr {$count / [llength $chains] + ($position < $count % [llength $chains])}]
+        dict set chain_flops $index [lmap entry [lrange $by_place $start [expr {$start + $share - 1}]] {lindex $entry 2}]
+        incr start $share
+        incr position
+    }
+}
+
+# Stitch each chain
+set report {}
+dict for {index flops} $chain_flops {
+    set in_port [$block findBTerm "scan_in\[$index\]"]
+    set out_port [$block findBTerm "scan_out\[$index\]"]
+    if {$in_port eq "NULL" || $out_port eq "NULL"} {
+        error "scan: chain $index has no scan_in\[$index\] or scan_out\[$index\] port"
+    }
+
+    # Order the flops by nearest neighbour from the scan input pin
+    set box [$in_port getBBox]
+    set here_x [$box xMin]
+    set here_y [$box yMin]
+    set order {}
+    while {[llength $flops]} {
+        set best 0
+        set best_distance -1
+        set position 0
+        foreach inst $flops {
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $position
+                set best_distance $distance
+            }
+            incr position
+        }
+        set inst [lindex $flops $best]
+        lappend order $inst
+        set flops [lreplace $flops $best $best]
+        lassign [$inst getLocation] here_x here_y
+    }
+
+    # Keep a first synchronizer stage off the end of the chain
+    # Its output may be metastable in function mode, so it must never drive the scan output.
+    set last [expr {[llength $order] - 1}]
+    while {$last >= 0 && [first_sync_stage [lindex $order $last]]} {
+        incr last -1
+    }
+    if {$last < 0} {
+        error "scan: chain $index holds only first synchronizer stages"
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+    # Join scan_in, each QN to the next SI, and the last QN towards scan_out
+    set net [$in_port getNet]
+    foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set output [$inst findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_chain${index}_[$inst getName]"]
+            $output connect $net
+        }
+    }
+
+    # Take scan_out off its tie cell, behind the port buffers that synthesis left
+    set sink ""
+    set tail [$out_port getNet]
+    set driver [net_driver $tail]
+    while {$driver ne "" && [[$driver getMaster] findMTerm A] ne "NULL"} {
+        set sink [$driver findITerm A]
+        set tail [$sink getNet]
+        set driver [net_driver $tail]
+    }
+    if {$sink eq ""} {
+        $out_port disconnect
+        $out_port connect $net
+    } else {
+        $sink disconnect
+        $sink connect $net
+    }
+    if {$driver ne "" && [llength [$tail getITerms]] == 1 && [llength [$tail getBTerms]] == 0} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $tail
+    }
+
+    set first [[lindex $order 0] getName]
+    set end [[lindex $order end] getName]
+    puts "scan: chain $index has [llength $order] flops, from $first to $end"
+    lappend report [format "%-5s %-10s %6d  %s  %s" $index [dict get $scan_chains $index] [llength $order] $first $end]
+}
+
+# Write the chain report
+set report_file [open $stage_dir/chains.rpt w]
+puts $report_file [format "%-5s %-10s %6s  %s  %s" chain clock flops first last]
+puts $report_file [join $report "\n"]
+close $report_file

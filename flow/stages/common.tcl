@@ -1,0 +1,25 @@
+# Stage set-up
+
+# Read the level, folders and settings
+set level $::env(LEVEL)
+set level_dir build/$level
+set stage_dir $level_dir/$stage
+file mkdir $stage_dir
+source flow/platform.tcl
+set block_lefs {}
+source flow/$level/settings.tcl
+puts "$stage: $level"
+
+# Read Liberty at the stage's corner
+set corner SS
+if {[info exists ::env(CORNER)]} {
+    set corner $::env(CORNER)
+}
+foreach lib $liberty_files($corner) {
+    read_liberty $lib
+}
+if {[info exists block_liberty($corner)]} {
+    foreach lib $block_liberty($corner) {
+        read_liberty $lib
+    }
+}

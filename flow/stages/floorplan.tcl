@@ -1,0 +1,41 @@
+# Floorplan stage
+
+set stage floorplan
+source flow/stages/common.tcl
+
+# Read the netlist and constraints
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $block_lefs] {
+    read_lef $lef
+}
+read_verilog $level_dir/synth/synth.v
+link_design $level
+read_sdc $sdc_file
+source $rc_tcl
+
+# Make the outline, rows, tracks and pins
+source $floorplan_tcl
+
+# Insert taps with the kit's own script
+# The kit's script takes its tap cell and macro halo from the environment.
+set ::env(TAP_CELL_NAME) $tap_cell
+set ::env(MACRO_ROWS_HALO_X) 2
+set ::env(MACRO_ROWS_HALO_Y) 2
+source $platform_dir/openRoad/tapcell.tcl
+
+# Build the power grid
+source flow/$level/pdn.tcl
+
+# Swap in the scan flops
+source flow/scan/swap.tcl
+global_connect
+
+# Run the level hook
+if {[file exists flow/$level/floorplan_post.tcl]} {
+    source flow/$level/floorplan_post.tcl
+}
+
+# Save the floorplan
+report_design_area
+write_db $stage_dir/$level.odb
+write_def $stage_dir/$level.def
