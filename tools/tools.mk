@@ -11,3 +11,4 @@ EQUIV_CMD = tools/equiv.sh
 
 # Simulation
 SIM_CMD = poppy
+include tools/sim.mk
