@@ -81,6 +81,7 @@ foreach clock [lsort -unique [dict values $scan_chains]] {
 
 # Stitch each chain
 set report {}
+set order_lines {}
 dict for {index flops} $chain_flops {
     set in_port [$block findBTerm "scan_in\[$index\]"]
     set out_port [$block findBTerm "scan_out\[$index\]"]
@@ -160,6 +161,11 @@ dict for {index flops} $chain_flops {
     set end [[lindex $order end] getName]
     puts "scan: chain $index has [llength $order] flops, from $first to $end"
     lappend report [format "%-5s %-10s %6d  %s  %s" $index [dict get $scan_chains $index] [llength $order] $first $end]
+    set position 0
+    foreach inst $order {
+        lappend order_lines "$index $position [$inst getName]"
+        incr position
+    }
 }
 
 # Write the chain report
@@ -167,3 +173,9 @@ set report_file [open $stage_dir/chains.rpt w]
 puts $report_file [format "%-5s %-10s %6s  %s  %s" chain clock flops first last]
 puts $report_file [join $report "\n"]
 close $report_file
+
+# Write the order of every chain, a flop a line from scan_in
+set order_file [open $stage_dir/chain_order.rpt w]
+puts $order_file "chain position instance"
+puts $order_file [join $order_lines "\n"]
+close $order_file
