@@ -22,10 +22,10 @@ LAYOUT_LEVELS := $(patsubst flow/%/settings.tcl,%,$(wildcard flow/*/settings.tcl
 
 TILE := $(BUILD)/cdo_tile
 TOP := $(BUILD)/cdo_top
-TILE_VIEWS := $(TILE)/views/cdo_tile.lef $(TILE)/views/cdo_tile_SS.lib $(TILE)/views/cdo_tile_FF.lib
+TILE_VIEWS := $(TILE)/views/cdo_tile.lef $(TILE)/views/cdo_tile_SS.lib $(TILE)/views/cdo_tile_TT.lib $(TILE)/views/cdo_tile_FF.lib
 
 all: synth $(foreach level,$(LAYOUT_LEVELS),$(level)-place) tile-views
-.PHONY: all synth tile-views equivalence checks check-floorplan ci-flow clean FORCE
+.PHONY: all synth tile-views tile-handoff equivalence checks check-floorplan ci-flow clean FORCE
 FORCE:
 
 # Input stamps
@@ -65,6 +65,13 @@ $(TOP)/synth/synth.v: $(TOP)/synth/inputs.sha
 FLOW_COMMON := flow/platform.tcl flow/stages/common.tcl $(wildcard flow/scan/*.tcl)
 cdo_top_LAYOUT_DEPS := $(TILE_VIEWS)
 
+# The stages from the clock tree on time every repair corner in one session, and run the router's own
+# settings for the stage from ROUTER_HOOKS.
+ROUTER_HOOKS ?= tools/hooks
+PYTHON_EXE ?= python3
+export ROUTER_HOOKS
+FLOW_CORNERS := flow/platform.tcl flow/stages/corners.tcl $(wildcard $(ROUTER_HOOKS)/*.tcl)
+
 define layout_level
 $(1)-floorplan: $(BUILD)/$(1)/floorplan/$(1).odb
 $(1)-place: $(BUILD)/$(1)/place/$(1).odb $(BUILD)/$(1)/place/$(1).png
@@ -91,6 +98,40 @@ $(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/place/inputs.sha
 	@echo "== placement of $(1) (log $$(@D)/place.log)"
 	LEVEL=$(1) $(ROUTER_CMD) flow/stages/place.tcl 2>&1 | tee $$(@D)/place.log
 
+$(1)-cts: $(BUILD)/$(1)/cts/$(1).odb
+$(1)-route: $(BUILD)/$(1)/route/$(1).odb
+$(1)-final: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).png
+.PHONY: $(1)-cts $(1)-route $(1)-final
+
+$(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(1).odb flow/stages/cts.tcl $(FLOW_CORNERS) \
+    $(wildcard flow/$(1)/*) $(wildcard constraints/$(1)/*.sdc) $$($(1)_LAYOUT_DEPS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$(ROUTER_CMD))
+
+$(BUILD)/$(1)/cts/$(1).odb: $(BUILD)/$(1)/cts/inputs.sha
+	@echo "== clock tree of $(1) (log $$(@D)/cts.log)"
+	LEVEL=$(1) $(ROUTER_CMD) flow/stages/cts.tcl 2>&1 | tee $$(@D)/cts.log
+
+# Routing stops after global routing, with its database saved, if overflow is left or setup is short.
+$(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/cts/$(1).odb flow/stages/route.tcl $(FLOW_CORNERS) \
+    $(wildcard flow/$(1)/*) $(wildcard constraints/$(1)/*.sdc) $$($(1)_LAYOUT_DEPS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$(ROUTER_CMD))
+
+$(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha
+	@echo "== routing of $(1) (log $$(@D)/route.log)"
+	LEVEL=$(1) $(ROUTER_CMD) flow/stages/route.tcl 2>&1 | tee $$(@D)/route.log
+
+$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/$(1).odb flow/stages/finish.tcl $(FLOW_CORNERS) \
+    $(wildcard flow/$(1)/*) $(wildcard constraints/$(1)/*.sdc) $$($(1)_LAYOUT_DEPS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$(ROUTER_CMD))
+
+$(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/inputs.sha
+	@echo "== final layout of $(1) (log $$(@D)/final.log)"
+	LEVEL=$(1) $(ROUTER_CMD) flow/stages/finish.tcl 2>&1 | tee $$(@D)/final.log
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb flow/stream.py flow/platform.tcl flow/$(1)/settings.tcl
+	@echo "== GDS of $(1) (log $$(@D)/stream.log)"
+	$(PYTHON_EXE) flow/stream.py $(1) 2>&1 | tee $$(@D)/stream.log
+
 $(BUILD)/$(1)/%/$(1).png: $(BUILD)/$(1)/%/$(1).odb flow/picture.tcl
 	@echo "== picture of $$(@D)/$(1).def"
 	LEVEL=$(1) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$(@D)/$(1).def PICTURE_PNG=$$@ \
@@ -100,8 +141,19 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
 # Tile views for the top
 # Each view is written in a session of its own, and the timing views from constraints without a driving cell.
+# Once the tile has a final layout, the top takes the hand-off views of the routed tile.
+TILE_VIEW_STAGE ?= $(if $(wildcard $(TILE)/final/cdo_tile.odb),final,place)
 tile-views: $(TILE_VIEWS)
 
+ifeq ($(TILE_VIEW_STAGE),final)
+$(TILE)/views/cdo_tile.lef: $(TILE)/handoff/cdo_tile.lef
+	@echo "== routed abstract of cdo_tile for the top"
+	cp $< $@
+
+$(TILE)/views/cdo_tile_%.lib: $(TILE)/handoff/cdo_tile_%.lib
+	@echo "== routed timing view of cdo_tile at $* for the top"
+	cp $< $@
+else
 $(TILE)/views/inputs.sha: $(TILE)/place/cdo_tile.odb constraints/cdo_tile/func.sdc flow/stages/abstract.tcl flow/stages/timing_model.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(ROUTER_CMD))
 
@@ -115,6 +167,33 @@ $(TILE)/views/cdo_tile.lef: $(TILE)/views/views.sdc
 $(TILE)/views/cdo_tile_%.lib: $(TILE)/views/views.sdc
 	@echo "== timing view of cdo_tile at $*"
 	LEVEL=cdo_tile CORNER=$* VIEW_STAGE=place $(ROUTER_CMD) flow/stages/timing_model.tcl 2>&1 | tee $(@D)/lib_$*.log
+endif
+
+# Hand-off views of the routed tile
+# The kit has one set of extraction rules, so the parasitics of every corner are the same extraction.
+TILE_HANDOFF := $(addprefix $(TILE)/handoff/cdo_tile,.lef .sdc .v _SS.lib _TT.lib _FF.lib _SS.spef _TT.spef _FF.spef)
+tile-handoff: $(TILE_HANDOFF)
+
+$(TILE)/handoff/inputs.sha: $(TILE)/final/cdo_tile.odb constraints/cdo_tile/func.sdc flow/stages/handoff.tcl \
+    flow/stages/handoff_model.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(TILE)/final/cdo_tile.v $(TILE)/final/cdo_tile.spef $(filter-out FORCE,$^),$(ROUTER_CMD))
+
+$(TILE)/handoff/model.sdc: $(TILE)/handoff/inputs.sha
+	grep -v '^set_driving_cell' constraints/cdo_tile/func.sdc > $@
+
+$(TILE)/handoff/cdo_tile.lef $(TILE)/handoff/cdo_tile.sdc &: $(TILE)/handoff/inputs.sha
+	@echo "== hand-off abstract and constraints of cdo_tile"
+	LEVEL=cdo_tile $(ROUTER_CMD) flow/stages/handoff.tcl 2>&1 | tee $(@D)/handoff.log
+
+$(TILE)/handoff/cdo_tile_%.lib: $(TILE)/handoff/model.sdc
+	@echo "== hand-off timing view of cdo_tile at $*"
+	LEVEL=cdo_tile CORNER=$* $(ROUTER_CMD) flow/stages/handoff_model.tcl 2>&1 | tee $(@D)/lib_$*.log
+
+$(TILE)/handoff/cdo_tile.v: $(TILE)/handoff/inputs.sha
+	cp $(TILE)/final/cdo_tile.v $@
+
+$(TILE)/handoff/cdo_tile_%.spef: $(TILE)/handoff/inputs.sha
+	cp $(TILE)/final/cdo_tile.spef $@
 
 # Equivalence of the tile's netlists with its RTL
 # The placed netlist has stitched chains, so it is proved with scan_en low and without the scan outputs.
@@ -186,3 +265,86 @@ ci-flow: $(TILE)/synth/synth.v $(TILE)/place/cdo_tile.odb checks check-floorplan
 
 clean:
 	rm -rf $(BUILD)/cdo_tile $(BUILD)/cdo_top
+
+# Netlist simulations
+# The scan shift runs each level's latest netlist against the chain order written at stitching. The four-state
+# run takes the synthesized netlist and the latest one. The top simulates with the tile's netlist in its tile
+# instances. The tile's runs also take the bad cases of tests/cases, which must fail with the expected lines.
+SIM_STAGES := final route cts place
+sim_stage = $(firstword $(foreach stage,$(SIM_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage)/$(1).v),$(stage))) place)
+TILE_SIM_NETLIST ?= $(TILE)/$(call sim_stage,cdo_tile)/cdo_tile.v
+TOP_SIM_NETLIST ?= $(TOP)/$(call sim_stage,cdo_top)/cdo_top.v
+TILE_CHAIN_ORDER ?= $(TILE)/place/chain_order.rpt
+TOP_CHAIN_ORDER ?= $(TOP)/place/chain_order.rpt
+NETLIST_SIM := python3 scripts/netlist_sim.py
+.PHONY: scan-shift four-state scan-shift-cdo_tile scan-shift-cdo_top four-state-cdo_tile four-state-cdo_top
+
+scan-shift: scan-shift-cdo_tile scan-shift-cdo_top
+four-state: four-state-cdo_tile four-state-cdo_top
+scan-shift-cdo_tile: $(TILE)/scan_shift/passed
+scan-shift-cdo_top: $(TOP)/scan_shift/passed
+four-state-cdo_tile: $(TILE)/four_state/passed
+four-state-cdo_top: $(TOP)/four_state/passed
+
+$(TILE)/scan_shift/inputs.sha: $(TILE)/place/cdo_tile.odb scripts/netlist_sim.py tests/cases/scan_bad/make_case.py \
+    tests/cases/scan_bad/expected.txt tools/sim.mk FORCE
+	$(call stamp,$(TILE_SIM_NETLIST) $(wildcard $(TILE_CHAIN_ORDER) $(TILE)/place/chains.rpt) \
+	    $(filter-out FORCE %.odb,$^),$(NETLIST_SIM_CMD))
+
+$(TILE)/scan_shift/passed: $(TILE)/scan_shift/inputs.sha
+	@echo "== scan shift through the chains of $(TILE_SIM_NETLIST) (log $(@D)/scan_shift.log)"
+	rm -f $@
+	$(NETLIST_SIM) scan-shift --simulator '$(NETLIST_SIM_CMD)' --level cdo_tile --netlist $(TILE_SIM_NETLIST) \
+	    --chains $(TILE_CHAIN_ORDER) --work $(@D)/run 2>&1 | tee $(@D)/scan_shift.log
+	@echo "== scan shift on the bad case of tests/cases/scan_bad (log $(@D)/bad_case.log)"
+	python3 tests/cases/scan_bad/make_case.py $(TILE_SIM_NETLIST) $(TILE_CHAIN_ORDER) $(@D)/bad_case
+	$(NETLIST_SIM) scan-shift --simulator '$(NETLIST_SIM_CMD)' --level cdo_tile --netlist $(@D)/bad_case/cdo_tile.v \
+	    --chains $(TILE_CHAIN_ORDER) --work $(@D)/bad_run \
+	    --expect-failure tests/cases/scan_bad/expected.txt 2>&1 | tee $(@D)/bad_case.log
+	touch $@
+
+$(TOP)/scan_shift/inputs.sha: $(TOP)/place/cdo_top.odb $(TILE)/place/cdo_tile.odb scripts/netlist_sim.py tools/sim.mk FORCE
+	$(call stamp,$(TOP_SIM_NETLIST) $(TILE_SIM_NETLIST) $(wildcard $(TOP_CHAIN_ORDER) $(TILE_CHAIN_ORDER)) \
+	    $(filter-out FORCE %.odb,$^),$(NETLIST_SIM_CMD))
+
+$(TOP)/scan_shift/passed: $(TOP)/scan_shift/inputs.sha
+	@echo "== scan shift through the chains of $(TOP_SIM_NETLIST) (log $(@D)/scan_shift.log)"
+	rm -f $@
+	$(NETLIST_SIM) scan-shift --simulator '$(NETLIST_SIM_CMD)' --level cdo_top --netlist $(TOP_SIM_NETLIST) \
+	    --netlist $(TILE_SIM_NETLIST) --chains $(TOP_CHAIN_ORDER) --tile-chains $(TILE_CHAIN_ORDER) \
+	    --work $(@D)/run 2>&1 | tee $(@D)/scan_shift.log
+	touch $@
+
+$(TILE)/four_state/inputs.sha: $(TILE)/synth/synth.v $(TILE)/place/cdo_tile.odb rtl/cdo_pkg.sv tests/four_state/cdo_tile_tb.sv \
+    scripts/netlist_sim.py tests/cases/scan_bad_reset/make_case.py tests/cases/scan_bad_reset/expected.txt tools/sim.mk FORCE
+	$(call stamp,$(TILE_SIM_NETLIST) $(filter-out FORCE %.odb,$^),$(NETLIST_SIM_CMD))
+
+$(TILE)/four_state/passed: $(TILE)/four_state/inputs.sha
+	rm -f $@
+	for netlist in $(TILE)/synth/synth.v $(TILE_SIM_NETLIST); do \
+	    stage=$$(basename $$(dirname $$netlist)); \
+	    echo "== four-state run of $$netlist (log $(@D)/$$stage.log)"; \
+	    $(NETLIST_SIM) four-state --simulator '$(NETLIST_SIM_CMD)' --level cdo_tile --netlist $$netlist \
+	        --source rtl/cdo_pkg.sv --bench tests/four_state/cdo_tile_tb.sv --work $(@D)/$$stage 2>&1 | tee $(@D)/$$stage.log; \
+	done
+	@echo "== four-state run on the bad case of tests/cases/scan_bad_reset (log $(@D)/bad_case.log)"
+	python3 tests/cases/scan_bad_reset/make_case.py cdo_tile $(TILE_SIM_NETLIST) $(@D)/bad_case
+	$(NETLIST_SIM) four-state --simulator '$(NETLIST_SIM_CMD)' --level cdo_tile --netlist $(@D)/bad_case/cdo_tile.v \
+	    --source rtl/cdo_pkg.sv --bench tests/four_state/cdo_tile_tb.sv --work $(@D)/bad_run \
+	    --expect-failure tests/cases/scan_bad_reset/expected.txt 2>&1 | tee $(@D)/bad_case.log
+	touch $@
+
+$(TOP)/four_state/inputs.sha: $(TOP)/synth/synth.v $(TOP)/place/cdo_top.odb $(TILE)/place/cdo_tile.odb rtl/cdo_pkg.sv \
+    tests/four_state/cdo_top_tb.sv scripts/netlist_sim.py tools/sim.mk FORCE
+	$(call stamp,$(TOP_SIM_NETLIST) $(TILE_SIM_NETLIST) $(filter-out FORCE %.odb,$^),$(NETLIST_SIM_CMD))
+
+$(TOP)/four_state/passed: $(TOP)/four_state/inputs.sha
+	rm -f $@
+	for netlist in $(TOP)/synth/synth.v $(TOP_SIM_NETLIST); do \
+	    stage=$$(basename $$(dirname $$netlist)); \
+	    echo "== four-state run of $$netlist (log $(@D)/$$stage.log)"; \
+	    $(NETLIST_SIM) four-state --simulator '$(NETLIST_SIM_CMD)' --level cdo_top --netlist $$netlist \
+	        --netlist $(TILE_SIM_NETLIST) --source rtl/cdo_pkg.sv --bench tests/four_state/cdo_top_tb.sv \
+	        --work $(@D)/$$stage 2>&1 | tee $(@D)/$$stage.log; \
+	done
+	touch $@

@@ -84,8 +84,7 @@
   "flow": {
     "config": "flow/cdo_top/settings.tcl",
     "sdc": [
-      "constraints/cdo_top/func.sdc",
-      "constraints/cdo_top/shift.sdc"
+      "constraints/cdo_top/func.sdc"
     ]
   },
   "goal": {

@@ -57,8 +57,7 @@
   "flow": {
     "config": "flow/cdo_tile/settings.tcl",
     "sdc": [
-      "constraints/cdo_tile/func.sdc",
-      "constraints/cdo_tile/shift.sdc"
+      "constraints/cdo_tile/func.sdc"
     ]
   },
   "goal": {

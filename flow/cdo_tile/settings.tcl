@@ -43,3 +43,17 @@ set sync_first_stages {}
 
 # Placement
 set place_density 0.70
+
+# Clock tree and repair
+# Setup and hold are repaired at both corners in one session. The skew bound keeps the port registers
+# near the mean arrival that the port budgets count from.
+set repair_corners {SS FF}
+set clock_wire_layer M5
+set clock_max_skew 25
+set setup_margin 10
+set hold_margin 10
+
+# Routing
+# Detailed routing starts only if setup at global route is within the floor.
+set route_adjustment 0.25
+set route_slack_floor -5

@@ -1,0 +1,43 @@
+# Clock tree stage
+
+set stage cts
+source flow/stages/corners.tcl
+
+# Read the placement and constraints
+read_db $level_dir/place/$level.odb
+read_sdc $sdc_file
+source $rc_tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+run_router_hook
+
+# Build the tree
+clock_tree_synthesis -max_skew $clock_max_skew
+report_clock_latency > $stage_dir/latency.rpt
+
+# Budget the ports against the tree
+# The constraints are read again once the tree stands, so that port delays count from the mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage_timing tree
+
+# Repair setup and hold at every corner
+# Scan enable is left free here so that hold is also repaired on the shift paths between chained flops.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+# Legalize
+detailed_placement
+check_placement
+
+# Report timing
+estimate_parasitics -placement
+report_stage_timing repaired
+
+# Save the tree
+write_db $stage_dir/$level.odb
+write_def $stage_dir/$level.def

@@ -1,0 +1,32 @@
+# Final stage
+
+set stage final
+source flow/stages/corners.tcl
+
+# Read the route and constraints
+read_db $level_dir/route/$level.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $rc_tcl
+run_router_hook
+
+# Check the placement and supplies
+check_placement
+global_connect
+
+# Save the final layout
+# The DEF is written before extraction, because extraction drops the router's patches.
+write_db $stage_dir/$level.odb
+write_def $stage_dir/$level.def
+write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $stage_dir/$level.v
+
+# Extract the wires
+extract_parasitics -ext_model_file $rc_rules
+write_spef $stage_dir/$level.spef
+read_spef $stage_dir/$level.spef
+
+# Report timing on the extracted wires
+report_stage_timing extracted
+report_clock_min_period
+report_wire_length -summary
