@@ -259,6 +259,12 @@ check-floorplan: $(TILE)/checks/floorplan.passed
 	grep -F -x -f tests/cases/floorplan_bad/expected.txt $(TILE)/checks/floorplan_case/bad.log
 	@echo "check-floorplan: the good case passed and the bad case failed as expected"
 
+# Continuous integration
+# The README's test command. It runs every step, prints a summary line and fails if any step failed.
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh
+.PHONY: ci
+
 # Continuous integration flow
 ci-flow: $(TILE)/synth/synth.v $(TILE)/place/cdo_tile.odb checks check-floorplan equivalence
 	@echo "ci-flow: PASS"
