@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. WNS, TNS and hold
+are at SS for setup and FF for hold unless the note says otherwise, in ps.
+Overflow is global-route overflow in tracks, DRC the router's violation count.
+Records of the runs that decided something are listed under the table.
+
+==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
+Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area um2   Note
+==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
+1    cdo_tile   synthesis         +1      0         n/a     n/a       n/a   1,304      RHS_LANES = 2, 8,763 cells (estimate)
+2    cdo_tile   synthesis         +9      0         n/a     n/a       n/a   1,942      RHS_LANES = 3, 13,041 cells (estimate)
+3    cdo_tile   placement         +15.1   0         n/a     n/a       n/a   1,659      RHS_LANES = 2, 65% utilization
+4    cdo_tile   placement         -3.2    -3.2      n/a     n/a       n/a   2,473      RHS_LANES = 3, M6 pins under straps
+5    cdo_tile   placement         -11.6   -12.6     +30.2   n/a       n/a   2,482      RHS_LANES = 3, pins clear of straps
+6    cdo_top    placement         -244    -6,596    +29.5   29,700    n/a   n/a        rough tile abstract, pairwise drain merge
+==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
+
+Records
+-------
+
+- 001_first_synthesis.rst: first synthesis cell counts and the choice of RHS_LANES
+- 002_top_first_placement.rst: the spine overflow and the drain merge order
