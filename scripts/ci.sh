@@ -51,7 +51,7 @@ step "scan shift and four-state runs of cdo_tile" make scan-shift-cdo_tile four-
 step "early sign-off of the placed cdo_tile" signoff_step build/ci/tile_early.log \
     signoff/cdo_tile.toml --early build/cdo_tile/place/cdo_tile.def --out build/signoff/ci_tile_early -j "$CORES"
 
-step "synthesis of cdo_top" make build/cdo_top/synth/synth.v THREADS="$THREADS"
+step "tile views and synthesis of cdo_top" make tile-views build/cdo_top/synth/synth.v THREADS="$THREADS"
 
 step "early sign-off of the synthesized cdo_top" signoff_step build/ci/top_early.log \
     signoff/cdo_top.toml --early build/cdo_top/synth/synth.v --out build/signoff/ci_top_early -j "$CORES"
