@@ -24,6 +24,8 @@ set north_units {u_collector g_convert* u_result_fifo}
 # Only the lane registers are held, next to the link pins. Holding the north units or the south control units
 # in a full-width strip spread them along it and cost 140 to 280 ps, so the placer keeps them near the spine.
 set held_units {u_lane_register south}
+# Rows at the die edge of a held strip that stay outside its region, for the port buffers
+set port_buffer_rows 8
 
 # Spine and channel routing
 # M3 in the spine also serves the spine's own cells, whose pins and rail vias take about two fifths of it.
@@ -61,9 +63,37 @@ set sync_first_stages {
     u_core_reset.first_stage*
     u_reg_reset.first_stage*
     u_core_reset_reg.first_stage*
+    u_result_reset.first_stage*
     u_config.u_request_sync.first_stage*
     u_reg_port.u_ack_sync.first_stage*
 }
 
 # Placement
 set place_density 0.60
+
+# Clock trunk, tree and repair
+# The clk root wire runs from its pin along the south strip and up the spine to the middle of the tile rows,
+# in trunk buffers at most one step apart. The tree is built from there, and reg_clk gets its own from its pin.
+set clock_trunk_port clk
+set clock_trunk_cell BUFx12f_ASAP7_75t_R
+set clock_trunk_step 150.0
+set clock_trunk_start 3.0
+set clock_tree_ports {reg_clk}
+
+# Setup and hold are repaired at both corners in one session. The tiles count with the insertion delay of
+# their timing views, so the skew bound holds between the top's registers and those inside the tiles.
+set repair_corners {SS FF}
+set clock_wire_layer M7
+set clock_max_skew 25
+set setup_margin 10
+set hold_margin 10
+
+# Routing
+# Detailed routing starts only if setup at global route is within the floor.
+set route_adjustment 0.25
+set route_slack_floor -50
+
+# Tile views for the hand-off views
+# The typical view is read only where the top's own typical timing view is written.
+set block_liberty(TT) build/cdo_tile/views/cdo_tile_TT.lib
+set block_gds {build/cdo_tile/final/cdo_tile.gds}
