@@ -9,12 +9,14 @@ corners, the clock and power plans, and the design's own hazards, and the
 budgets were recomputed. Only faults that could be shown with a failing case
 were kept. The first check found DR-01 to DR-12. A second check of the revised
 plan found SR-1 to SR-5, which changed the resets, the register port and the
-descriptor storage. The specification and the interface specification describe
-the design with all fixes in place.
+descriptor storage. SR-6 was found later, in the four-state run of the
+synthesized top, and added the power-up rule. The specification and the
+interface specification describe the design with all fixes in place.
 
-A test marked *exists* is part of the repository. A run marked *planned*
-belongs to a layout stage that has not been run yet. The results of both are
-recorded in runs/, not here.
+A test marked *exists* is part of the repository. A run marked *run* has been
+made and is recorded in runs/. A run marked *planned* belongs to a layout stage
+that has not been run yet. A row marked *partly run* has one run recorded and
+another still planned. Results are recorded in runs/, not here.
 
 .. list-table::
    :header-rows: 1
@@ -91,14 +93,17 @@ recorded in runs/, not here.
        usable tracks on M3, M5 and M7 in a 10 um spine, before its own cells.
        Spine rows shorter than 14 um would also get no tap cells.
      - serious
-     - The spine is the top's logic region, sized from its wiring at about
-       40 usable tracks per micron, which gives 20 um at L = 2. Channels
-       between tile rows stay at most 10 um. A band of M7 over the inner
-       15 um of each column is kept free of straps, and each spine row is
-       tapped.
-     - global route of cdo_top (spine overflow), and signoff run --early on
-       the placed cdo_top (tap items)
-     - planned
+     - The spine is the top's logic region, sized from the signals above
+       the south tile row and from the logic that settles in it. The drain
+       merge ORs each row's two tiles first and then chains up the spine, so
+       that one drain bus runs in it. Channels between tile rows stay at most
+       10 um. A band of M7 over the inner 15 um of each column is kept free
+       of straps, and each spine row is tapped.
+     - global route of the placed cdo_top (spine overflow), run: 2 tracks
+       of overflow with the row-first drain merge, against 29,700 with the
+       first, pairwise merge (runs/002 and the runs table). Sign-off of the
+       routed cdo_top (routing and tap items), planned.
+     - partly run
    * - DR-07
      - At the expected 1.3 to 1.6 W/mm2, one feed point per bump at a 50 um
        pitch gives about 2.2% to 2.7% of static drop in the top, against its
@@ -125,8 +130,7 @@ recorded in runs/, not here.
      - moderate
      - The vector FIFO holds two columns (2 x ceil(L/2) beats), and
        link_ready counts a vector beat accepted in the deciding cycle.
-     - bench run rates, which expects 9 x N x S cycles a site, also at
-       L = 3 while L is chosen
+     - bench run rates at L = 3, which expects 9 x N x S cycles a site
      - exists
    * - DR-10
      - Scan area was left out of the 62% sizing. About 2,100 flops grow from
@@ -135,7 +139,8 @@ recorded in runs/, not here.
      - moderate
      - The tile core is sized with each flop counted at the area of its scan
        flop.
-     - scripts/check_floorplan.py on the placed cdo_tile (utilization)
+     - scripts/check_floorplan.py on the placed cdo_tile (utilization
+       within 2% of 62%), with the first-synthesis flop counts in runs/001
      - exists
    * - DR-11
      - Balancing the top's tree to the tile clock pins leaves the tile
@@ -157,8 +162,8 @@ recorded in runs/, not here.
        settings alone give. The size target is met by choosing L at the first
        synthesis so that the tile's cell count lies nearest 26,000, and the
        README reports both levels' counts against their estimates.
-     - first-synthesis cell counts in runs/
-     - exists
+     - first-synthesis cell counts at L = 1, 2 and 3 (runs/001)
+     - run
    * - SR-1
      - A request held through reg_rst_n had no defined outcome. A host that
        raises a CTRL write while reg_rst_n is low and holds reg_req through
@@ -167,8 +172,9 @@ recorded in runs/, not here.
        performed.
      - moderate
      - A request still high at the release is loaded then, performed and
-       acknowledged. A request withdrawn before the release is never
-       performed.
+       acknowledged. A request raised after the port has entered reset and
+       withdrawn before the release is never performed. One raised just as
+       reg_rst_n falls may or may not be performed.
      - bench run reg_reset
      - exists
    * - SR-2
@@ -222,4 +228,17 @@ recorded in runs/, not here.
        data into hold flops that no reset clears, and the core performs the
        access from them. The write happens completely or not at all.
      - bench run reg_reset
+     - exists
+   * - SR-6
+     - The core could start from an unknown register request. In the
+       four-state run of the synthesized top, with each reset held for its
+       minimum low time, the core left reset before the register port's
+       request flop had been cleared, so the core read an unknown request.
+     - serious
+     - At power-up both resets are held low together, with both clocks
+       running, until the request flop has been cleared. The interface
+       specification, Resets, gives the time, and the integration notes'
+       start-up order follows it.
+     - four-state run of the top's netlist (``scripts/netlist_sim.py
+       four-state``), and the bench's power-up, which its monitor checks
      - exists

@@ -23,8 +23,8 @@ documents describe it for the block owner and for chip integration.
      - start-up, port timing budgets, tile placement, scan chains, power
        feed and the hand-off views
    * - `Design review <design_review.rst>`__
-     - the faults found in the plan, their fixes and the tests that cover
-       them
+     - the faults found in the plan and in the built design, their fixes and
+       the tests and runs that cover them
 
 The tools and the steps they run are listed in tools/README.rst. Run records
-are in runs/.
+are in runs/, and runs/index.rst lists them in a table.

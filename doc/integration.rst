@@ -19,8 +19,8 @@ relation between them, and all crossings are synchronized inside. Their periods
 in each mode are in the specification, Clocks and modes. In shift mode both are
 driven by the tester and scan_en is held at 1.
 
-Inside the block the clk root wire runs from the pin to the middle of the
-spine, where a balanced tree starts, so your chip-level tree only needs to
+Inside the block the clk root wire runs from the pin to the middle of the tile
+rows, where a balanced tree starts, so your chip-level tree only needs to
 deliver clk to the pin. The block's insertion delay is in its Liberty view. Keep
 both clocks running while either reset is low, because the resets assert and
 release on their clocks (interface specification, Resets).
@@ -32,14 +32,17 @@ Resets and start-up
 Bring the engine up in this order:
 
 #. Start both clocks.
-#. Assert rst_n and reg_rst_n, and hold each low for at least its minimum low
-   time (interface specification, Resets).
+#. Assert rst_n and reg_rst_n together and hold both low for the power-up time
+   (interface specification, Resets). This is longer than either reset's
+   minimum low time, because the register port's request flop must be cleared
+   before the core leaves reset.
 #. Release them in either order.
 #. Write SIZE and SCALE for the first site, then set CTRL.enable.
 #. Start the link and vector sources at the first beat of a site.
 
-A register access that you start while the core domain is still in reset waits
-and completes after it, so the host need not watch rst_n.
+Resets after power-up need only the minimum low times. A register access that
+you start while the core domain is still in reset waits and completes after
+it, so the host need not watch rst_n.
 
 The engine frames sites by counting link beats from the first beat after a core
 reset, because the streams carry no site marker. Your link and vector sources
@@ -81,15 +84,19 @@ with a BUFx2_ASAP7_75t_R driver and a 5 fF load.
    * - reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_rdata
      - reg_clk
      - 50% of the reg_clk period
-   * - scan_en, scan_in, scan_out in func
+   * - scan_en, scan_in[10:0], scan_out[10:0] in func
      - clk
      - 50% of the clk period
+   * - scan_in[11], scan_out[11] in func
+     - reg_clk
+     - 50% of the reg_clk period
    * - every port in shift
      - shift clocks
      - 40% of the period
    * - rst_n, reg_rst_n
      - none
-     - asynchronous, synchronized inside
+     - asynchronous, synchronized inside, with the wire to each reset chain
+       held within 1 ns
 
 
 Hardened tile
@@ -115,8 +122,8 @@ the rows r with r mod 16 = k.
      - k - 8
      - MY
 
-Each tile faces the spine with its pin edge. The tile routes on M1 to M6, so
-the top must not route on those layers over a tile. Its signal pins are on M4
+Each tile faces the spine with its pin edge. The tile routes on M2 to M6, so
+the top must not route on M1 to M6 over a tile. Its signal pins are on M4
 and M6 along the inner edge, its clock pin is in the middle of that edge, and
 its supply pins are the M6 straps.
 
@@ -160,8 +167,10 @@ and chains 8 to 11 hold the top's own flops.
      - the top's own reg_clk flops
 
 The tile and top chains are stitched in the layout flow. In RTL each scan_out
-is tied to 0. At L = 2 a tile chain holds about 525 flops, so chains 0 to 7 hold
-about 4,200 each (estimate). They set the shift time.
+is tied to 0. In the placed tile the four chains hold 777, 776, 776 and 776
+flops, so chains 0 to 7 of the top hold 6,208 to 6,216 flops each and set the
+shift time. At the top's latest placement its own chains 8 to 10 hold 1,348
+flops each and chain 11 holds 70.
 
 
 Power
@@ -193,11 +202,13 @@ clean checkout and the installed tools.
    * - LEF
      - the abstract, with signal pins, supply pins and routing obstructions
    * - Liberty
-     - the timing model at the SS and FF corners, one view per corner
+     - the timing model at the SS, TT and FF corners, one view per corner
    * - Netlist
      - the routed netlist with the scan chains stitched
    * - SPEF
-     - the parasitics extracted from the routed database
+     - the parasitics extracted from the routed database, one file per
+       corner. The kit has one set of extraction rules, so the three files
+       hold the same extraction.
    * - SDC
      - the func and shift constraints, arranged by clock and interface
 

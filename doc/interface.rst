@@ -161,10 +161,10 @@ Ports of cdo_top
      - scan chain outputs, tied to 0 until the chains are stitched
 
 The control outputs link_ready, vec_ready, res_valid and reg_ack are known and
-low from just after the second clock edge that samples their reset low (see
-Resets). The
-data outputs res_data and reg_rdata have no reset and can be unknown in a
-four-state simulation until their first valid beat.
+low from just after the second clock edge at which their reset chain samples
+the reset low (see Resets). The data outputs res_data and reg_rdata have no
+reset and can be unknown in a four-state simulation until their first valid
+beat.
 
 
 Streams
@@ -232,10 +232,11 @@ fraction bits, whose value is the integer times 2^-15. A complex element takes
    * - 127 : 96
      - imaginary part of y_2b+1, 0 when 2b + 1 is L or more
 
-A column takes ceil(L/2) vector beats and a row ceil(L/2) result beats. At L = 2
-each is one beat. At L = 1 the upper half of each beat is unused, and at L = 3
-the upper half of the second beat is unused. The results are rounded and scaled
-as the specification, Arithmetic, gives.
+A column takes ceil(L/2) vector beats and a row ceil(L/2) result beats. At
+L = 3 each takes two beats, and the upper half of the second beat is unused
+(ignored on vec_data and 0 on res_data). At L = 1 the upper half of each beat is
+unused. The results are rounded and scaled as the specification, Arithmetic,
+gives.
 
 
 Register port
@@ -338,7 +339,7 @@ rst_n resets them and reg_rst_n does not.
      - two's complement power-of-two scale of right-hand side j
    * - 2
      - SCALE
-     - 31:8L
+     - 31:8L (31:24 at L = 3)
      - reserved
      - RO
      - 0
@@ -409,25 +410,32 @@ Vector beats held in the vector FIFO do not affect idle.
 Resets
 ======
 
-Each reset pin is sampled by the rising edges of a clock. Below, L1, L2 and L3
-are the first, second and third edges of that clock that sample the pin low, and
-H1, H2 and H3 the first, second and third edges that sample it high again. When
-the pin changes close to an edge, each of these can come one edge later than a
-simulation shows.
+Each reset pin is sampled by three-flop chains on the clocks of the logic it
+serves, as the specification, Resets, lists. Below, L1, L2 and L3 are the
+first, second and third edges at which a chain samples the pin low, and H1, H2
+and H3 the first, second and third edges at which it samples it high again.
+Each chain resolves the pin on its own. When the pin changes close to an edge,
+each of these can come one edge later than a simulation shows, and two chains
+on the same clock can then count from edges one apart.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 40 34
+   :widths: 12 22 38 28
 
    * - Reset
-     - Clock
+     - Chain clock
      - Ports closed
      - Logic takes reset values
    * - rst_n
-     - clk
-     - link_ready, vec_ready and res_valid are low from just after L2 until at
-       least just after H3.
+     - clk (core chain)
+     - link_ready and vec_ready are low from just after L2 until at least
+       just after H3.
      - at every edge after L3, up to and including H3
+   * - rst_n
+     - clk (result chain)
+     - res_valid is low from just after L2 until at least just after H3 of
+       this chain.
+     - none
    * - rst_n
      - reg_clk
      - reg_ack is low from just after L2 until at least just after H3.
@@ -437,11 +445,18 @@ simulation shows.
      - reg_ack is low from just after L2 until at least just after H3.
      - at every edge after L3, up to and including H3
 
-A port therefore closes one edge before the logic behind it takes its reset
-values, and reopens no earlier than that logic leaves reset. The first transfer
+link_ready, vec_ready and reg_ack therefore close one edge before the logic
+behind them takes its reset values, and reopen no earlier than that logic
+leaves reset. The first transfer
 on a stream after a core reset can complete at H4 at the earliest, and a
 register request after a register-port reset can be loaded at H4 of reg_clk at
 the earliest.
+
+res_valid can close and reopen up to one clk cycle before or after link_ready
+and vec_ready, because its chain may resolve rst_n one edge apart from the core
+chain. It is low by just after L3 of the core chain at the latest, before the
+result logic takes its reset values. After a core reset it stays low until the
+first result row, however early its chain reopens.
 
 The minimum low times are:
 
@@ -449,8 +464,11 @@ The minimum low times are:
   longer,
 * reg_rst_n, at least 3 reg_clk cycles.
 
-Both clocks must run while either reset is low, because assertion is
-synchronous.
+At power-up, rst_n and reg_rst_n must be held low together, with both clocks
+running, for at least 8 reg_clk cycles (32 ns) before either is released. This
+clears the register port's request flop before the core leaves reset. Both
+clocks must also run while either reset is low at any other time, because
+assertion is synchronous.
 
 
 Requests that meet
@@ -577,7 +595,15 @@ Register-port reset
        acknowledged before reg_rst_n fell, so such an access can be performed
        twice. A second performance has no further effect, because every
        register access is idempotent.
-   * - reg_req raised while reg_rst_n is low and dropped before the release
+   * - reg_req raised just as reg_rst_n falls
+     - The register port takes its reset values only after L3, so a request
+       that it samples high at L1, L2 or L3 can still be loaded. That covers
+       a request raised within about the first two reg_clk cycles after
+       reg_rst_n falls. Such an access may or may not be performed, and if
+       it is, it is performed completely, with the values at its load edge.
+       reg_ack stays low. If reg_req is still high at the release, the
+       previous case applies as well.
+   * - reg_req raised after L3 and dropped before the release
      - The access is never performed, and reg_ack stays low.
    * - rst_n and reg_rst_n together
      - Each acts as it does alone. A request still high when both domains
@@ -589,7 +615,7 @@ Ports of cdo_tile
 =================
 
 This section is for integrating the hardened tile. All tile ports are on clk,
-and the tile has no reset. Widths are given at L = 2 with the general form in
+and the tile has no reset. Widths are given at L = 3 with the general form in
 parentheses.
 
 .. list-table::
@@ -611,7 +637,7 @@ parentheses.
        15:0
    * - bcast_data
      - in
-     - 64 (32L)
+     - 96 (32L)
      - vector elements of the column, right-hand side j in bits 32j+31:32j
        with the real part in the low half
    * - beat_valid
@@ -640,7 +666,7 @@ parentheses.
      - the hold slot that is read
    * - drain_data
      - out
-     - 176 (88L)
+     - 264 (88L)
      - right-hand side j with the real part in bits 88j+43:88j and the
        imaginary part in bits 88j+87:88j+44, each a 44-bit two's complement
        number with 30 fraction bits, all zero when the tile is not selected

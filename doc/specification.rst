@@ -33,12 +33,13 @@ reference model bit for bit.
 The number of right-hand sides is the package parameter ``RHS_LANES`` (L) in
 ``rtl/cdo_pkg.sv``. It is a package parameter because the hardened tile is
 instantiated with no parameter override. L sets the number of complex
-multipliers and accumulator sets in a tile. It is 2 for now and may be 1 to 3.
-You fix it once, after the first synthesis, at the value whose tile cell count
-lies nearest the estimate of 26,000 cells. The stream widths do not change with
-L, and a site takes the same number of cycles at any L, so the cycles spent on
-each right-hand side fall as 1/L. This document is written for any L and uses
-L = 2 as its example.
+multipliers and accumulator sets in a tile, and it may be 1 to 3. It was fixed
+at the first synthesis at the value whose tile cell count lies nearest the
+estimate of 26,000 cells. The tile had 4,471, 8,763 and 13,041 cells at L = 1,
+2 and 3 (runs/001), so L is 3. The stream widths do not change with L, and a
+site takes the same number of cycles at any L, so the cycles spent on each
+right-hand side fall as 1/L. This document is written for any L and uses L = 3
+as its example.
 
 
 Structure
@@ -52,7 +53,7 @@ The engine has two levels.
   top. It is hardened once and placed 16 times.
 * ``cdo_top`` contains everything the tiles share: the link lane registers, the
   sequencer with the global stall, the vector FIFO and broadcast register, the
-  collector with the drain OR tree, the FP32 converters, the result FIFO, the
+  collector, the drain merge, the FP32 converters, the result FIFO, the
   configuration registers and the register port.
 
 There are no SRAM macros. All storage is in flops.
@@ -85,8 +86,9 @@ The three streams carry a site in the following order.
 
 A site is 9 x N x S link beats. A lane whose row 16s + k is N or more carries
 data that the engine accumulates and never outputs, so its value is free. The
-ceil(L/2) vector beats of a column serve the S link beats of that column.
-Results leave in row order within a site and in site order.
+ceil(L/2) vector beats of a column serve the S link beats of that column. At
+L = 3 a column takes two vector beats and a row two result beats. Results
+leave in row order within a site and in site order.
 
 The streams carry no site marker. The engine frames sites by counting link
 beats from the first beat accepted after a core reset, and takes N for each site
@@ -156,9 +158,9 @@ subnormal handling, even after rounding up.
 Pipeline
 ========
 
-The pipeline has ten stages. A link beat passes P0 to P4, and a finished row
-passes P5 to P9 on its way out. P0 and P6 to P9 are in the top, and P1 to P5 in
-every tile.
+The pipeline has eleven stages. A link beat passes P0 to P4, and a finished
+row passes P5 to P10 on its way out. P0 and P6 to P10 are in the top, and P1
+to P5 in every tile.
 
 .. list-table::
    :header-rows: 1
@@ -195,13 +197,22 @@ every tile.
      - The drain register takes hold[drain_slot] ANDed with drain_sel.
    * - P6
      - top, spine
-     - The 16 drain outputs are ORed in a balanced tree with one register
-       stage.
-   * - P7, P8
-     - top, north strip
-     - FP32 conversion with the site's scales, in two stages.
+     - The drain merge ORs the two tiles of each row (tile r with tile
+       r + 8) and chains the eight row results up the spine into one
+       register.
+   * - P7
+     - top, north
+     - Conversion takes the magnitude and counts its leading and trailing
+       zeros.
+   * - P8
+     - top, north
+     - Conversion normalizes, applies the site's scale to the exponent and
+       forms the sticky bit.
    * - P9
-     - top, north strip
+     - top, north
+     - Conversion rounds to nearest even and packs the FP32 word.
+   * - P10
+     - top, north
      - The result FIFO head drives res_data and res_valid.
 
 P4 is a single-cycle loop of one 44-bit add with the slot select and the
@@ -209,6 +220,11 @@ first-beat mux. A slot comes back every S cycles, as often as every second
 cycle, so the add cannot be split. Keep this loop short when you change the
 tile. The hold registers let the next site start in the cycle after a site's
 last beat, so back-to-back sites run with no bubble.
+
+The drain merge takes each row's two tiles first because the spine's wiring
+budget (Sizes and margins) assumes that a single drain bus runs up the spine.
+A merge over neighbouring tile numbers runs several drain buses side by side
+and overflows the spine.
 
 Latency
 -------
@@ -220,8 +236,9 @@ cycle after edge k, the latency of that site is k. The bench reports the largest
 k over the sites of the sustained workload. The limit is 14 cycles, because the
 downstream solver schedules on it.
 
-The design gives at most 10 with res_ready high, as the edge count below
-shows.
+Row 0 lies in slot 0, whose last beat comes S - 1 beats before the site's last
+beat. With link beats on every cycle that beat is taken at edge 1 - S, and row
+0 then moves as the table shows.
 
 .. list-table::
    :header-rows: 1
@@ -229,32 +246,34 @@ shows.
 
    * - Edge
      - Event
-   * - 0
-     - The lane register (P0) takes the site's last beat, which belongs to
-       slot S - 1.
-   * - 1 to 3
-     - P1, P2 and P3 of that beat.
-   * - 4
-     - P4 writes hold slot S - 1. Hold slot 0, which holds row 0, was written
-       S - 1 beats earlier.
-   * - 4 at the latest
+   * - 1 - S
+     - The lane register (P0) takes the last beat of slot 0, and the
+       collector's last-slot flag for slot 0 is set.
+   * - 2 - S
+     - The collector records that slot 0 has been written.
+   * - 3 - S
+     - The collector marks slot 0 full.
+   * - 4 - S
      - The collector's issue register takes the read of row 0.
-   * - 5 at the latest
-     - The tile's command register takes drain_sel and drain_slot. A command
-       taken at the edge that writes a hold slot, or later, reads the new
-       value.
-   * - 6 at the latest
+   * - 5 - S
+     - P4 writes hold slot 0, and the tile's command register takes
+       drain_sel and drain_slot. This is the earliest read that the tile
+       allows.
+   * - 6 - S
      - P5, the tile's drain register.
-   * - 7 at the latest
-     - P6, the spine OR stage.
-   * - 8 and 9 at the latest
-     - P7 and P8, the conversion.
-   * - 10 at the latest
-     - P9, the result FIFO head, holds row 0 with res_valid high.
+   * - 7 - S
+     - P6, the drain merge register.
+   * - 8 - S to 10 - S
+     - P7 to P9, the conversion.
+   * - 11 - S
+     - P10, the result FIFO head, holds row 0 with res_valid high.
 
-This leaves 4 of the 14 cycles for a spine register stage or a third multiplier
-stage if placed timing asks for one. An added stage must go into all tiles and
-lanes alike, and you must then redo this count.
+The latency is therefore 11 - S with res_ready high. It is 7 at N = 64, which
+is what the bench's workload run reports, 8 at N of 33 to 48, and 9 at N of 32
+or less. Link stalls between slot 0's last beat and the site's last beat lower
+it. The 5 cycles left below the limit at N of 32 or less are the room for a
+further register stage. An added stage must go into all tiles and lanes alike,
+and you must then redo this count and the credit count of the result loop.
 
 Throughput
 ----------
@@ -268,7 +287,8 @@ accept the first link beats of two consecutive sites at N = 64, taken as the
 largest over the sustained workload. Its limit is 2,304, which is 9 x 64 x 4.
 
 The vector stream must deliver ceil(L/2) beats every S cycles. At L = 3 and
-N of 32 or less this is one beat every cycle.
+N of 32 or less this is one beat every cycle. The result port takes a row in
+ceil(L/2) cycles, which at L = 3 is 128 cycles for a site at N = 64.
 
 
 Flow control
@@ -300,15 +320,18 @@ while it has room. vec_ready does not depend on CTRL.enable.
 Result loop
 -----------
 
-The collector reads rows out of the tiles in order, one read per cycle, for
-rows 0 to N - 1 of the oldest complete site. It never reads rows N and above.
-It keeps one credit counter over its whole loop. A credit is taken when a read
-is issued and returned when the row's last result beat is taken at the port,
-and reads are issued only while credits remain. The number of credits, about
-8, is the length of that loop (the issue register, the tile's command register
-and P5 to P9), and the result FIFO has one entry per credit. Rows therefore flow
-at the full rate of the result port while res_ready is high, and none is lost
-while it is low.
+The collector reads rows out of the tiles in order, at most one read per cycle,
+for rows 0 to N - 1 of the oldest complete site. It never reads rows N and
+above. It keeps one credit counter over its whole loop. A credit is taken when
+a read is issued and returned when the row's last result beat is taken at the
+port, and reads are issued only while credits remain. The loop holds 9 rows
+(``LOOP_ROWS``): the issue register, the tile's command register, P5, P6, the
+three conversion stages P7 to P9, the port register P10 and the credit count
+itself. The collector therefore has 9 credits, and the result FIFO stores as
+many rows as the loop holds. At L = 3 that is 9 rows behind the port register.
+At L of 1 or 2 a row is a single beat, which leaves the storage when it enters
+the port register, and the storage holds 8 rows. Rows flow at the full rate of
+the result port while res_ready is high, and none is lost while it is low.
 
 Drain progress returns to the sequencer through a register chain along the
 spine. The sequencer counts a hold slot as free only when the token for that
@@ -356,16 +379,18 @@ Clocks and modes
 The two modes are ``func`` and ``shift``. In shift, scan_en is 1. ``cdo_tile``
 has clk only.
 
-The clk root wire runs from its pin to the middle of the spine. From there a
-balanced tree with matched north and south arms reaches the tile rows, the south
-strip and the north strip, so the port registers at both ends of the die see the
-clock at the same time at the SS and FF corners. Each tile's clock pin is in the
-middle of its inner edge. The top's tree is balanced to the tiles' internal
-registers, using the clock insertion delay in the tile's timing views, and not
-to the tile clock pins. If it were balanced to the pins, the tile registers
-would capture late by the tile's own insertion delay, and the short lane and
-broadcast paths into the south tile rows would fail hold at FF. reg_clk drives
-only the register port's side of the configuration block in the south strip.
+The clk root wire runs from its pin along the south strip and up the spine to
+the middle of the tile rows, through trunk buffers at most 150 um apart. From
+there a balanced tree with matched north and south arms reaches the tile rows,
+the south strip and the north strip, so the port registers at both ends of the
+die see the clock at the same time at the SS and FF corners. Each tile's clock
+pin is in the middle of its inner edge. The top's tree is balanced to the
+tiles' internal registers, using the clock insertion delay in the tile's timing
+views, and not to the tile clock pins. If it were balanced to the pins, the
+tile registers would capture late by the tile's own insertion delay, and the
+short lane and broadcast paths into the south tile rows would fail hold at FF.
+reg_clk has a tree of its own from its pin and drives only the register port's
+side of the configuration block in the south strip.
 
 The only crossings between the two clock domains are the register request and
 its acknowledge, each through a two-flop synchronizer (``cdo_sync``), and the
@@ -384,10 +409,39 @@ Resets
 ======
 
 rst_n resets the core domain and reg_rst_n the register-port domain. Both are
-active low and asynchronous at the pins. Each pin feeds a chain of three plain
-flops on the domain's clock (``cdo_reset_sync``), and rst_n has a second
-chain on reg_clk. Both assertion and release are synchronous, so both clocks
-must run while a reset is low.
+active low and asynchronous at the pins. Each pin feeds chains of three plain
+flops (``cdo_reset_sync``) on the clocks of the logic it serves. Both assertion
+and release are synchronous, so both clocks must run while a reset is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 12 26 26
+
+   * - Chain
+     - Pin
+     - Clock
+     - Its third stage resets
+     - Its second and third stages close
+   * - ``u_core_reset``
+     - rst_n
+     - clk
+     - the core logic
+     - link_ready, vec_ready
+   * - ``u_result_reset``
+     - rst_n
+     - clk
+     - nothing
+     - res_valid
+   * - ``u_core_reset_reg``
+     - rst_n
+     - reg_clk
+     - nothing
+     - reg_ack
+   * - ``u_reg_reset``
+     - reg_rst_n
+     - reg_clk
+     - the register port
+     - reg_ack
 
 Resets assert synchronously because the handshake outputs feed neighbours that
 keep running. An output that fell between clock edges could be caught by a
@@ -398,6 +452,24 @@ edge before the logic behind them enters reset at the third stage, so no port
 completes a transfer while that logic is in reset. The ASAP7 scan flops have no
 asynchronous reset, so the registers behind the chains take the reset
 synchronously in any case.
+
+The result port has a chain of its own beside it, which keeps the reset's long
+wire from the west edge off res_valid. Each chain resolves the pin on its own.
+When rst_n changes close to a clk edge, the two clk-domain chains can act one
+edge apart, and res_valid then closes or reopens up to one cycle before or
+after link_ready and vec_ready. It still closes no later than the edge at which
+the result logic enters reset, and after a reset it stays low until the first
+row arrives. The wire from each reset pin to the first stages of its chains is
+timed to one clk period, so the core and the register port see a core reset in
+the same cycle or the next.
+
+While the core is in reset, the ``u_core_reset_reg`` chain also holds the
+register port's answer, so an access that has not been acknowledged waits for
+the core. At power-up the register port's request flop holds an unknown value
+until reg_rst_n has reached it. If the core left reset first, it could read that
+unknown request and perform an access from it. You must therefore hold both
+resets low together at power-up, for the time given in the interface
+specification, Resets.
 
 Valid bits, counters, FIFO pointers, handshake state and the configuration
 registers are reset. Datapath registers are not, and the tile has no reset at
@@ -424,34 +496,39 @@ Tile
 ----
 
 The tile is a wide 2:1 rectangle at 62% utilization at the floorplan. Its core
-is sized from the first synthesized netlist with each flop counted at the area
-of its scan flop (SDFHx1), because the scan swap comes after the floorplan.
-Signals route on M1 to M6.
+is sized from the synthesized netlist with each flop counted at the area of its
+scan flop (SDFHx1), because the scan swap comes after the floorplan. Signals
+route on M2 to M6.
 
 Every signal pin lies on the tile's inner short edge (east for an unmirrored
 tile) on M4 and M6, and the clock pin is in the middle of that edge. The inputs
-are grouped at one end of the edge and drain_data at the other, so the datapath
-runs away from the edge and back. Each tile port is registered inside the tile
-next to its pin.
+are spread over the south half of the edge and drain_data over the north half,
+so the datapath runs away from the edge and back. Pins on M6 are kept clear of
+the M6 supply straps. Each tile port is registered inside the tile next to its
+pin.
 
 Top
 ---
 
-The top is a 1:2 rectangle. Two columns of eight tiles stand on either side of
-a central spine. The left column is unmirrored and the right column is mirrored
-(MY), so all tiles face the spine with their pins. The spine is the top's logic
-region and is sized from the signals it carries. Lanes, broadcast and drain run
-along it.
+The top is close to a 1:2 rectangle. Two columns of eight tiles stand on either
+side of a central spine. The left column is unmirrored and the right column is
+mirrored (MY), so all tiles face the spine with their pins. The spine is the
+top's logic region and is sized from the signals it carries and the logic that
+settles in it. Lanes, broadcast and drain run along it.
 
-Channels between tile rows are at most 10 um and about 3 um in practice. They
-hold no cells and let routes on M7 over the tiles turn back into the spine. A
-band of M7 over the inner 15 um of each tile column is kept free of supply
-straps, as overflow for spine routes. The spine rows are longer than 14 um, so
-they all get tap cells.
+Channels between tile rows are at most 10 um and are sized from the routes that
+turn in them. They hold no cells and let routes on M7 over the tiles turn back
+into the spine. A band of M7 over the inner 15 um of each tile column is kept
+free of supply straps, as overflow for spine routes. The spine rows are longer
+than 14 um, so they all get tap cells.
 
-A south strip under the tile array holds the lane registers, the sequencer, the
-vector FIFO, the broadcast register and the configuration block. A north strip
-above the array holds the collector, the converters and the result FIFO.
+A south strip under the tile array and a north strip above it are sized for the
+units that serve the link and result ports. Only the lane registers are held in
+their strip by a placement region, next to the link pins. The region leaves the
+strip's eight rows at the die edge to the port buffers. The sequencer, vector
+FIFO, configuration block, collector, converters and result FIFO are placed
+freely and settle near the ends of the spine, because holding them in a
+full-width strip spread them along it and cost 140 to 280 ps of setup.
 
 .. list-table::
    :header-rows: 1
@@ -466,23 +543,24 @@ above the array holds the collector, the converters and the result FIFO.
        not cross
    * - vec_*, reg_*, clk, rst_n, reg_clk, reg_rst_n, scan_*
      - west
-     - at the south strip, clk nearest the south corner
+     - at the south strip, on M4 and M6, clk nearest the south corner
    * - res_*
      - north
-     - centred on the spine
+     - centred on the spine, on M5 and M7
 
 Layers and power grid
 ---------------------
 
-Tiles route signals on M1 to M6 and the top up to M7. M8 and M9 carry power
+Tiles route signals on M2 to M6 and the top up to M7. M8 and M9 carry power
 only.
 
-The tile grid is M1 and M2 rails, M5 vertical straps and M6 horizontal straps.
-The M6 straps are the tile's supply pins. In the top, M7 straps carry the supply
-down to the tiles' M6 pins, and M8 horizontal and M9 vertical straps form the
-top grid. The top is fed from bumps, with the bumps of each rail on a 40 um
-pitch. For the drop analysis each bump is given as several source points on the
-M9 straps under its pad, not as one point and not as feeds along whole straps.
+The tile grid is M1 and M2 rails, M5 vertical straps and M6 horizontal straps,
+both on a 5.4 um pitch. The M6 straps are the tile's supply pins. In the top,
+M7 straps carry the supply down to the tiles' M6 pins, and M8 horizontal and M9
+vertical straps form the top grid. The top is fed from bumps, with the bumps of
+each rail on a 40 um pitch. For the drop analysis each bump is given as several
+source points on the M9 straps under its 16 um pad, not as one point and not as
+feeds along whole straps.
 
 The static drop limit of 3% per rail is shared out as 1.0% inside the tile and
 2.0% in the top, because the two drops add at a tile's cells.
@@ -490,39 +568,76 @@ The static drop limit of 3% per rail is shared out as 1.0% inside the tile and
 Sizes and margins
 -----------------
 
-The figures below are estimates made before the first synthesis. The floorplan
-scripts derive the real sizes from the synthesized netlists, and you should
-redo this table when L or the cell counts change.
+The floorplan scripts (``flow/cdo_tile/floorplan.py`` and
+``flow/cdo_top/floorplan.py``) derive the sizes below from the synthesized
+netlists and print each step. The figures are those of the current netlists at
+L = 3. The tile's come from the netlist of runs/001 with the flow's synthesis
+settings. The top's come from the floorplan of its latest placement, which has
+the row-first drain merge and the routed tile's views. If L or the netlists
+change, the scripts give new figures, and this section should follow them.
 
-*Tile core.* At L = 2 the tile has about 2,100 flops: 704 in the accumulators,
-704 in the hold registers, 176 in the drain register and about 520 in P1 to P3.
-The scan swap grows each from DFFHQNx1 (0.2916 um2) to SDFHx1 (0.3645 um2),
-which adds about 150 um2. With 26,000 cells at about 0.1 um2 each, the tile
-needs about 2,750 um2 of cells. At 62% that is a core of about 4,440 um2, which
-at 2:1 is about 94 x 47 um. Leaving out the scan growth would have put the
-placed tile near 66%.
+*Tile core.* The tile netlist has 12,838 cells and 3,105 flops. Of the flops,
+1,056 are in the accumulators (four slots of 88 bits for each of the three
+right-hand sides), 1,056 in the hold registers, 264 in the drain register and
+729 in P1 to P3 and the beat control. The scan swap grows each flop from
+DFFHQNx1 (0.2916 um2) to SDFHx1 (0.3645 um2), which adds 226 um2 to the
+2,137 um2 of cells. The core is sized for the resulting 2,364 um2, and at 62%
+it needs 3,812 um2. At 2:1 that rounds to 161 rows of 1,625 sites, a core of
+87.750 x 43.470 um. One row and four sites of margin on each side give a tile
+of 88.182 x 44.010 um. Leaving out the scan growth would have put the tile at
+about 69% after the swap, before any repair. The routed tile stands at 69%
+with 15,952 cells, 1,743 of them hold buffers (runs/003).
 
 *Spine width.* The busiest section of the spine is just above the south tile
-row. At L = 2 it carries about 710 signals: 448 lane bits for the 14 tiles
-above, 69 broadcast and beat-control bits, 176 drain bits and about 16 drain
-command bits. At L = 3 it carries about 830. The vertical layers M3, M5 and M7
-(pitches 36, 48 and 64 nm) give about 64 tracks per micron of spine, of which
-about 40 are usable after the router's layer adjustment and pin access. That
-asks for 18 um at L = 2 and 21 um at L = 3. The spine is made 20 um wide at
-L = 2 and 22 um at L = 3 to leave room for the spine's repeaters and register
-stage.
+row. It carries 846 signals at L = 3:
 
-*Die.* Two 94 um tiles and a 20 um spine give a width of about 208 um. Eight
-47 um tile rows, seven 3 um channels and two strips of about 10 um give a
-height of about 417 um, close to 1:2.
+* 462 lane and drain-select bits, 33 for each of the 14 tiles above,
+* 104 shared bits, which are the 96-bit broadcast, five beat-control bits, the
+  two drain-slot bits and scan enable,
+* 264 drain bits, one bus because the drain merge ORs each row's two tiles
+  before it chains up the spine,
+* 16 scan bits, because each column's four chains pass up the spine and come
+  back.
+
+The vertical layers M3, M5 and M7 (pitches 36, 48 and 64 nm) give 27.8, 20.8
+and 15.6 tracks per micron of spine. M3 is counted at 60%, because the spine's
+own cells take about two fifths of it for pins and rail vias. The kit's global
+routing adjustment of 25% leaves 39.8 usable tracks per micron. With a margin
+of 1.1 for detours and repeaters, the routes need 23.36 um. The logic that is
+not held in a strip comes to 2,367 um2 with scan flops, and at the placement
+density of 60% along the eight tile rows it adds 10.74 um. The spine is
+therefore 34.128 um wide, rounded up to two sites. In a trial placement with a
+narrower spine the global route overflowed by 3,800 tracks at 26.6 um and by
+452 tracks at 29.8 um (runs/002).
+
+*Channels.* Routes that spill from the spine into the free M7 band over a
+column turn on M4 and M6 in the channels. The two 15 um bands hold about 176
+usable M7 tracks each, which gives about 50 turns for each of the seven
+channels. M4 and M6 together give 27.3 usable tracks per micron, so a channel
+needs 1.84 um. The tile pitch is then rounded up to the 0.192 um grid on which
+tile pins land on both M4 and M6 tracks, which makes each channel 1.878 um.
+
+*Strips.* The strips are sized at 30% utilization, half the placement density,
+because the placed cells come to about twice the synthesized area with port
+buffers and repair. The south strip needs 5.8 um for its 367 um2 of cells, but
+the 164 west pins need 10.0 um of edge below the tile columns, so it is 9.18 um
+high. The north strip is 16.47 um high for its 1,036 um2 of cells.
+
+*Die.* Two 88.182 um tiles, the 34.128 um spine and a 1.08 um core margin on
+each side give a width of 212.652 um. The core margins, the two strips, a
+2 um tap halo on each side of the tile array, eight tile rows and seven
+channels give a height of 397.170 um. The ratio is 1:1.87.
 
 *Drop.* An estimate at the expected 1.3 to 1.6 W/mm2 gives about 2.2% to 2.7%
 of drop in the top with one source point per bump at a 50 um pitch, which is
 over the top's 2.0% share. The drop in a strap mesh between feed points grows
 about as the square of their spacing, so a 40 um pitch scales it by 0.64, to
 about 1.4% to 1.7%. Spreading each bump's feed over the straps under its pad
-removes the crowding at a single point and lowers it further. The sign-off drop
-run on the routed top decides.
+removes the crowding at a single point and lowers it further. The routed
+tile's sign-off run (runs/003) reported 0.41% of drop inside the tile, well
+within its share, and 8.63 mW, which is about 2.2 W/mm2 over the tile and above
+the range that this estimate assumes. The sign-off drop run on the routed top
+decides.
 
 
 Timing closure and Vt
@@ -545,8 +660,11 @@ The Python model ``model/cdo_model.py`` computes bit-exact results, and
 ``model/gen_cases.py`` writes the test cases into ``tests/cases/`` for the
 package's L. The self-checking testbench ``tb/cdo_tb.sv`` (top module
 ``cdo_tb``) reads those cases. You select a run with ``+test=NAME`` and
-optionally ``+seed=N``. Each run ends with BENCH PASS or BENCH FAIL, and the
-workload run also prints ``FIGURE site_cycles`` and ``FIGURE result_latency``.
+optionally ``+seed=N``. Each run ends with BENCH PASS or BENCH FAIL and prints
+the latency of every site it checks. The workload run also prints
+``FIGURE site_cycles`` and ``FIGURE result_latency``. The bench holds both
+resets low together at power-up for the time that the interface specification
+requires, and its monitor fails a run that does not.
 
 .. list-table::
    :header-rows: 1
@@ -584,3 +702,9 @@ workload run also prints ``FIGURE site_cycles`` and ``FIGURE result_latency``.
 Monitors in all runs check that no transfer completes while the logic behind
 a port is in reset, that handshake outputs change only just after their own
 clock's edge, and that each result row arrives once and in order.
+
+The netlists are checked by ``scripts/netlist_sim.py``. Its scan shift run
+passes patterns through every chain. Its four-state run starts each level from
+unknown values and fails if an output is unknown once the level has been
+flushed. The top is flushed by the power-up reset and the tile by holding its
+beat and drain inputs low.
