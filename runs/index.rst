@@ -15,6 +15,9 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 4    cdo_tile   placement         -3.2    -3.2      n/a     n/a       n/a   2,473      RHS_LANES = 3, M6 pins under straps
 5    cdo_tile   placement         -11.6   -12.6     +30.2   n/a       n/a   2,482      RHS_LANES = 3, pins clear of straps
 6    cdo_top    placement         -244    -6,596    +29.5   29,700    n/a   n/a        rough tile abstract, pairwise drain merge
+7    cdo_tile   route, final      +36.1   0         +7.8    0         0     2,629      extracted; sign-off layout checks pass
+8    cdo_top    placement         -250.5  -1,044    n/a     25,241    n/a   n/a        routed tile views, baseline RTL (r0)
+9    cdo_top    placement         -41.5   -139      n/a     2         n/a   n/a        row-first drain merge, 3 converter stages (r6)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records
@@ -22,3 +25,5 @@ Records
 
 - 001_first_synthesis.rst: first synthesis cell counts and the choice of RHS_LANES
 - 002_top_first_placement.rst: the spine overflow and the drain merge order
+- 003_tile_route_signoff.rst: cdo_tile routed to GDS and its first whole sign-off run
+- 004_top_placement_timing.rst: closing the top's placed timing by RTL changes
