@@ -1,5 +1,5 @@
 cdo_top placement: drain merge order, converter depth and the port buffers
-=========================================================================
+==========================================================================
 
 Each run was synthesis and placement of the top with the routed tile's views,
 then a global route and timing pass in a scratch session. WNS and TNS are at

@@ -18,6 +18,7 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 7    cdo_tile   route, final      +36.1   0         +7.8    0         0     2,629      extracted; sign-off layout checks pass
 8    cdo_top    placement         -250.5  -1,044    n/a     25,241    n/a   n/a        routed tile views, baseline RTL (r0)
 9    cdo_top    placement         -41.5   -139      n/a     2         n/a   n/a        row-first drain merge, 3 converter stages (r6)
+10   cdo_tile   sign-off, whole   +45.1   0         +6.7    0         0     2,629      SIGNOFF PASS, recorded (signoff/cdo_tile_whole.txt)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records
