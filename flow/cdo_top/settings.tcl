@@ -82,16 +82,23 @@ set clock_tree_ports {reg_clk}
 
 # Setup and hold are repaired at both corners in one session. The tiles count with the insertion delay of
 # their timing views, so the skew bound holds between the top's registers and those inside the tiles.
+# Sign-off read setup 11 ps and hold 5 ps worse than the flow's own extraction, hence the margins.
 set repair_corners {SS FF}
 set clock_wire_layer M7
 set clock_max_skew 25
-set setup_margin 10
-set hold_margin 10
+set setup_margin 20
+set hold_margin 15
+
+# Hold repair may use the kit's hold buffers, which the platform keeps out of mapping. Each link and vector
+# input needs about 80 ps of hold at SS, because the port delays count from the mean arrival of a 600 ps tree
+# and the early and late derates on it take no common-path credit.
+set hold_cells {*/HB*_ASAP7_75t_*}
 
 # Routing
-# Detailed routing starts only if setup at global route is within the floor.
+# Detailed routing starts only if setup at global route is within the floor. On this top the extracted
+# layout read 16 to 23 ps better than the global routes, so a small miss there still ends with slack.
 set route_adjustment 0.25
-set route_slack_floor -50
+set route_slack_floor -15
 
 # Tile views for the hand-off views
 # The typical view is read only where the top's own typical timing view is written.

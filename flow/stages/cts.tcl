@@ -2,6 +2,8 @@
 
 set stage cts
 source flow/stages/corners.tcl
+source flow/stages/port_registers.tcl
+source flow/stages/port_buffers.tcl
 
 # Read the placement and constraints
 read_db $level_dir/place/$level.odb
@@ -12,9 +14,21 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 run_router_hook
 
+# Run the level hook
+# A level may lay out its own clock trunk here and name the nets that the trees start from.
+set clock_tree_nets {}
+if {[file exists flow/$level/cts_pre.tcl]} {
+    source flow/$level/cts_pre.tcl
+}
+
 # Build the tree
-clock_tree_synthesis -max_skew $clock_max_skew
-report_clock_latency > $stage_dir/latency.rpt
+# Blocks count with the insertion delay of their timing views, so the tree is balanced to their own registers.
+set tree_options {}
+if {[llength $clock_tree_nets]} {
+    lappend tree_options -clk_nets $clock_tree_nets
+}
+clock_tree_synthesis -max_skew $clock_max_skew {*}$tree_options
+report_clock_latency -include_internal_latency > $stage_dir/latency.rpt
 
 # Budget the ports against the tree
 # The constraints are read again once the tree stands, so that port delays count from the mean clock arrival.
@@ -23,12 +37,18 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage_timing tree
+report_port_registers tree
 
 # Repair setup and hold at every corner
 # Scan enable is left free here so that hold is also repaired on the shift paths between chained flops.
+# A level may free delay cells for the repair, once the tree is built from the usual cells.
+if {[info exists hold_cells]} {
+    unset_dont_use [get_lib_cells $hold_cells]
+}
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
+buffer_bare_ports
 
 # Legalize
 detailed_placement
@@ -37,6 +57,7 @@ check_placement
 # Report timing
 estimate_parasitics -placement
 report_stage_timing repaired
+report_port_registers repaired
 
 # Save the tree
 write_db $stage_dir/$level.odb

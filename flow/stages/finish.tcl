@@ -2,6 +2,7 @@
 
 set stage final
 source flow/stages/corners.tcl
+source flow/stages/port_registers.tcl
 
 # Read the route and constraints
 read_db $level_dir/route/$level.odb
@@ -28,5 +29,6 @@ read_spef $stage_dir/$level.spef
 
 # Report timing on the extracted wires
 report_stage_timing extracted
+report_port_registers extracted
 report_clock_min_period
 report_wire_length -summary
