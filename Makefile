@@ -64,13 +64,14 @@ $(TOP)/synth/synth.v: $(TOP)/synth/inputs.sha
 # gets its floorplan script written from the synthesized netlist first.
 FLOW_COMMON := flow/platform.tcl flow/stages/common.tcl $(wildcard flow/scan/*.tcl)
 cdo_top_LAYOUT_DEPS := $(TILE_VIEWS)
+cdo_top_GDS_DEPS := $(TILE)/final/cdo_tile.gds
 
 # The stages from the clock tree on time every repair corner in one session, and run the router's own
 # settings for the stage from ROUTER_HOOKS.
 ROUTER_HOOKS ?= tools/hooks
 PYTHON_EXE ?= python3
 export ROUTER_HOOKS
-FLOW_CORNERS := flow/platform.tcl flow/stages/corners.tcl $(wildcard $(ROUTER_HOOKS)/*.tcl)
+FLOW_CORNERS := flow/platform.tcl flow/stages/corners.tcl flow/stages/port_registers.tcl flow/stages/port_buffers.tcl $(wildcard $(ROUTER_HOOKS)/*.tcl)
 
 define layout_level
 $(1)-floorplan: $(BUILD)/$(1)/floorplan/$(1).odb
@@ -128,7 +129,7 @@ $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/inputs.sha
 	@echo "== final layout of $(1) (log $$(@D)/final.log)"
 	LEVEL=$(1) $(ROUTER_CMD) flow/stages/finish.tcl 2>&1 | tee $$(@D)/final.log
 
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb flow/stream.py flow/platform.tcl flow/$(1)/settings.tcl
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb flow/stream.py flow/platform.tcl flow/$(1)/settings.tcl $$($(1)_GDS_DEPS)
 	@echo "== GDS of $(1) (log $$(@D)/stream.log)"
 	$(PYTHON_EXE) flow/stream.py $(1) 2>&1 | tee $$(@D)/stream.log
 
@@ -194,6 +195,33 @@ $(TILE)/handoff/cdo_tile.v: $(TILE)/handoff/inputs.sha
 
 $(TILE)/handoff/cdo_tile_%.spef: $(TILE)/handoff/inputs.sha
 	cp $(TILE)/final/cdo_tile.spef $@
+
+# Hand-off views of the routed top
+# These follow the tile's rules above, from the same stages.
+TOP_HANDOFF := $(addprefix $(TOP)/handoff/cdo_top,.lef .sdc .v _SS.lib _TT.lib _FF.lib _SS.spef _TT.spef _FF.spef)
+top-handoff: $(TOP_HANDOFF)
+.PHONY: top-handoff
+
+$(TOP)/handoff/inputs.sha: $(TOP)/final/cdo_top.odb constraints/cdo_top/func.sdc flow/stages/handoff.tcl \
+    flow/stages/handoff_model.tcl $(FLOW_COMMON) $(TILE_VIEWS) FORCE
+	$(call stamp,$(TOP)/final/cdo_top.v $(TOP)/final/cdo_top.spef $(filter-out FORCE,$^),$(ROUTER_CMD))
+
+$(TOP)/handoff/model.sdc: $(TOP)/handoff/inputs.sha
+	grep -v '^set_driving_cell' constraints/cdo_top/func.sdc > $@
+
+$(TOP)/handoff/cdo_top.lef $(TOP)/handoff/cdo_top.sdc &: $(TOP)/handoff/inputs.sha
+	@echo "== hand-off abstract and constraints of cdo_top"
+	LEVEL=cdo_top $(ROUTER_CMD) flow/stages/handoff.tcl 2>&1 | tee $(@D)/handoff.log
+
+$(TOP)/handoff/cdo_top_%.lib: $(TOP)/handoff/model.sdc
+	@echo "== hand-off timing view of cdo_top at $*"
+	LEVEL=cdo_top CORNER=$* $(ROUTER_CMD) flow/stages/handoff_model.tcl 2>&1 | tee $(@D)/lib_$*.log
+
+$(TOP)/handoff/cdo_top.v: $(TOP)/handoff/inputs.sha
+	cp $(TOP)/final/cdo_top.v $@
+
+$(TOP)/handoff/cdo_top_%.spef: $(TOP)/handoff/inputs.sha
+	cp $(TOP)/final/cdo_top.spef $@
 
 # Equivalence of the tile's netlists with its RTL
 # The placed netlist has stitched chains, so it is proved with scan_en low and without the scan outputs.
@@ -264,6 +292,13 @@ check-floorplan: $(TILE)/checks/floorplan.passed
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 .PHONY: ci
+
+# Sign-off
+# Every level from its RTL to GDS, the whole sign-off run of each, and the project's own checks. It runs every step
+# and fails if any failed; only a SIGNOFF PASS of both levels and passing checks sign the engine off.
+signoff:
+	THREADS=$(THREADS) bash scripts/signoff.sh
+.PHONY: signoff
 
 # Continuous integration flow
 ci-flow: $(TILE)/synth/synth.v $(TILE)/place/cdo_tile.odb checks check-floorplan equivalence
@@ -353,4 +388,141 @@ $(TOP)/four_state/passed: $(TOP)/four_state/inputs.sha
 	        --netlist $(TILE_SIM_NETLIST) --source rtl/cdo_pkg.sv --bench tests/four_state/cdo_top_tb.sv \
 	        --work $(@D)/$$stage 2>&1 | tee $(@D)/$$stage.log; \
 	done
+	touch $@
+
+# Project sign-off scripts
+# These measure what the sign-off command leaves to the project: the Vt mix and typical leakage, the top's
+# outline and pins, the clock arrival at the port registers and flat timing across the hierarchy. Each one first
+# runs its generated cases from tests/cases, where the good case must pass and the bad case must fail with
+# every line of its expected.txt. A check reads the latest layout that exists and never rebuilds it.
+OPENROAD_CMD := openroad -exit -no_splash -no_init -threads $(THREADS)
+STA_CMD := sta -exit -no_splash -no_init -threads $(THREADS)
+latest_def = $(or $(firstword $(foreach stage,$(2),$(wildcard $(BUILD)/$(1)/$(stage)/$(1).def))),$(BUILD)/$(1)/$(lastword $(2))/$(1).def)
+.PHONY: vt-leakage-cdo_tile vt-leakage-cdo_top check-floorplan-cdo_top port-clocks-cdo_tile port-clocks-cdo_top flat-timing
+
+# Run a bad case, which must end with status 1 and print every expected line
+define expect_failure
+	if $(1) > $(2) 2>&1; then cat $(2); echo "the bad case passed"; exit 1; else status=$$?; fi; \
+	cat $(2); \
+	if [ $$status -ne 1 ]; then echo "the bad case could not run (status $$status)"; exit 1; fi; \
+	while read -r line; do grep -qF -- "$$line" $(2) || { echo "the bad case did not print: $$line"; exit 1; }; done < $(3); \
+	echo "the bad case failed as expected"
+endef
+
+# Vt mix and typical leakage
+# The top adds its tiles' leakage from the tile's own result, so the tile runs first.
+VT_STAGES := final route cts place
+cdo_top_VT_DEPS := $(TILE)/vt_leakage/passed
+cdo_top_VT_FILES := $(TILE)/vt_leakage/result.tcl $(TILE)/views/cdo_tile.lef $(TILE)/views/cdo_tile_TT.lib
+
+define vt_leakage_level
+vt-leakage-$(1): $(BUILD)/$(1)/vt_leakage/passed
+
+$(BUILD)/$(1)/vt_leakage/inputs.sha: scripts/vt_leakage.tcl flow/platform.tcl flow/$(1)/settings.tcl \
+    tests/cases/vt_leakage_bad/make_case.py tests/cases/vt_leakage_bad/expected.txt $$($(1)_VT_DEPS) FORCE
+	$$(call stamp,$$(wildcard $$(call latest_def,$(1),$(VT_STAGES)) $$($(1)_VT_FILES)) $$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/vt_leakage/passed: $(BUILD)/$(1)/vt_leakage/inputs.sha
+	@echo "== Vt mix check on the cases of tests/cases/vt_leakage_bad"
+	rm -f $$@
+	python3 tests/cases/vt_leakage_bad/make_case.py $$(@D)/case
+	LEVEL=cdo_tile VT_DEF=$$(@D)/case/good/tile.def VT_OUT=$$(@D)/case/good \
+	    $(OPENROAD_CMD) scripts/vt_leakage.tcl > $$(@D)/case/good.log 2>&1 || { cat $$(@D)/case/good.log; exit 1; }
+	$$(call expect_failure,LEVEL=cdo_tile VT_DEF=$$(@D)/case/bad/tile.def VT_OUT=$$(@D)/case/bad \
+	    $(OPENROAD_CMD) scripts/vt_leakage.tcl,$$(@D)/case/bad.log,tests/cases/vt_leakage_bad/expected.txt)
+	@echo "== Vt mix and typical leakage of $(1) (log $$(@D)/vt_leakage.log)"
+	LEVEL=$(1) $(OPENROAD_CMD) scripts/vt_leakage.tcl 2>&1 | tee $$(@D)/vt_leakage.log
+	touch $$@
+endef
+$(foreach level,cdo_tile cdo_top,$(eval $(call vt_leakage_level,$(level))))
+
+# Top outline, tile array and pins
+TOP_FLOORPLAN_DEF ?= $(call latest_def,cdo_top,final route cts place)
+check-floorplan-cdo_top: $(TOP)/checks/top_floorplan.passed
+
+$(TOP)/checks/top_floorplan.sha: scripts/check_top_floorplan.py scripts/check_floorplan.py flow/platform.tcl \
+    flow/cdo_top/settings.tcl tests/cases/top_floorplan_bad/make_case.py tests/cases/top_floorplan_bad/expected.txt FORCE
+	$(call stamp,$(wildcard $(TOP_FLOORPLAN_DEF) $(TILE)/views/cdo_tile.lef) $(filter-out FORCE,$^))
+
+$(TOP)/checks/top_floorplan.passed: $(TOP)/checks/top_floorplan.sha
+	@echo "== top floorplan check on the cases of tests/cases/top_floorplan_bad"
+	rm -f $@
+	python3 tests/cases/top_floorplan_bad/make_case.py $(@D)/top_floorplan_case
+	python3 scripts/check_top_floorplan.py --settings flow/cdo_top/settings.tcl --placed $(@D)/top_floorplan_case/good/top.def \
+	    > $(@D)/top_floorplan_case/good.log || { cat $(@D)/top_floorplan_case/good.log; exit 1; }
+	$(call expect_failure,python3 scripts/check_top_floorplan.py --settings flow/cdo_top/settings.tcl \
+	    --placed $(@D)/top_floorplan_case/bad/top.def,$(@D)/top_floorplan_case/bad.log,tests/cases/top_floorplan_bad/expected.txt)
+	@echo "== outline, tile array and pins of $(TOP_FLOORPLAN_DEF) (log $(@D)/top_floorplan.log)"
+	python3 scripts/check_top_floorplan.py --settings flow/cdo_top/settings.tcl --placed $(TOP_FLOORPLAN_DEF) 2>&1 \
+	    | tee $(@D)/top_floorplan.log
+	touch $@
+
+# Clock arrival at the port registers, one corner a session
+PORT_CLOCK_CORNERS := SS FF
+cdo_top_CLOCK_FILES := $(TILE)/views/cdo_tile.lef $(TILE)/views/cdo_tile_SS.lib $(TILE)/views/cdo_tile_FF.lib
+
+define port_clocks_level
+port-clocks-$(1): $(BUILD)/$(1)/port_clocks/passed
+
+$(BUILD)/$(1)/port_clocks/inputs.sha: scripts/port_clocks.tcl flow/platform.tcl flow/$(1)/settings.tcl constraints/$(1)/func.sdc \
+    tests/cases/port_clocks_bad/make_case.py tests/cases/port_clocks_bad/expected.txt FORCE
+	$$(call stamp,$$(wildcard $$(call latest_def,$(1),final route cts) $(BUILD)/$(1)/final/$(1).spef $$($(1)_CLOCK_FILES)) \
+	    $$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/port_clocks/passed: $(BUILD)/$(1)/port_clocks/inputs.sha
+	@echo "== port register clock check on the cases of tests/cases/port_clocks_bad"
+	rm -f $$@
+	python3 tests/cases/port_clocks_bad/make_case.py $$(@D)/case
+	LEVEL=cdo_tile CORNER=SS CLOCK_DEF=$$(@D)/case/good/tile.def CLOCK_SDC=$$(@D)/case/good/func.sdc CLOCK_OUT=$$(@D)/case/good \
+	    $(OPENROAD_CMD) scripts/port_clocks.tcl > $$(@D)/case/good.log 2>&1 || { cat $$(@D)/case/good.log; exit 1; }
+	$$(call expect_failure,LEVEL=cdo_tile CORNER=SS CLOCK_DEF=$$(@D)/case/bad/tile.def CLOCK_SDC=$$(@D)/case/bad/func.sdc \
+	    CLOCK_OUT=$$(@D)/case/bad $(OPENROAD_CMD) scripts/port_clocks.tcl,$$(@D)/case/bad.log,tests/cases/port_clocks_bad/expected.txt)
+	status=0; \
+	for corner in $(PORT_CLOCK_CORNERS); do \
+	    echo "== clock arrival at the port registers of $(1) at $$$$corner (log $$(@D)/$$$$corner.log)"; \
+	    LEVEL=$(1) CORNER=$$$$corner $(OPENROAD_CMD) scripts/port_clocks.tcl 2>&1 | tee $$(@D)/$$$$corner.log || status=1; \
+	done; \
+	exit $$$$status
+	touch $$@
+endef
+$(foreach level,cdo_tile cdo_top,$(eval $(call port_clocks_level,$(level))))
+
+# Flat timing of the engine, one mode and corner a session
+# The top's routed netlist and parasitics are timed with every tile's own. A top that is only placed is timed
+# with FLAT_TOP_STAGE=place, on wires estimated from its placement.
+FLAT_TOP_STAGE ?= final
+FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
+FLAT := $(TOP)/flat_timing
+export FLAT_TOP_STAGE
+flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session).passed)
+
+$(FLAT)/inputs.sha: scripts/flat_timing.tcl flow/platform.tcl flow/cdo_top/settings.tcl $(wildcard constraints/cdo_top/*.sdc) \
+    tests/cases/flat_timing_bad/make_case.py tests/cases/flat_timing_bad/expected.txt FORCE
+	$(call stamp,$(wildcard $(addprefix $(TOP)/$(FLAT_TOP_STAGE)/cdo_top,.v .spef .def) \
+	    $(addprefix $(TILE)/handoff/cdo_tile,.v _SS.spef _FF.spef)) $(filter-out FORCE,$^),stage=$(FLAT_TOP_STAGE))
+
+flat_case = FLAT_TOP_STAGE=final FLAT_TOP_NETLIST=$(1)/cdo_top.v FLAT_TOP_SPEF=$(1)/cdo_top.spef \
+    FLAT_BLOCK_NETLIST=$(1)/cdo_tile.v FLAT_BLOCK_SPEF=$(1)/cdo_tile.spef FLAT_SDC=$(1)/func.sdc FLAT_OUT=$(1)/out CORNER=FF
+
+$(FLAT)/cases.passed: $(FLAT)/inputs.sha
+	@echo "== flat timing on the cases of tests/cases/flat_timing_bad"
+	rm -f $@
+	python3 tests/cases/flat_timing_bad/make_case.py $(@D)/case
+	$(call flat_case,$(@D)/case/good) $(STA_CMD) scripts/flat_timing.tcl > $(@D)/case/good.log 2>&1 \
+	    || { cat $(@D)/case/good.log; exit 1; }
+	$(call expect_failure,$(call flat_case,$(@D)/case/bad) $(STA_CMD) scripts/flat_timing.tcl,$(@D)/case/bad.log,tests/cases/flat_timing_bad/expected.txt)
+	touch $@
+
+$(FLAT)/estimate.done: $(FLAT)/inputs.sha
+	rm -f $@
+	if [ $(FLAT_TOP_STAGE) != final ]; then \
+	    echo "== wires of the $(FLAT_TOP_STAGE) cdo_top estimated from its placement (log $(@D)/estimate.log)"; \
+	    CORNER=SS FLAT_STEP=estimate $(OPENROAD_CMD) scripts/flat_timing.tcl 2>&1 | tee $(@D)/estimate.log; \
+	fi
+	touch $@
+
+$(FLAT)/%.passed: $(FLAT)/estimate.done $(FLAT)/cases.passed
+	@echo "== flat timing of the engine in $(word 1,$(subst _, ,$*)) mode at $(word 2,$(subst _, ,$*)) (log $(@D)/$*.log)"
+	rm -f $@
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(STA_CMD) scripts/flat_timing.tcl 2>&1 | tee $(@D)/$*.log
 	touch $@
