@@ -35,6 +35,42 @@ reason = "the top's own flops are swapped for scan flops and chained after place
 module = "cdo_clock_gate"
 reason = "the wrapper is the kit's integrated clock gate cell; a gated clock flattened into plain logic races the data in a zero-delay simulation"
 
+# Reserved read-data bits
+# STATUS uses bits 18:0 and SCALE bits 23:0 at RHS_LANES = 3, so bits 31:24 of every read are 0.
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]",
+         "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "reserved bits of the register read data, which read 0 in every register at RHS_LANES = 3"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset_reg.first_stage", "u_result_reset.first_stage"]
+reason = "the core reset pin, asynchronous, enters three-flop chains in the clk domain (core and result port) and in the reg_clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.first_stage"]
+reason = "the register-port reset pin, asynchronous, enters a three-flop chain in the reg_clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_q", "u_config.ack_q"]
+reason = "the four-phase request from the reg_clk side and the core's acknowledge back, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_write", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
+reason = "direction, address and write data are captured with the request and held until the core's acknowledge returns; the core reads them only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.core_rdata"]
+reason = "read data is held by the core from its acknowledge until the request falls; the register side loads it only after the synchronized acknowledge rises"
+
 # Supply feed points
 # Each bump, on a 40 um pitch for each rail, feeds the M9 straps under its 16 um pad at several points. The
 # points are those that the power grid script writes to build/cdo_top/floorplan/power_sources.toml, and
