@@ -19,6 +19,9 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 8    cdo_top    placement         -250.5  -1,044    n/a     25,241    n/a   n/a        routed tile views, baseline RTL (r0)
 9    cdo_top    placement         -41.5   -139      n/a     2         n/a   n/a        row-first drain merge, 3 converter stages (r6)
 10   cdo_tile   sign-off, whole   +45.1   0         +6.7    0         0     2,629      SIGNOFF PASS, recorded (signoff/cdo_tile_whole.txt)
+11   cdo_top    clock tree        -45.7   -162      +10.1   n/a       n/a   n/a        stock tree, 595 ps insertion
+12   cdo_top    route, final      +23.6   0         +8.2    8         0     3,211      trunk to mid-spine; layout sign-off passes
+13   cdo_top    sign-off, whole   +23.4   0         +5.1    10        0     3,211      FAIL: structure, crossings, record (005)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records
@@ -28,3 +31,6 @@ Records
 - 002_top_first_placement.rst: the spine overflow and the drain merge order
 - 003_tile_route_signoff.rst: cdo_tile routed to GDS and its first whole sign-off run
 - 004_top_placement_timing.rst: closing the top's placed timing by RTL changes
+- 005_top_route_signoff.rst: the top's clock trunk, route to GDS and first whole sign-off run
+
+Pictures: cdo_tile_placed.png, cdo_tile_final.png, cdo_top_placed.png, cdo_top_final.png.
