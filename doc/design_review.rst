@@ -99,11 +99,12 @@ another still planned. Results are recorded in runs/, not here.
        that one drain bus runs in it. Channels between tile rows stay at most
        10 um. A band of M7 over the inner 15 um of each column is kept free
        of straps, and each spine row is tapped.
-     - global route of the placed cdo_top (spine overflow), run: 2 tracks
-       of overflow with the row-first drain merge, against 29,700 with the
-       first, pairwise merge (runs/002 and the runs table). Sign-off of the
-       routed cdo_top (routing and tap items), planned.
-     - partly run
+     - global route of the placed cdo_top (spine overflow): 2 tracks with
+       the row-first drain merge against 29,700 with the first, pairwise merge
+       (runs/002, runs/004); the routed top's last global route left no
+       overflow in the spine, and sign-off's routing and tap items pass on it
+       (runs/005)
+     - run
    * - DR-07
      - At the expected 1.3 to 1.6 W/mm2, one feed point per bump at a 50 um
        pitch gives about 2.2% to 2.7% of static drop in the top, against its
@@ -112,8 +113,9 @@ another still planned. Results are recorded in runs/, not here.
      - Bumps on a 40 um pitch per rail, each modelled as several source
        points on the M9 straps under its pad. The split stays 1.0% in the
        tile and 2.0% in the top.
-     - signoff ir on cdo_top with bump sources
-     - planned
+     - signoff ir on cdo_top with bump sources: VDD 0.98%, VSS 1.67% of the
+       supply (runs/005)
+     - run
    * - DR-08
      - A clock trunk tapped in order from the base of the spine reached the
        north strip about 190 ps after the south strip at SS, against the
@@ -121,8 +123,10 @@ another still planned. Results are recorded in runs/, not here.
      - serious
      - The clk root wire runs to the middle of the spine, and a balanced tree
        with matched north and south arms feeds the tile rows and both strips.
-     - clock arrival report at port registers after the top's clock tree
-     - planned
+     - clock arrival report at port registers after the top's clock tree:
+       928 registers on clk within 16.5 ps at SS and 9.0 ps at FF, the south
+       strip's and the result FIFO's within 9 ps of each other (runs/005)
+     - run
    * - DR-09
      - At L = 3 the vector path could not keep up. A two-beat vector FIFO
        holds one column, so at N = 24 a column took 3 cycles instead of 2,
@@ -151,8 +155,9 @@ another still planned. Results are recorded in runs/, not here.
      - The top's tree is balanced to the tiles' internal registers using the
        insertion delay in the tile's timing views, and the tile boundary has
        a hold budget.
-     - flat timing at FF across the hierarchy
-     - planned
+     - flat timing at FF across the hierarchy: worst hold from the lane and
+       broadcast registers into a tile +41.0 ps (runs/006)
+     - run
    * - DR-12
      - The locked cell counts are twice the estimates, and the size check
        allows 1.5 times the locked count, so a tile of up to 78,000

@@ -22,6 +22,7 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 11   cdo_top    clock tree        -45.7   -162      +10.1   n/a       n/a   n/a        stock tree, 595 ps insertion
 12   cdo_top    route, final      +23.6   0         +8.2    8         0     3,211      trunk to mid-spine; layout sign-off passes
 13   cdo_top    sign-off, whole   +23.4   0         +5.1    10        0     3,211      FAIL: structure, crossings, record (005)
+14   engine     flat timing       +30.8   0         +1.0    n/a       n/a   n/a        func SS setup, FF hold; all modes pass (006)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records
@@ -32,5 +33,6 @@ Records
 - 003_tile_route_signoff.rst: cdo_tile routed to GDS and its first whole sign-off run
 - 004_top_placement_timing.rst: closing the top's placed timing by RTL changes
 - 005_top_route_signoff.rst: the top's clock trunk, route to GDS and first whole sign-off run
+- 006_own_checks_flat_timing.rst: flat timing, threshold mix, leakage, outline and port clocks
 
 Pictures: cdo_tile_placed.png, cdo_tile_final.png, cdo_top_placed.png, cdo_top_final.png.
