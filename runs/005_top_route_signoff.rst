@@ -52,7 +52,10 @@ electrical, routing, drc, lvs, grid, ir and levels, and failed three:
 The reserved read-data bits were then allowed as constant outputs and the
 crossings listed by scheme (two reset chains' pins, two synchronizers, and the
 held register data as qualified data); structure and crossings then passed on
-the same layout. The DRC alone took 105 minutes at four cores.
+the same layout, and a second whole run on it, with --record, gave SIGNOFF PASS
+with 29 checks passing (run 15 of the table; excerpt in
+signoff/cdo_top_whole.txt). The DRC alone took 105 minutes at four cores and
+37 at fourteen. An early run on the placed top passed its tap items.
 
 Open: sign-off reads hold 4 to 5 ps worse than the flow's own extraction, so
 +5 ps at FF is thin; the bump feed points are copied into the sign-off

@@ -69,3 +69,15 @@ cdo_tile  FF      135.0 ps      7.3 ps        4.5 ps
 cdo_top   SS      558.8 ps      15.8 ps       10.7 ps
 cdo_top   FF      318.3 ps      8.9 ps        4.5 ps
 ========= ======= ============= ============= =================
+
+Scan shift and four-state runs
+------------------------------
+
+`make scan-shift four-state` on the final netlists: the top's 12 chains
+(53,794 flops; chains 0 to 7 of 6,208 to 6,216 flops through eight tiles each,
+chains 8 to 10 of 1,348 flops and chain 11 of 70 on reg_clk) and the tile's
+four chains (777, 776, 776, 776) each shift a seeded pattern out after exactly
+their length with the polarity traced from the netlist, and every flop holds
+its bit. From an unknown start no control output of either level is unknown
+after reset, on the synthesized and the final netlists. The top's scan run
+took 21 s of simulation.

@@ -23,6 +23,7 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 12   cdo_top    route, final      +23.6   0         +8.2    8         0     3,211      trunk to mid-spine; layout sign-off passes
 13   cdo_top    sign-off, whole   +23.4   0         +5.1    10        0     3,211      FAIL: structure, crossings, record (005)
 14   engine     flat timing       +30.8   0         +1.0    n/a       n/a   n/a        func SS setup, FF hold; all modes pass (006)
+15   cdo_top    sign-off, whole   +23.4   0         +5.1    0         0     3,211      SIGNOFF PASS, recorded (signoff/cdo_top_whole.txt)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records
