@@ -321,8 +321,9 @@ Result loop
 -----------
 
 The collector reads rows out of the tiles in order, at most one read per cycle,
-for rows 0 to N - 1 of the oldest complete site. It never reads rows N and
-above. It keeps one credit counter over its whole loop. A credit is taken when
+for rows 0 to N - 1 of each site in turn, and reads a slot's rows as soon as
+that slot's hold registers have been written, without waiting for the site's
+last beat. It never reads rows N and above. It keeps one credit counter over its whole loop. A credit is taken when
 a read is issued and returned when the row's last result beat is taken at the
 port, and reads are issued only while credits remain. The loop holds 9 rows
 (``LOOP_ROWS``): the issue register, the tile's command register, P5, P6, the
@@ -674,10 +675,14 @@ requires, and its monitor fails a run that does not.
      - What it drives
    * - workload
      - six sites at N = 64 with both sources always valid and res_ready high,
-       for the two figures and the activity used for power
+       for the two figures and the activity used for power, then an N = 64
+       site whose upper rows wait, with res_ready low, while an N = 24 site
+       completes
    * - sizes
      - back-to-back sites at N = 64, 24, 64, 33, 48 and 25, with SIZE and
-       SCALE written during each site for the next
+       SCALE written during each site for the next, and the link paused before
+       the last beat of each slot, so that each slot's first row must appear
+       exactly ten cycles after that beat
    * - three_live
      - the same sites with res_ready held low so that three sites are live
    * - backpressure
@@ -701,7 +706,10 @@ requires, and its monitor fails a run that does not.
 
 Monitors in all runs check that no transfer completes while the logic behind
 a port is in reset, that handshake outputs change only just after their own
-clock's edge, and that each result row arrives once and in order.
+clock's edge, that reg_rdata holds while reg_ack is high, and that each
+result row arrives once and in order, no earlier than ten cycles after its
+slot's last link beat, and without a gap while res_ready is high and a written
+row is due.
 
 The netlists are checked by ``scripts/netlist_sim.py``. Its scan shift run
 passes patterns through every chain. Its four-state run starts each level from
