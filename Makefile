@@ -62,7 +62,7 @@ $(TOP)/synth/synth.v: $(TOP)/synth/inputs.sha
 # Each stage starts from the database that the stage before it saved, and saves its own as .odb and DEF.
 # A level's settings, floorplan and hooks live in flow/LEVEL/. A level whose folder holds floorplan.py
 # gets its floorplan script written from the synthesized netlist first.
-FLOW_COMMON := flow/platform.tcl flow/stages/common.tcl $(wildcard flow/scan/*.tcl)
+FLOW_COMMON := flow/platform.tcl flow/stages/level.tcl flow/stages/common.tcl $(wildcard flow/scan/*.tcl)
 cdo_top_LAYOUT_DEPS := $(TILE_VIEWS)
 cdo_top_GDS_DEPS := $(TILE)/final/cdo_tile.gds
 
@@ -71,7 +71,7 @@ cdo_top_GDS_DEPS := $(TILE)/final/cdo_tile.gds
 ROUTER_HOOKS ?= tools/hooks
 PYTHON_EXE ?= python3
 export ROUTER_HOOKS
-FLOW_CORNERS := flow/platform.tcl flow/stages/corners.tcl flow/stages/port_registers.tcl flow/stages/port_buffers.tcl $(wildcard $(ROUTER_HOOKS)/*.tcl)
+FLOW_CORNERS := flow/platform.tcl flow/stages/level.tcl flow/stages/corners.tcl flow/stages/port_registers.tcl flow/stages/port_buffers.tcl $(wildcard $(ROUTER_HOOKS)/*.tcl)
 
 define layout_level
 $(1)-floorplan: $(BUILD)/$(1)/floorplan/$(1).odb

@@ -1,13 +1,7 @@
 # Stage set-up
 
 # Read the level, folders and settings
-set level $::env(LEVEL)
-set level_dir build/$level
-set stage_dir $level_dir/$stage
-file mkdir $stage_dir
-source flow/platform.tcl
-set block_lefs {}
-source flow/$level/settings.tcl
+source flow/stages/level.tcl
 puts "$stage: $level"
 
 # Read Liberty at the stage's corner

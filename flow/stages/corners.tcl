@@ -1,13 +1,7 @@
 # Stage set-up at several corners
 
 # Read the level, folders and settings
-set level $::env(LEVEL)
-set level_dir build/$level
-set stage_dir $level_dir/$stage
-file mkdir $stage_dir
-source flow/platform.tcl
-set block_lefs {}
-source flow/$level/settings.tcl
+source flow/stages/level.tcl
 puts "$stage: $level at corners $repair_corners"
 
 # Read Liberty at each repair corner

@@ -1,0 +1,10 @@
+# Level set-up
+
+# Read the level, folders and settings
+set level $::env(LEVEL)
+set level_dir build/$level
+set stage_dir $level_dir/$stage
+file mkdir $stage_dir
+source flow/platform.tcl
+set block_lefs {}
+source flow/$level/settings.tcl
