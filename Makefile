@@ -149,10 +149,12 @@ tile-views: $(TILE_VIEWS)
 ifeq ($(TILE_VIEW_STAGE),final)
 $(TILE)/views/cdo_tile.lef: $(TILE)/handoff/cdo_tile.lef
 	@echo "== routed abstract of cdo_tile for the top"
+	@mkdir -p $(@D)
 	cp $< $@
 
 $(TILE)/views/cdo_tile_%.lib: $(TILE)/handoff/cdo_tile_%.lib
 	@echo "== routed timing view of cdo_tile at $* for the top"
+	@mkdir -p $(@D)
 	cp $< $@
 else
 $(TILE)/views/inputs.sha: $(TILE)/place/cdo_tile.odb constraints/cdo_tile/func.sdc flow/stages/abstract.tcl flow/stages/timing_model.tcl $(FLOW_COMMON) FORCE

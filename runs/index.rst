@@ -24,6 +24,7 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 13   cdo_top    sign-off, whole   +23.4   0         +5.1    10        0     3,211      FAIL: structure, crossings, record (005)
 14   engine     flat timing       +30.8   0         +1.0    n/a       n/a   n/a        func SS setup, FF hold; all modes pass (006)
 15   cdo_top    sign-off, whole   +23.4   0         +5.1    0         0     3,211      SIGNOFF PASS, recorded (signoff/cdo_top_whole.txt)
+16   cdo_tile   sign-off, whole   +45.1   0         +6.7    0         0     2,629      SIGNOFF PASS again with the final bench, recorded
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records
