@@ -172,58 +172,37 @@ $(TILE)/views/cdo_tile_%.lib: $(TILE)/views/views.sdc
 	LEVEL=cdo_tile CORNER=$* VIEW_STAGE=place $(ROUTER_CMD) flow/stages/timing_model.tcl 2>&1 | tee $(@D)/lib_$*.log
 endif
 
-# Hand-off views of the routed tile
-# The kit has one set of extraction rules, so the parasitics of every corner are the same extraction.
-TILE_HANDOFF := $(addprefix $(TILE)/handoff/cdo_tile,.lef .sdc .v _SS.lib _TT.lib _FF.lib _SS.spef _TT.spef _FF.spef)
-tile-handoff: $(TILE_HANDOFF)
+# Hand-off views of each routed level
+# The kit has one set of extraction rules, so the parasitics of every corner are the same extraction. The
+# timing views come from constraints without a driving cell, each in a session of its own.
+define handoff_level
+$(2)_HANDOFF := $$(addprefix $(BUILD)/$(1)/handoff/$(1),.lef .sdc .v _SS.lib _TT.lib _FF.lib _SS.spef _TT.spef _FF.spef)
+$(3): $$($(2)_HANDOFF)
+.PHONY: $(3)
 
-$(TILE)/handoff/inputs.sha: $(TILE)/final/cdo_tile.odb constraints/cdo_tile/func.sdc flow/stages/handoff.tcl \
-    flow/stages/handoff_model.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$(TILE)/final/cdo_tile.v $(TILE)/final/cdo_tile.spef $(filter-out FORCE,$^),$(ROUTER_CMD))
+$(BUILD)/$(1)/handoff/inputs.sha: $(BUILD)/$(1)/final/$(1).odb constraints/$(1)/func.sdc flow/stages/handoff.tcl \
+    flow/stages/handoff_model.tcl $(FLOW_COMMON) $$($(1)_LAYOUT_DEPS) FORCE
+	$$(call stamp,$(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef $$(filter-out FORCE,$$^),$(ROUTER_CMD))
 
-$(TILE)/handoff/model.sdc: $(TILE)/handoff/inputs.sha
-	grep -v '^set_driving_cell' constraints/cdo_tile/func.sdc > $@
+$(BUILD)/$(1)/handoff/model.sdc: $(BUILD)/$(1)/handoff/inputs.sha
+	grep -v '^set_driving_cell' constraints/$(1)/func.sdc > $$@
 
-$(TILE)/handoff/cdo_tile.lef $(TILE)/handoff/cdo_tile.sdc &: $(TILE)/handoff/inputs.sha
-	@echo "== hand-off abstract and constraints of cdo_tile"
-	LEVEL=cdo_tile $(ROUTER_CMD) flow/stages/handoff.tcl 2>&1 | tee $(@D)/handoff.log
+$(BUILD)/$(1)/handoff/$(1).lef $(BUILD)/$(1)/handoff/$(1).sdc &: $(BUILD)/$(1)/handoff/inputs.sha
+	@echo "== hand-off abstract and constraints of $(1)"
+	LEVEL=$(1) $(ROUTER_CMD) flow/stages/handoff.tcl 2>&1 | tee $$(@D)/handoff.log
 
-$(TILE)/handoff/cdo_tile_%.lib: $(TILE)/handoff/model.sdc
-	@echo "== hand-off timing view of cdo_tile at $*"
-	LEVEL=cdo_tile CORNER=$* $(ROUTER_CMD) flow/stages/handoff_model.tcl 2>&1 | tee $(@D)/lib_$*.log
+$(BUILD)/$(1)/handoff/$(1)_%.lib: $(BUILD)/$(1)/handoff/model.sdc
+	@echo "== hand-off timing view of $(1) at $$*"
+	LEVEL=$(1) CORNER=$$* $(ROUTER_CMD) flow/stages/handoff_model.tcl 2>&1 | tee $$(@D)/lib_$$*.log
 
-$(TILE)/handoff/cdo_tile.v: $(TILE)/handoff/inputs.sha
-	cp $(TILE)/final/cdo_tile.v $@
+$(BUILD)/$(1)/handoff/$(1).v: $(BUILD)/$(1)/handoff/inputs.sha
+	cp $(BUILD)/$(1)/final/$(1).v $$@
 
-$(TILE)/handoff/cdo_tile_%.spef: $(TILE)/handoff/inputs.sha
-	cp $(TILE)/final/cdo_tile.spef $@
-
-# Hand-off views of the routed top
-# These follow the tile's rules above, from the same stages.
-TOP_HANDOFF := $(addprefix $(TOP)/handoff/cdo_top,.lef .sdc .v _SS.lib _TT.lib _FF.lib _SS.spef _TT.spef _FF.spef)
-top-handoff: $(TOP_HANDOFF)
-.PHONY: top-handoff
-
-$(TOP)/handoff/inputs.sha: $(TOP)/final/cdo_top.odb constraints/cdo_top/func.sdc flow/stages/handoff.tcl \
-    flow/stages/handoff_model.tcl $(FLOW_COMMON) $(TILE_VIEWS) FORCE
-	$(call stamp,$(TOP)/final/cdo_top.v $(TOP)/final/cdo_top.spef $(filter-out FORCE,$^),$(ROUTER_CMD))
-
-$(TOP)/handoff/model.sdc: $(TOP)/handoff/inputs.sha
-	grep -v '^set_driving_cell' constraints/cdo_top/func.sdc > $@
-
-$(TOP)/handoff/cdo_top.lef $(TOP)/handoff/cdo_top.sdc &: $(TOP)/handoff/inputs.sha
-	@echo "== hand-off abstract and constraints of cdo_top"
-	LEVEL=cdo_top $(ROUTER_CMD) flow/stages/handoff.tcl 2>&1 | tee $(@D)/handoff.log
-
-$(TOP)/handoff/cdo_top_%.lib: $(TOP)/handoff/model.sdc
-	@echo "== hand-off timing view of cdo_top at $*"
-	LEVEL=cdo_top CORNER=$* $(ROUTER_CMD) flow/stages/handoff_model.tcl 2>&1 | tee $(@D)/lib_$*.log
-
-$(TOP)/handoff/cdo_top.v: $(TOP)/handoff/inputs.sha
-	cp $(TOP)/final/cdo_top.v $@
-
-$(TOP)/handoff/cdo_top_%.spef: $(TOP)/handoff/inputs.sha
-	cp $(TOP)/final/cdo_top.spef $@
+$(BUILD)/$(1)/handoff/$(1)_%.spef: $(BUILD)/$(1)/handoff/inputs.sha
+	cp $(BUILD)/$(1)/final/$(1).spef $$@
+endef
+$(eval $(call handoff_level,cdo_tile,TILE,tile-handoff))
+$(eval $(call handoff_level,cdo_top,TOP,top-handoff))
 
 # Equivalence of the tile's netlists with its RTL
 # The placed netlist has stitched chains, so it is proved with scan_en low and without the scan outputs.
