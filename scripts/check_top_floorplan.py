@@ -9,11 +9,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import LAYER_ORDER, def_sections, def_statements, on_edge, read_lef_cells, read_pins, read_tcl_variables
 
-# The die is stacked from the tile outline, the channels and the strips, and the spine widens it by about a
-# sixth, so 1:2 is held within 10%.
+# The outline is a 1:2 rectangle, held within the rounding of its sides to rows and sites.
 TARGETS = {
     "height_per_width": 2.0,
-    "outline_band": 0.10,
+    "outline_band": 0.005,
     "columns": 2,
     "rows": 8,
     "max_channel_um": 10.0,
@@ -76,7 +75,7 @@ def check_outline(die):
     ratio = height / width
     band = TARGETS["outline_band"]
     report(abs(ratio / TARGETS["height_per_width"] - 1) <= band,
-           f"die {width:.3f} x {height:.3f} um, 1:{ratio:.3f} (target 1:{TARGETS['height_per_width']:.0f} within {band:.0%})")
+           f"die {width:.3f} x {height:.3f} um, 1:{ratio:.3f} (target 1:{TARGETS['height_per_width']:.0f} within {band:.1%})")
 
 
 def check_tiles(die, placements, block_sizes):

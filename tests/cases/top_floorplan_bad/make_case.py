@@ -19,7 +19,7 @@ strip = 10.0
 settings = read_tcl_variables("flow/cdo_top/settings.tcl", ["block_lefs"])
 tile_width, tile_height = read_lef_sizes(settings["block_lefs"].split())["cdo_tile"]
 die_width = 2 * margin + 2 * tile_width + spine
-die_height = 2 * margin + 2 * strip + 8 * tile_height + 7 * channel
+stacked_height = 2 * margin + 2 * strip + 8 * tile_height + 7 * channel
 right_x = margin + tile_width + spine
 
 
@@ -27,7 +27,7 @@ def dbu(value):
     return round(value * units)
 
 
-def write_case(name, right_orient, west_result):
+def write_case(name, right_orient, west_result, die_height):
     # Place two columns of eight tiles and a few cells in the spine and strips
     components = []
     for index in range(16):
@@ -77,6 +77,8 @@ def write_case(name, right_orient, west_result):
           f"{', res_valid on the west edge' if west_result else ''}")
 
 
-# Write the good case and the bad one, whose right column is not mirrored and whose res_valid is on the west edge
-write_case("good", "FN", False)
-write_case("bad", "N", True)
+# Write the good case and the bad one
+# The good case's north strip takes the height left to a 1:2 outline. The bad case stops at the north tile row
+# and strip, its right column is not mirrored and its res_valid is on the west edge.
+write_case("good", "FN", False, 2 * die_width)
+write_case("bad", "N", True, stacked_height)
