@@ -32,6 +32,16 @@ set_design_rules -same_polarity
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Keep the nets that the floorplan counts on
+if {[info exists ::env(SYNTH_KEEP_NETS)]} {
+    set kept [get_nets $::env(SYNTH_KEEP_NETS)]
+    if {[llength $kept] == 0} {
+        error "synthesis: no net matches $::env(SYNTH_KEEP_NETS)"
+    }
+    puts "synthesis: keeping [llength $kept] nets of $::env(SYNTH_KEEP_NETS)"
+    set_dont_touch $kept
+}
+
 # Synthesize
 synthesize -stages $out_dir/stages
 report_results
