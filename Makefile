@@ -49,13 +49,17 @@ $(TILE)/synth/synth.v: $(TILE)/synth/inputs.sha
 	$(SYNTH_CMD) cdo_tile $(@D) constraints/cdo_tile/func.sdc $(TILE_RTL) 2>&1 | tee $(@D)/synth.log
 
 # The top takes the tile as a hardened block, through its slow-corner timing view.
+# The drain merge's row chain is kept, so that each row's two tiles are merged beside the row and one drain bus
+# runs up the spine. Left free, synthesis balanced the chain into a tree across rows.
+TOP_KEEP_NETS := u_drain_merge.chain*
+
 $(TOP)/synth/inputs.sha: $(TOP_RTL) constraints/cdo_top/func.sdc $(TILE)/views/cdo_tile_SS.lib tools/synth.tcl flow/platform.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(SYNTH_CMD) threads=$(THREADS))
+	$(call stamp,$(filter-out FORCE,$^),$(SYNTH_CMD) threads=$(THREADS) keep=$(TOP_KEEP_NETS))
 
 $(TOP)/synth/synth.v: $(TOP)/synth/inputs.sha
 	@echo "== synthesis of cdo_top (log $(@D)/synth.log)"
 	rm -rf $(@D)/stages
-	SYNTH_BLOCK_LIBS=$(TILE)/views/cdo_tile_SS.lib \
+	SYNTH_BLOCK_LIBS=$(TILE)/views/cdo_tile_SS.lib SYNTH_KEEP_NETS='$(TOP_KEEP_NETS)' \
 	    $(SYNTH_CMD) cdo_top $(@D) constraints/cdo_top/func.sdc $(TOP_RTL) 2>&1 | tee $(@D)/synth.log
 
 # Layout stages

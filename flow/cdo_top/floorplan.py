@@ -3,6 +3,7 @@
 import fnmatch
 import json
 import math
+import os
 import re
 import sys
 
@@ -102,6 +103,7 @@ row_height = site.getHeight() / dbu
 site_width = site.getWidth() / dbu
 spine_layers = tcl_list("spine_layers")
 spine_density = sum(tracks_per_um(name) * float(share) for name, share in zip(spine_layers[0::2], spine_layers[1::2]))
+
 route_width = spine_signals / spine_density * tcl_float("spine_margin")
 print(f"floorplan: {spine_density:.1f} usable tracks per um, {route_width:.2f} um of spine for routes")
 
@@ -129,13 +131,50 @@ if channel > 10.0:
 if channel > 2 * halo_y:
     sys.exit(f"floorplan: the tap halo of {halo_y} um leaves rows in channels of {channel:.2f} um")
 
+# Name each cell's unit
+# Synthesis keeps the unit in the names of registers and a few cells only. A cell without one joins a strip's
+# unit when every load that it drives is in that strip, so a unit's input logic goes with its registers.
+def unit_of(inst):
+    return re.split(r"[./]", inst.getName().lstrip("\\"), maxsplit=1)[0]
+
+
+def grow_cones(members):
+    unnamed = [inst for inst in block.getInsts()
+               if not inst.getMaster().isBlock() and re.fullmatch(r"_\d+_", unit_of(inst))]
+    changed = True
+    while changed:
+        changed = False
+        for inst in unnamed:
+            if inst.getName() in members:
+                continue
+            strips = set()
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if iterm.isOutputSignal() and net is not None:
+                    if net.getBTerms():
+                        strips.add("port")
+                    strips.update(members.get(load.getInst().getName()) for load in net.getITerms()
+                                  if load.isInputSignal() and load.getInst() != inst)
+            if len(strips) == 1 and None not in strips and "port" not in strips:
+                members[inst.getName()] = strips.pop()
+                changed = True
+    return members
+
+
+def unit_strips(names):
+    patterns = tcl_list(names)
+    return {inst.getName(): patterns[index + 1] for inst in block.getInsts() for index in range(0, len(patterns), 2)
+            if not inst.getMaster().isBlock() and fnmatch.fnmatch(unit_of(inst), patterns[index])}
+
+
+strip_of = grow_cones(unit_strips("strip_units"))
+held_of = grow_cones(unit_strips("held_units"))
+
 # Sum the cell area of each region
 # Every flop counts at its scan flop's area, since the swap comes after the floorplan.
 twin_of = dict(zip(tcl_list("scan_twin")[0::2], tcl_list("scan_twin")[1::2]))
-south_units = tcl_list("south_units")
-north_units = tcl_list("north_units")
 region_area = {"south": 0.0, "north": 0.0, "spine": 0.0}
-unit_area = {}
+cell_area = {}
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock():
@@ -143,31 +182,25 @@ for inst in block.getInsts():
     kind, _, flavor = master.getName().partition("_")
     if kind in twin_of:
         master = db.findMaster(f"{twin_of[kind]}_{flavor}")
-    unit = re.split(r"[./]", inst.getName().lstrip("\\"), maxsplit=1)[0]
-    if any(fnmatch.fnmatch(unit, pattern) for pattern in south_units):
-        region = "south"
-    elif any(fnmatch.fnmatch(unit, pattern) for pattern in north_units):
-        region = "north"
-    else:
-        region = "spine"
     area = master.getWidth() * master.getHeight() / dbu**2
-    region_area[region] += area
-    unit_area[unit] = unit_area.get(unit, 0.0) + area
+    region_area[strip_of.get(inst.getName(), "spine")] += area
+    cell_area[inst.getName()] = area
 print("floorplan: cell area with scan flops: " + ", ".join(f"{name} {area:.0f} um2" for name, area in region_area.items()))
 
 # Widen the spine for the logic that the placer keeps there
 # Only the held units stay in their strips. The rest settles along the spine, near the tiles' pins, so its
 # area at the placement density is added to the width for routes.
-held = dict(zip(tcl_list("held_units")[0::2], tcl_list("held_units")[1::2]))
-free_area = sum(region_area.values()) - sum(unit_area.get(unit, 0.0) for unit in held)
+def held_area(strips):
+    return sum(cell_area[name] for name, strip in held_of.items() if strip in strips)
+
+
+print("floorplan: held cells: " + ", ".join(
+    f"{strip} {sum(1 for value in held_of.values() if value == strip)} cells, {held_area((strip,)):.0f} um2"
+    for strip in ("south", "north")))
+free_area = sum(region_area.values()) - held_area(("south", "north"))
 logic_width = free_area / (rows * tile_pitch * tcl_float("place_density"))
 spine_width = snap_up(route_width + logic_width, 2 * site_width)
 print(f"floorplan: {free_area:.0f} um2 of free logic, {logic_width:.2f} um of spine for it, spine {spine_width:.3f} um")
-
-# Check that every spine row is long enough for taps
-spine_row = spine_width - 2 * halo_x
-if spine_row < 14.0:
-    sys.exit(f"floorplan: spine rows of {spine_row:.2f} um are shorter than 14 um")
 
 # Sort the ports by edge
 link_prefix = tcl("set link_prefix")
@@ -202,15 +235,38 @@ clearance = tcl_float("corner_clearance")
 west_span = clearance + len(west_ports) / slots_per_um(tcl_list("west_pin_layers"))
 south_height = snap_up(max(region_area["south"] / (core_width * utilization), west_span - margin), row_height)
 north_height = snap_up(region_area["north"] / (core_width * utilization), row_height)
-print(f"floorplan: south strip {south_height:.2f} um (west pins {west_span:.2f} um), north strip {north_height:.2f} um")
+print(f"floorplan: south strip {south_height:.2f} um (west pins {west_span:.2f} um), north strip at least {north_height:.2f} um")
 
 # Stack the strips and tile rows
 first_row = snap_up(margin + south_height + halo_y, pin_grid)
 array_top = first_row + (rows - 1) * tile_pitch + tile_height
-core_top = margin + snap_up(array_top + halo_y + north_height - margin, row_height)
+stacked_height = margin + snap_up(array_top + halo_y + north_height - margin, row_height) + margin
+
+# Make the outline 1:2
+# The north strip takes the height that the outline leaves above the tile array. If the stack is taller than
+# twice the width, the spine widens instead.
+if stacked_height > 2 * (core_width + 2 * margin):
+    spine_width = snap_up(stacked_height / 2 - 2 * margin - columns * tile_width, 2 * site_width)
+    core_width = columns * tile_width + spine_width
+    print(f"floorplan: spine widened to {spine_width:.3f} um for a 1:2 outline")
 die_width = core_width + 2 * margin
+core_top = margin + math.floor(round((2 * die_width - 2 * margin) / row_height, 6)) * row_height
 die_height = core_top + margin
-print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um, 1:{die_height / die_width:.2f}")
+north_height = core_top - array_top - halo_y
+print(f"floorplan: north strip {north_height:.2f} um, die {die_width:.3f} x {die_height:.3f} um, "
+      f"1:{die_height / die_width:.3f}, {die_width * die_height:.0f} um2")
+
+# Check that every spine row is long enough for taps
+spine_row = spine_width - 2 * halo_x
+if spine_row < 14.0:
+    sys.exit(f"floorplan: spine rows of {spine_row:.2f} um are shorter than 14 um")
+
+# Centre the north hold region on the spine
+# Held north units get a region as wide as their area needs at the strip utilization, so that they stay
+# near the spine's end and the result pins rather than spreading along the strip.
+edge_band = tcl_float("port_buffer_rows") * row_height
+north_hold = held_area(("north",)) / ((north_height - edge_band) * utilization)
+north_hold = min(core_width, snap_up(north_hold, 2 * site_width))
 
 # Make the rows and tracks here to read the pin tracks
 die_box = f"0 0 {die_width:.3f} {die_height:.3f}"
@@ -303,7 +359,8 @@ lines += [
     "",
     "# Strip areas, for the unit regions that floorplan_post.tcl makes after the scan swap",
     f"set south_strip {{{margin:.3f} {margin:.3f} {die_width - margin:.3f} {first_row - halo_y:.3f}}}",
-    f"set north_strip {{{margin:.3f} {array_top + halo_y:.3f} {die_width - margin:.3f} {core_top:.3f}}}",
+    f"set north_strip {{{spine_centre - north_hold / 2:.3f} {array_top + halo_y:.3f} "
+    f"{spine_centre + north_hold / 2:.3f} {core_top:.3f}}}",
     "",
     "# Link lanes south, results north, the rest west at the south strip",
 ]
@@ -312,12 +369,20 @@ for name, layer, location in pins:
 with open(tcl_path, "w") as out:
     out.write("\n".join(lines) + "\n")
 
+# Write the held cells of each strip for floorplan_post.tcl
+with open(os.path.join(os.path.dirname(tcl_path), "held_cells.tcl"), "w") as out:
+    out.write("# Held cells of each strip, written by flow/cdo_top/floorplan.py\n")
+    for strip in ("south", "north"):
+        names = sorted(name for name, value in held_of.items() if value == strip)
+        out.write(f"set held_cells({strip}) {{\n" + "".join(f"    {{{name}}}\n" for name in names) + "}\n")
+
 # Record the regions for the checks and the documents
 summary = {
     "die_um": [round(die_width, 3), round(die_height, 3)],
     "spine_signals": spine_signals,
     "spine_route_um": round(route_width, 3),
     "spine_logic_um": round(logic_width, 3),
+    "north_hold_um": round(north_hold, 3),
     "spine_x_um": [round(left_x + tile_width, 3), round(right_x, 3)],
     "channel_um": round(channel, 3),
     "south_strip_y_um": [margin, round(first_row - halo_y, 3)],

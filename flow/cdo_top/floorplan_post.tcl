@@ -7,21 +7,28 @@
 set block [ord::get_db_block]
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set edge_band [expr {$port_buffer_rows * $row_height}]
-foreach {unit strip} $held_units {
+source $stage_dir/held_cells.tcl
+foreach strip {south north} {
+    if {$held_cells($strip) eq ""} {
+        continue
+    }
+
+    # Make one region a strip, since the legalizer cannot share rows between overlapping regions
     lassign [set ${strip}_strip] x0 y0 x1 y1
     if {$strip eq "south"} {
         set y0 [expr {$y0 + $edge_band}]
     } else {
         set y1 [expr {$y1 - $edge_band}]
     }
-    set region [odb::dbRegion_create $block ${unit}_region]
+    set region [odb::dbRegion_create $block ${strip}_region]
     odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
-    set members 0
-    foreach inst [$block getInsts] {
-        if {[string match $unit [lindex [split [string trimleft [$inst getName] \\] ./] 0]]} {
-            $region addInst $inst
-            incr members
+    foreach name $held_cells($strip) {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "floorplan: held cell $name is not in the netlist"
         }
+        $region addInst $inst
     }
-    puts "floorplan: $members cells of $unit held in the $strip strip above y = [format %.3f $y0] um"
+    puts "floorplan: [llength $held_cells($strip)] cells held in the $strip strip, x [format %.3f $x0] to [format %.3f $x1] um,\
+        y [format %.3f $y0] to [format %.3f $y1] um"
 }

@@ -14,16 +14,19 @@ foreach corner {SS FF} {
 set floorplan_tcl build/cdo_top/floorplan/floorplan.tcl
 set core_margin 1.08
 set tap_halo {2.0 2.0}
-# The placed cells come to about twice the synthesized area with port buffers and repair, so the strips are
-# sized at half the placement density.
-set strip_utilization 0.30
-set south_units {u_core_reset u_reg_reset u_core_reset_reg u_reg_port u_config u_sequencer u_vector_fifo u_lane_register}
-set north_units {u_collector g_convert* u_result_fifo}
+# The strips are sized at 35%, well under the placement density, because the held north units take their
+# input logic with them and the region leaves the rows at the die edge to the port buffers.
+set strip_utilization 0.35
+set strip_units {
+    u_core_reset south u_reg_reset south u_core_reset_reg south u_reg_port south u_config south u_sequencer south
+    u_vector_fifo south u_lane_register south u_collector north g_convert* north u_result_fifo north
+}
 
 # Units held in their strip by a placement region
-# Only the lane registers are held, next to the link pins. Holding the north units or the south control units
-# in a full-width strip spread them along it and cost 140 to 280 ps, so the placer keeps them near the spine.
-set held_units {u_lane_register south}
+# The lane registers are held next to the link pins, and the north units in the north strip, each with the
+# logic that feeds only its cells. Held by their registers alone, the north units left that logic in the spine,
+# and long wires ran between the two.
+set held_units {u_lane_register south u_collector north g_convert* north u_result_fifo north}
 # Rows at the die edge of a held strip that stay outside its region, for the port buffers
 set port_buffer_rows 8
 
