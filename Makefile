@@ -176,6 +176,13 @@ $(TILE)/views/cdo_tile_%.lib: $(TILE)/views/views.sdc
 	LEVEL=cdo_tile CORNER=$* VIEW_STAGE=place $(ROUTER_CMD) flow/stages/timing_model.tcl 2>&1 | tee $(@D)/lib_$*.log
 endif
 
+# Supply feed points of the top
+# The power grid script writes them at the floorplan. Sign-off reads the committed copy and fails while it
+# differs from the one just written, so copy it after every change of the die.
+power-sources: $(TOP)/floorplan/cdo_top.odb
+	cp $(TOP)/floorplan/power_sources.toml signoff/cdo_top_sources.toml
+.PHONY: power-sources
+
 # Hand-off views of each routed level
 # The kit has one set of extraction rules, so the parasitics of every corner are the same extraction. The
 # timing views come from constraints without a driving cell, each in a session of its own.

@@ -24,6 +24,10 @@ step "early sign-off of the placed cdo_tile" signoff_step build/ci/tile_early.lo
 
 step "tile views and synthesis of cdo_top" make tile-views build/cdo_top/synth/synth.v THREADS="$THREADS"
 
+step "floorplan of cdo_top and its supply feed points" make cdo_top-floorplan THREADS="$THREADS"
+step "feed points of cdo_top against the committed copy" signoff_step build/ci/top_sources.log \
+    signoff/cdo_top.toml --only rebuilt --out build/signoff/ci_top_sources -j "$CORES"
+
 step "early sign-off of the synthesized cdo_top" signoff_step build/ci/top_early.log \
     signoff/cdo_top.toml --early build/cdo_top/synth/synth.v --out build/signoff/ci_top_early -j "$CORES"
 

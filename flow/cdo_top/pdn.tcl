@@ -76,6 +76,9 @@ proc bump_positions {length pitch pad shift} {
 # Write the feed points on the M9 straps under each bump's pad
 # Several points a bump, across the pad, stand for the pad's own spread of current into the mesh.
 set sources [open $stage_dir/power_sources.toml w]
+puts $sources "# Supply feed points of cdo_top, written by flow/cdo_top/pdn.tcl"
+puts $sources "# Each bump, on a $bump_pitch um pitch for each rail, feeds the M9 straps under its $bump_pad um pad at"
+puts $sources "# several points. Copy this file to signoff/cdo_top_sources.toml with make power-sources."
 puts $sources "\[power.sources\]"
 foreach {net_name shift} [list VDD 0 VSS [expr {$bump_pitch / 2}]] {
     set straps {}
