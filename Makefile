@@ -105,8 +105,9 @@ $(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/place/inputs.sha
 
 $(1)-cts: $(BUILD)/$(1)/cts/$(1).odb
 $(1)-route: $(BUILD)/$(1)/route/$(1).odb
+$(1)-recover: $(BUILD)/$(1)/recover/$(1).odb
 $(1)-final: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).png
-.PHONY: $(1)-cts $(1)-route $(1)-final
+.PHONY: $(1)-cts $(1)-route $(1)-recover $(1)-final
 
 $(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(1).odb flow/stages/cts.tcl $(FLOW_CORNERS) \
     $(wildcard flow/$(1)/*) $(wildcard constraints/$(1)/*.sdc) $$($(1)_LAYOUT_DEPS) FORCE
@@ -125,7 +126,17 @@ $(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha
 	@echo "== routing of $(1) (log $$(@D)/route.log)"
 	LEVEL=$(1) $(ROUTER_CMD) flow/stages/route.tcl 2>&1 | tee $$(@D)/route.log
 
-$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/$(1).odb flow/stages/finish.tcl $(FLOW_CORNERS) \
+# The route stays the first closed database. Recovery reads it, moves cells with setup slack to a higher
+# threshold and saves a database of its own, which the final layout starts from.
+$(BUILD)/$(1)/recover/inputs.sha: $(BUILD)/$(1)/route/$(1).odb flow/stages/recover.tcl $(FLOW_CORNERS) \
+    $(wildcard flow/$(1)/*) $(wildcard constraints/$(1)/*.sdc) $$($(1)_LAYOUT_DEPS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$(ROUTER_CMD))
+
+$(BUILD)/$(1)/recover/$(1).odb: $(BUILD)/$(1)/recover/inputs.sha
+	@echo "== threshold recovery of $(1) (log $$(@D)/recover.log)"
+	LEVEL=$(1) $(ROUTER_CMD) flow/stages/recover.tcl 2>&1 | tee $$(@D)/recover.log
+
+$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/recover/$(1).odb flow/stages/finish.tcl $(FLOW_CORNERS) \
     $(wildcard flow/$(1)/*) $(wildcard constraints/$(1)/*.sdc) $$($(1)_LAYOUT_DEPS) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$(ROUTER_CMD))
 
@@ -402,26 +413,39 @@ define expect_failure
 endef
 
 # Vt mix and typical leakage
-# The top adds its tiles' leakage from the tile's own result, so the tile runs first.
-VT_STAGES := final route cts place
+# A routed level is counted twice: its first closed database (the route) and the recovered one (the final
+# layout). The top adds its tiles' leakage from the tile's own result, so the tile runs first.
+VT_STAGES := final recover route cts place
 cdo_top_VT_DEPS := $(TILE)/vt_leakage/passed
 cdo_top_VT_FILES := $(TILE)/vt_leakage/result.tcl $(TILE)/views/cdo_tile.lef $(TILE)/views/cdo_tile_TT.lib
+VT_CASE := tests/cases/vt_leakage_bad
 
 define vt_leakage_level
 vt-leakage-$(1): $(BUILD)/$(1)/vt_leakage/passed
 
 $(BUILD)/$(1)/vt_leakage/inputs.sha: scripts/vt_leakage.tcl flow/platform.tcl flow/$(1)/settings.tcl \
-    tests/cases/vt_leakage_bad/make_case.py tests/cases/vt_leakage_bad/expected.txt $$($(1)_VT_DEPS) FORCE
-	$$(call stamp,$$(wildcard $$(call latest_def,$(1),$(VT_STAGES)) $$($(1)_VT_FILES)) $$(filter-out FORCE,$$^))
+    $(VT_CASE)/make_case.py $(VT_CASE)/expected.txt $(VT_CASE)/expected_missing.txt $$($(1)_VT_DEPS) FORCE
+	$$(call stamp,$$(wildcard $$(foreach stage,$(VT_STAGES),$(BUILD)/$(1)/$$(stage)/$(1).def) $$($(1)_VT_FILES)) \
+	    $$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/vt_leakage/passed: $(BUILD)/$(1)/vt_leakage/inputs.sha
-	@echo "== Vt mix check on the cases of tests/cases/vt_leakage_bad"
+	@echo "== Vt mix check on the cases of $(VT_CASE)"
 	rm -f $$@
-	python3 tests/cases/vt_leakage_bad/make_case.py $$(@D)/case
-	LEVEL=cdo_tile VT_DEF=$$(@D)/case/good/tile.def VT_OUT=$$(@D)/case/good \
-	    $(OPENROAD_CMD) scripts/vt_leakage.tcl > $$(@D)/case/good.log 2>&1 || { cat $$(@D)/case/good.log; exit 1; }
-	$$(call expect_failure,LEVEL=cdo_tile VT_DEF=$$(@D)/case/bad/tile.def VT_OUT=$$(@D)/case/bad \
-	    $(OPENROAD_CMD) scripts/vt_leakage.tcl,$$(@D)/case/bad.log,tests/cases/vt_leakage_bad/expected.txt)
+	python3 $(VT_CASE)/make_case.py $$(@D)/case
+	LEVEL=cdo_tile VT_FIRST_DEF=$$(@D)/case/good/first.def VT_RECOVERED_DEF=$$(@D)/case/good/recovered.def \
+	    VT_OUT=$$(@D)/case/good $(OPENROAD_CMD) scripts/vt_leakage.tcl > $$(@D)/case/good.log 2>&1 \
+	    || { cat $$(@D)/case/good.log; exit 1; }
+	$$(call expect_failure,LEVEL=cdo_tile VT_FIRST_DEF=$$(@D)/case/bad/first.def VT_RECOVERED_DEF=$$(@D)/case/bad/recovered.def \
+	    VT_OUT=$$(@D)/case/bad $(OPENROAD_CMD) scripts/vt_leakage.tcl,$$(@D)/case/bad.log,$(VT_CASE)/expected.txt)
+	@echo "== Vt mix check with a missing database, which must fail with status 2"
+	if LEVEL=cdo_tile VT_FIRST_DEF=$$(@D)/case/missing/first.def VT_RECOVERED_DEF=$$(@D)/case/missing/recovered.def \
+	    VT_OUT=$$(@D)/case/missing $(OPENROAD_CMD) scripts/vt_leakage.tcl > $$(@D)/case/missing.log 2>&1; then \
+	    cat $$(@D)/case/missing.log; echo "the missing database passed"; exit 1; else status=$$$$?; fi; \
+	cat $$(@D)/case/missing.log; \
+	if [ $$$$status -ne 2 ]; then echo "the missing database ended with status $$$$status"; exit 1; fi; \
+	while read -r line; do grep -qF -- "$$$$line" $$(@D)/case/missing.log || { echo "the missing case did not print: $$$$line"; exit 1; }; \
+	done < $(VT_CASE)/expected_missing.txt; \
+	echo "the missing database failed as expected"
 	@echo "== Vt mix and typical leakage of $(1) (log $$(@D)/vt_leakage.log)"
 	LEVEL=$(1) $(OPENROAD_CMD) scripts/vt_leakage.tcl 2>&1 | tee $$(@D)/vt_leakage.log
 	touch $$@

@@ -4,8 +4,8 @@ set stage final
 source flow/stages/corners.tcl
 source flow/stages/port_registers.tcl
 
-# Read the route and constraints
-read_db $level_dir/route/$level.odb
+# Read the recovered route and constraints
+read_db $level_dir/recover/$level.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]

@@ -1,0 +1,421 @@
+# Threshold recovery stage
+
+set stage recover
+source flow/stages/corners.tcl
+
+# Read the route and constraints
+read_db $level_dir/route/$level.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $rc_tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+run_router_hook
+
+# Name the Vt limits and each flavour's next one up
+set block [ord::get_db_block]
+set slvt_most 0.32
+set rvt_least 0.35
+set flavour_of {R RVT L LVT SL SLVT}
+set slower {SL L L R}
+set twins [dict create]
+
+# Extract the wires and read them back
+proc extract_wires {label} {
+    extract_parasitics -ext_model_file $::rc_rules
+    write_spef $::stage_dir/${::level}_$label.spef
+    read_spef $::stage_dir/${::level}_$label.spef
+}
+
+# Count the logic cells by flavour
+# Taps, fill, decap and hardened blocks are left out, as in the Vt mix report.
+proc count_flavours {} {
+    set counts [dict create cells 0 RVT 0 LVT 0 SLVT 0]
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+            continue
+        }
+        dict incr counts cells
+        set tag [lindex [split [$master getName] _] end]
+        if {[dict exists $::flavour_of $tag]} {
+            dict incr counts [dict get $::flavour_of $tag]
+        }
+    }
+    return $counts
+}
+
+# Read the figures that the summary compares
+proc stage_figures {} {
+    set figures [count_flavours]
+    foreach flavour {RVT LVT SLVT} {
+        dict set figures $flavour [expr {100.0 * [dict get $figures $flavour] / max(1, [dict get $figures cells])}]
+    }
+    foreach corner $::repair_corners {
+        dict set figures setup_$corner [worst_slack -max -corner $corner]
+        dict set figures hold_$corner [worst_slack -min -corner $corner]
+    }
+    unset_case_analysis [get_ports $::scan_enable_port]
+    foreach corner $::repair_corners {
+        dict set figures free_hold_$corner [worst_slack -min -corner $corner]
+    }
+    set_case_analysis 0 [get_ports $::scan_enable_port]
+    return $figures
+}
+
+# List a master's outline, pins and routing obstructions
+proc metal_shapes {master} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+            lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return [lsort $shapes]
+}
+
+# Find the twin one flavour up
+# The kit's flavours differ only in their implant layers, so a swap between twins leaves every wire in place.
+# A twin whose metal differs is refused.
+proc slower_twin {master} {
+    set name [$master getName]
+    set tag [lindex [split $name _] end]
+    if {![dict exists $::slower $tag]} {
+        return NULL
+    }
+    if {![dict exists $::twins $name]} {
+        set base [string range $name 0 end-[string length $tag]]
+        set twin [[ord::get_db] findMaster $base[dict get $::slower $tag]]
+        if {$twin ne "NULL" && [metal_shapes $master] ne [metal_shapes $twin]} {
+            puts "recover: $name and [$twin getName] differ in outline, pins or metal, so $name keeps its flavour"
+            set twin NULL
+        }
+        dict set ::twins $name $twin
+    }
+    return [dict get $::twins $name]
+}
+
+# Read the worst setup slack through a cell
+# A cell with no timed output returns an empty string.
+proc cell_slack {inst} {
+    set worst ""
+    foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && abs($slack) < 1e6 && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Time the first closed database
+extract_wires first
+report_stage_timing first
+set first [stage_figures]
+
+# Find the cells that may change flavour
+# Clock tree cells and clock gates keep theirs, so that the tree's latency and skew stay as built.
+set candidates {}
+set kept_clock 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || [string match ICG* [$master getName]]} {
+        continue
+    }
+    set clock_cell 0
+    foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"] {
+        if {[sta::is_clock $pin]} {
+            set clock_cell 1
+        }
+    }
+    if {$clock_cell} {
+        incr kept_clock
+        continue
+    }
+    if {[lindex [split [$master getName] _] end] ne "R"} {
+        lappend candidates $inst
+    }
+}
+puts "recover: [llength $candidates] LVT and SLVT logic cells may move up, $kept_clock clock network cells keep their flavour"
+
+# Find the moved cells beside the late paths
+# A moved cell changes the load on the nets that it reads, so a path can slow down through a moved neighbour.
+proc moves_near_late_paths {moves limit} {
+    set near [dict create]
+    foreach path_end [find_timing_paths -path_delay max -slack_max $limit -group_path_count 10000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            set net [$pin net]
+            if {$net eq "NULL" || $net eq ""} {
+                continue
+            }
+            foreach load [get_pins -of_objects $net] {
+                set inst [$load instance]
+                if {$inst ne "NULL" && $inst ne ""} {
+                    dict set near [[sta::sta_to_db_inst $inst] getName] 1
+                }
+            }
+        }
+    }
+    set found {}
+    foreach move $moves {
+        if {[dict exists $near [[lindex $move 0] getName]]} {
+            lappend found $move
+        }
+    }
+    return $found
+}
+
+# Move cells back
+# A cell that comes back a second time, or from a batch of the smallest size, is left out of later batches.
+proc move_back {moves batch_size} {
+    set count 0
+    foreach move $moves {
+        lassign $move inst master twin
+        if {[$inst getMaster] ne $twin} {
+            continue
+        }
+        $inst swapMaster $master
+        incr count
+        set name [$inst getName]
+        if {[dict exists $::returns $name] || $batch_size <= $::smallest_batch} {
+            dict set ::frozen $name 1
+        }
+        dict set ::returns $name 1
+    }
+    return $count
+}
+
+# Move cells to a higher threshold in batches, by slack
+# SLVT cells go to LVT first, because an SLVT cell here leaks about nine times as much as an LVT one, and LVT
+# cells go to RVT after. Each batch takes the cells with the most setup slack above the margin, moves them one
+# flavour up and times the result. A moved cell whose slack then falls under the margin is moved back, as are
+# moved cells beside any path that falls under the floor, and the batch shrinks where most came back. Moves
+# keep 2 ps over the margin, which the hold repair's wires and the second extraction can take. Scan enable is
+# left free, so that the shift paths are timed too.
+unset_case_analysis [get_ports $scan_enable_port]
+set keep [expr {$setup_margin + 2.0}]
+set floor [expr {min($keep, [worst_slack -max])}]
+set smallest_batch 25
+set frozen [dict create]
+set returns [dict create]
+set first_masters [dict create]
+foreach inst $candidates {
+    dict set first_masters [$inst getName] [[$inst getMaster] getName]
+}
+set batch 0
+foreach step {SL L} {
+    set batch_size [expr {max(50, [llength $candidates] / 20)}]
+    while {1} {
+        set ranked {}
+        foreach inst $candidates {
+            set master [$inst getMaster]
+            if {[lindex [split [$master getName] _] end] ne $step || [dict exists $frozen [$inst getName]]
+                || [set twin [slower_twin $master]] eq "NULL"} {
+                continue
+            }
+            set slack [cell_slack $inst]
+            if {$slack eq ""} {
+                set slack 1e6
+            }
+            if {$slack >= $keep} {
+                lappend ranked [list $inst $master $twin $slack]
+            }
+        }
+        if {![llength $ranked]} {
+            break
+        }
+        set moves [lrange [lsort -real -decreasing -index 3 $ranked] 0 $batch_size-1]
+        foreach move $moves {
+            lassign $move inst master twin
+            $inst swapMaster $twin
+        }
+
+        # Take back the moves that ate into the margin
+        set late {}
+        foreach move $moves {
+            set slack [cell_slack [lindex $move 0]]
+            if {$slack ne "" && $slack < $keep} {
+                lappend late $move
+            }
+        }
+        set returned [move_back $late $batch_size]
+        if {[worst_slack -max] < $floor} {
+            incr returned [move_back [moves_near_late_paths $moves $floor] $batch_size]
+        }
+        if {[worst_slack -max] < $floor} {
+            incr returned [move_back $moves $batch_size]
+        }
+        incr batch
+        set lowest [lindex $moves end 3]
+        puts [format "recover: batch %d, %s up one flavour: %d cells moved, %d moved back, lowest slack moved %s, setup WNS %.1f ps" \
+            $batch $step [llength $moves] $returned [expr {$lowest < 1e6 ? [format "%.1f ps" $lowest] : "none"}] \
+            [worst_slack -max]]
+
+        # Shrink the batch where most moves came back
+        if {2 * $returned > [llength $moves]} {
+            set batch_size [expr {max($smallest_batch, $batch_size / 2)}]
+        }
+    }
+}
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+# Write each moved cell's first and last master
+set report [open $stage_dir/swaps.rpt w]
+set moved 0
+dict for {name master} $first_masters {
+    set now [[[$block findInst $name] getMaster] getName]
+    if {$now ne $master} {
+        puts $report "$name $master $now"
+        incr moved
+    }
+}
+close $report
+report_stage_timing swapped
+set swapped [stage_figures]
+
+# Repair hold at every corner
+# Scan enable is left free, as at the clock tree and route, so that the shift paths are repaired too.
+set hold_short 0
+foreach corner $repair_corners {
+    foreach key [list hold_$corner free_hold_$corner] {
+        if {[dict get $swapped $key] < $hold_margin} {
+            set hold_short 1
+        }
+    }
+}
+set changed {}
+if {$hold_short} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getMaster] [$inst getPlacementStatus]]
+    }
+
+    # Take the fill out and repair
+    remove_fillers
+    if {[info exists hold_cells]} {
+        unset_dont_use [get_lib_cells $hold_cells]
+    }
+    unset_case_analysis [get_ports $scan_enable_port]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    set_case_analysis 0 [get_ports $scan_enable_port]
+
+    # Place the new and resized cells around the locked ones
+    # A cell that only changed flavour keeps its place and its wires.
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            lappend changed $inst
+            continue
+        }
+        set master [lindex [dict get $before $name] 0]
+        set now [$inst getMaster]
+        if {$now ne $master && [metal_shapes $now] ne [metal_shapes $master]} {
+            lappend changed $inst
+        } else {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            $inst setPlacementStatus [lindex [dict get $before $name] 1]
+        }
+    }
+    check_placement
+
+    # Remove the wires of every net whose pins changed
+    set nets [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "recover: hold repair added or resized [llength $changed] cells, [dict size $nets] nets are routed again"
+    global_route -end_incremental
+
+    # Fill the rows again and route the changes
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+    detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+} else {
+    puts "recover: hold meets the margin of $hold_margin ps, so no cells are added and every wire stands"
+    file delete $stage_dir/drc.rpt
+}
+
+# Save the recovered route
+# The DEF is written before extraction, because extraction drops the router's patches.
+write_db $stage_dir/$level.odb
+write_def $stage_dir/$level.def
+
+# Time the recovered database
+extract_wires recovered
+report_stage_timing recovered
+set recovered [stage_figures]
+
+# Print the summary
+set line_format {recover: %s: first %s, recovered %s}
+puts [format $line_format cells [dict get $first cells] [dict get $recovered cells]]
+foreach flavour {RVT LVT SLVT} {
+    puts [format $line_format "$flavour share" [format %.1f%% [dict get $first $flavour]] \
+        [format %.1f%% [dict get $recovered $flavour]]]
+}
+foreach {figure key} {"setup WNS at SS" setup_SS "setup WNS at FF" setup_FF "hold WNS at SS" hold_SS \
+        "hold WNS at FF" hold_FF "hold WNS at FF with scan enable free" free_hold_FF} {
+    puts [format $line_format $figure [format "%.1f ps" [dict get $first $key]] [format "%.1f ps" [dict get $recovered $key]]]
+}
+puts "recover: $moved cells moved up, [llength $changed] cells added or resized by hold repair"
+
+# Check the recovered database
+set failures {}
+if {[file exists $stage_dir/drc.rpt]} {
+    set report [open $stage_dir/drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $report]]
+    close $report
+    if {$violations} {
+        lappend failures "the router left $violations violations, see $stage_dir/drc.rpt"
+    }
+}
+foreach corner $repair_corners {
+    if {[dict get $recovered setup_$corner] < $setup_margin} {
+        lappend failures [format "setup WNS %.1f ps at %s is under the margin of %s ps" \
+            [dict get $recovered setup_$corner] $corner $setup_margin]
+    }
+    if {[dict get $recovered hold_$corner] < 0} {
+        lappend failures [format "hold WNS %.1f ps at %s misses" [dict get $recovered hold_$corner] $corner]
+    }
+    if {[dict get $recovered free_hold_$corner] < 0} {
+        lappend failures [format "hold WNS %.1f ps at %s with scan enable free misses" \
+            [dict get $recovered free_hold_$corner] $corner]
+    }
+}
+if {[dict get $recovered SLVT] > 100 * $slvt_most} {
+    lappend failures [format "SLVT share %.1f%% is above %.0f%%" [dict get $recovered SLVT] [expr {100 * $slvt_most}]]
+}
+if {[dict get $recovered RVT] < 100 * $rvt_least} {
+    lappend failures [format "RVT share %.1f%% is below %.0f%%" [dict get $recovered RVT] [expr {100 * $rvt_least}]]
+}
+if {[llength $failures]} {
+    error "recover: [join $failures {; }]"
+}
+puts "recover: setup, hold and the Vt mix meet their limits"
