@@ -42,7 +42,14 @@ proc report_stage_timing {label} {
     }
     report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $stage_dir/setup_$label.rpt
     report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $stage_dir/hold_$label.rpt
+    # Check slew and load with scan enable free, since sign-off also checks its tree
+    unset_case_analysis [get_ports $::scan_enable_port]
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical_$label.rpt
+    set_case_analysis 0 [get_ports $::scan_enable_port]
+    set report [open $stage_dir/electrical_$label.rpt]
+    set violators [regexp -all -line {\(VIOLATED\)} [read $report]]
+    close $report
+    puts "$::stage: $label electrical: $violators slew, capacitance or fanout violations"
     report_clock_skew > $stage_dir/skew_$label.rpt
     report_design_area
 }

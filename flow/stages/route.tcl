@@ -72,6 +72,11 @@ unset_case_analysis [get_ports $scan_enable_port]
 global_route -start_incremental
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+
+# Repair slew again after the timing repair
+# Timing repair can leave a small driver on a long net: an INVx1 on the scan enable tree drove a BUFx8 30 um
+# away at 0.39 ns in sign-off, over the 0.32 ns limit.
+repair_design
 buffer_bare_ports
 detailed_placement
 file delete $stage_dir/congestion.rpt
