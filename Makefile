@@ -533,12 +533,13 @@ $(FLAT)/estimate.done: $(FLAT)/inputs.sha
 	rm -f $@
 	if [ $(FLAT_TOP_STAGE) != final ]; then \
 	    echo "== wires of the $(FLAT_TOP_STAGE) cdo_top estimated from its placement (log $(@D)/estimate.log)"; \
-	    CORNER=SS FLAT_STEP=estimate $(OPENROAD_CMD) scripts/flat_timing.tcl 2>&1 | tee $(@D)/estimate.log; \
+	    CORNER=SS FLAT_STEP=estimate FLAT_BUILD=$(BUILD) $(OPENROAD_CMD) scripts/flat_timing.tcl 2>&1 | tee $(@D)/estimate.log; \
 	fi
 	touch $@
 
 $(FLAT)/%.passed: $(FLAT)/estimate.done $(FLAT)/cases.passed
 	@echo "== flat timing of the engine in $(word 1,$(subst _, ,$*)) mode at $(word 2,$(subst _, ,$*)) (log $(@D)/$*.log)"
 	rm -f $@
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(STA_CMD) scripts/flat_timing.tcl 2>&1 | tee $(@D)/$*.log
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) FLAT_BUILD=$(BUILD) $(STA_CMD) scripts/flat_timing.tcl 2>&1 \
+	    | tee $(@D)/$*.log
 	touch $@

@@ -15,12 +15,20 @@ source flow/$top/settings.tcl
 set corner $::env(CORNER)
 set mode [setting MODE func]
 set stage [setting FLAT_TOP_STAGE final]
-set out_dir [setting FLAT_OUT build/$top/flat_timing]
+
+# Take every build file from the folder that make names
+# The settings name the tile's views under build/, so they are read from the same folder instead.
+set build [setting FLAT_BUILD build]
+set block_lefs [lmap lef $block_lefs {regsub {^build/} $lef $build/}]
+foreach name [array names block_liberty] {
+    set block_liberty($name) [regsub {^build/} $block_liberty($name) $build/]
+}
+set out_dir [setting FLAT_OUT $build/$top/flat_timing]
 set estimate_spef $out_dir/${top}_$stage.spef
-set top_netlist [setting FLAT_TOP_NETLIST build/$top/$stage/$top.v]
-set top_spef [setting FLAT_TOP_SPEF [expr {$stage eq "final" ? "build/$top/final/$top.spef" : $estimate_spef}]]
-set block_netlist [setting FLAT_BLOCK_NETLIST build/$block/handoff/$block.v]
-set block_spef [setting FLAT_BLOCK_SPEF build/$block/handoff/${block}_$corner.spef]
+set top_netlist [setting FLAT_TOP_NETLIST $build/$top/$stage/$top.v]
+set top_spef [setting FLAT_TOP_SPEF [expr {$stage eq "final" ? "$build/$top/final/$top.spef" : $estimate_spef}]]
+set block_netlist [setting FLAT_BLOCK_NETLIST $build/$block/handoff/$block.v]
+set block_spef [setting FLAT_BLOCK_SPEF $build/$block/handoff/${block}_$corner.spef]
 set sdc_file [setting FLAT_SDC constraints/$top/$mode.sdc]
 file mkdir $out_dir
 
@@ -28,7 +36,7 @@ file mkdir $out_dir
 # This step runs in OpenROAD, which reads the placement, and the timing below runs in sta. The kit has one set
 # of extraction rules, so one estimate serves both corners.
 if {[setting FLAT_STEP time] eq "estimate"} {
-    set def_file [setting FLAT_TOP_DEF build/$top/$stage/$top.def]
+    set def_file [setting FLAT_TOP_DEF $build/$top/$stage/$top.def]
     if {$stage eq "final" || ![file exists $def_file]} {
         puts "flat_timing: FAIL no placed $top to estimate wires from ($def_file)"
         exit 2
@@ -182,6 +190,15 @@ proc block_pins {blocks conns} {
     return $found
 }
 
+# Open a SPEF file of the top and write its header
+proc open_spef {file} {
+    set out [open $file w]
+    puts $out "*SPEF \"ieee 1481-1999\"\n*DESIGN \"$::top\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"flat_timing\"\n*VERSION \"\""
+    puts $out "*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[\]"
+    puts $out "*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n"
+    return $out
+}
+
 # Join the networks of the nets that cross a block boundary
 # The timer looks up a net's wires under the top's name of the net, and a net read in two parts loses the pins
 # on the block side of the pin. Each boundary net is written again whole under the top's name, with the block
@@ -195,10 +212,7 @@ proc join_boundary {top_nets block_nets blocks file} {
             }
         }
     }
-    set out [open $file w]
-    puts $out "*SPEF \"ieee 1481-1999\"\n*DESIGN \"$::top\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"flat_timing\"\n*VERSION \"\""
-    puts $out "*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[\]"
-    puts $out "*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n"
+    set out [open_spef $file]
     set joined 0
     dict for {net value} $top_nets {
         lassign $value conns ground wires
@@ -287,14 +301,110 @@ foreach inst $blocks {
 read_spef $top_spef
 
 # Read the boundary nets again whole
+# The joined file is named by mode too, because make can run the two modes of a corner side by side.
 set block_names [lmap inst $blocks {get_full_name $inst}]
 set block_nets [spef_nets $block_spef {apply {conns {expr {"*P" in [lmap conn $conns {lindex $conn 0}]}}}}]
 set top_nets [spef_nets $top_spef [list apply {{blocks conns} {expr {[llength [block_pins $blocks $conns]] > 0}}} $block_names]]
-set boundary_spef $out_dir/boundary_[file rootname [file tail $top_spef]]_$corner.spef
+set boundary_spef $out_dir/boundary_[file rootname [file tail $top_spef]]_${mode}_$corner.spef
 set joined [join_boundary $top_nets $block_nets $block_names $boundary_spef]
 read_spef $boundary_spef
 puts "flat_timing: $joined boundary nets joined across the block pins in $boundary_spef"
-report_parasitic_annotation
+
+# List the drivers left without parasitics
+# A driver is listed by itself under its count, and a partly annotated one is followed by its loads without
+# parasitics, indented once more. Any other line is a problem, so a changed report is never read as clean.
+proc unannotated_drivers {} {
+    sta::redirect_string_begin
+    set error [catch {report_parasitic_annotation -report_unannotated} message]
+    set report [sta::redirect_string_end]
+    set drivers {}
+    set problems {}
+    if {$error} {
+        lappend problems "report_parasitic_annotation stopped: $message"
+    }
+    set counts {}
+    set listed {}
+    set section ""
+    foreach line [split $report \n] {
+        if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count section]} {
+            dict set counts $section $count
+            dict set listed $section 0
+        } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+            dict incr listed $section
+            dict set drivers $name [expr {$section eq "unannotated" ? "no parasitics" : "partial parasitics"}]
+        } elseif {$section eq "partially unannotated" && [regexp {^  \S+$} $line]} {
+            continue
+        } elseif {[string trim $line] ne ""} {
+            lappend problems "unparsed line in the annotation report: $line"
+        }
+    }
+    foreach section {unannotated "partially unannotated"} {
+        if {![dict exists $counts $section]} {
+            lappend problems "the annotation report has no count of $section drivers"
+        } elseif {[dict get $listed $section] != [dict get $counts $section]} {
+            lappend problems "the annotation report counts [dict get $counts $section] $section drivers and lists\
+                [dict get $listed $section]"
+        }
+    }
+    return [list $drivers $problems]
+}
+
+# Count the other pins on a driver's net across the hierarchy
+# It returns the net, the number of other pins and how many of them are leaf loads or top ports.
+proc net_pins {pin} {
+    set net [$pin net]
+    if {$net eq "NULL" && [$pin is_top_level_port]} {
+        set net [[$pin term] net]
+    }
+    set others 0
+    set loads 0
+    if {$net ne "NULL"} {
+        set iterator [$net connected_pin_iterator]
+        while {[$iterator has_next]} {
+            set other [$iterator next]
+            if {$other eq $pin} {
+                continue
+            }
+            incr others
+            if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+                incr loads
+            }
+        }
+        $iterator finish
+    }
+    return [list $net $others $loads]
+}
+
+# Give a zero network to every net that holds nothing but its driver
+# The router draws no wire for such a net and the extraction leaves it out. It can still be on a timed path,
+# because a cell can time one output from another (FAx1 times SN from CON), so it is annotated rather than
+# passed over.
+lassign [unannotated_drivers] unannotated problems
+set single_spef $out_dir/single_pin_${mode}_$corner.spef
+set out [open_spef $single_spef]
+set single 0
+dict for {name kind} $unannotated {
+    set pin [sta::find_pin $name]
+    if {$kind ne "no parasitics" || $pin eq "NULL" || ![$pin is_leaf]} {
+        continue
+    }
+    lassign [net_pins $pin] net others
+    if {$net eq "NULL" || $others || ![regexp {^(.*/)?([^/]+)/([^/]+)$} $name -> scope instance port]} {
+        continue
+    }
+    puts $out "*D_NET $scope[get_name $net] 0\n*CONN\n*I $scope$instance:$port O\n*CAP\n1 $scope$instance:$port 0\n*END\n"
+    incr single
+}
+close $out
+if {$single} {
+    read_spef $single_spef
+}
+puts "flat_timing: $single nets with only their driver given a zero network in $single_spef"
+
+# List the drivers that are still without parasitics
+lassign [unannotated_drivers] unannotated more_problems
+set annotation_problems [lsort -unique [concat $problems $more_problems]]
+puts "flat_timing: [dict size $unannotated] drivers with no or only partial parasitics, judged once timed"
 puts "flat_timing: parasitics read after [expr {[clock seconds] - $start}] s"
 
 # Read the mode's constraints
@@ -404,8 +514,68 @@ foreach delay {max min} {
 }
 puts "flat_timing: path reports in $report_dir"
 
+# Judge the drivers without parasitics
+# A path search skips the clock network, so a clock driver with a load fails at once. The other drivers are
+# searched together, and each round takes out those that the worst path to some endpoint crosses, until no
+# constrained path is left. Only a driver that no such path crosses is noted.
+proc count_of {number noun} {
+    return [expr {$number == 1 ? "1 $noun" : "$number ${noun}s"}]
+}
+set failures $annotation_problems
+set pending {}
+set described {}
+dict for {name kind} $unannotated {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        lappend failures "$name of the annotation report is not in the design"
+        continue
+    }
+    set loads [lindex [net_pins $pin] 2]
+    set cell [expr {[$pin is_top_level_port] ? "port" : [get_property [$pin instance] ref_name]}]
+    set full [get_full_name $pin]
+    dict set described $full "$full ($cell) has $kind"
+    if {$loads && [sta::is_clock $pin]} {
+        lappend failures "[dict get $described $full] and drives [count_of $loads load] in the clock network"
+    } else {
+        dict set pending $full [list $pin $loads]
+    }
+}
+set rounds 0
+set cleared 0
+while {[dict size $pending] && $rounds < 5} {
+    incr rounds
+    set pins [lmap entry [dict values $pending] {lindex $entry 0}]
+    set ends [find_timing_paths -through $pins -path_delay min_max -group_path_count 1000000 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        set cleared 1
+        break
+    }
+    set crossed 0
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            set full [get_full_name $pin]
+            if {[dict exists $pending $full]} {
+                lappend failures "[dict get $described $full] and is on a timed path to [get_full_name [$end pin]]"
+                dict unset pending $full
+                incr crossed
+            }
+        }
+    }
+    if {!$crossed} {
+        break
+    }
+}
+if {$cleared} {
+    dict for {full entry} $pending {
+        set loads [lindex $entry 1]
+        set count [expr {$loads == 0 ? "no load" : "[count_of $loads load] on no constrained path"}]
+        puts "flat_timing: note [dict get $described $full] and $count"
+    }
+} elseif {[dict size $pending]} {
+    lappend failures "[dict size $pending] drivers without full parasitics are left unjudged after $rounds path searches"
+}
+
 # Report the verdict
-set failures {}
 if {$setup < 0} {
     lappend failures [format "setup WNS %.1f ps, TNS %.1f ps in %s mode at %s" $setup $tns $mode $corner]
 }

@@ -12,17 +12,21 @@ flop = "DFFHQNx1_ASAP7_75t_R"
 clock_buffer = "BUFx4_ASAP7_75t_R"
 
 
-def tile_netlist(tree):
-    # Register the lane bit and drive the drain bit from a register, both behind the tile's own clock buffers
+def tile_netlist(tree, missing):
+    # Register the lane bit through a full adder whose carry has no load, and drive the drain bit from a register,
+    # both behind the tile's own clock buffers
     lines = ["module cdo_tile (clk, lane_data, drain_data);", " input clk;", " input [1:0] lane_data;",
-             " output [1:0] drain_data;", " wire lane_buffered;", " wire lane_q;"]
+             " output [1:0] drain_data;", " wire lane_buffered;", " wire lane_sum;", " wire lane_carry;",
+             " wire lane_q;"]
     lines += [f" wire clock{index};" for index in range(tree + 1)]
     lines.append(" assign clock0 = clk;")
     for index in range(tree):
         lines.append(f" {clock_buffer} tree{index} (.A(clock{index}), .Y(clock{index + 1}));")
     lines += [
         " BUFx2_ASAP7_75t_R input0 (.A(lane_data[0]), .Y(lane_buffered));",
-        f" {flop} lane_p1 (.CLK(clock{tree}), .D(lane_buffered), .QN(lane_q));",
+        " FAx1_ASAP7_75t_R adder (.A(lane_buffered), .B(lane_buffered), .CI(lane_buffered), .SN(lane_sum), "
+        ".CON(lane_carry));",
+        f" {flop} lane_p1 (.CLK(clock{tree}), .D(lane_sum), .QN(lane_q));",
         f" {flop} drain_q (.CLK(clock{tree}), .D(lane_q), .QN(drain_data[0]));",
         " TIELOx1_ASAP7_75t_R tie (.L(drain_data[1]));",
         "endmodule", ""]
@@ -32,18 +36,27 @@ def tile_netlist(tree):
         nets["clk" if index == 0 else f"clock{index}"] = [source, ("I", f"tree{index}:A", "I")]
     nets[f"clock{tree}"] = [("I", f"tree{tree - 1}:Y", "O"), ("I", "lane_p1:CLK", "I"), ("I", "drain_q:CLK", "I")]
     nets["lane_data[0]"] = [("P", "lane_data[0]", "I"), ("I", "input0:A", "I")]
-    nets["lane_buffered"] = [("I", "input0:Y", "O"), ("I", "lane_p1:D", "I")]
+    nets["lane_buffered"] = [("I", "input0:Y", "O")] + [("I", f"adder:{pin}", "I") for pin in ("A", "B", "CI")]
+    nets["lane_sum"] = [("I", "adder:SN", "O"), ("I", "lane_p1:D", "I")]
     nets["lane_q"] = [("I", "lane_p1:QN", "O"), ("I", "drain_q:D", "I")]
     nets["drain_data[0]"] = [("I", "drain_q:QN", "O"), ("P", "drain_data[0]", "O")]
+
+    # Leave out the nets that the extraction is to have lost
+    for net in missing:
+        del nets[net]
     return "\n".join(lines), spef("cdo_tile", nets)
 
 
 def top_netlist():
-    # Launch the lane into every tile from one register, and merge the drains into one register
+    # Launch the lane into every tile from one register behind a full adder whose carry has no load, and merge
+    # the drains into one register
     lines = ["module cdo_top (clk, link_data, res_data);", " input clk;", " input [1:0] link_data;",
-             " output [1:0] res_data;", " wire lane;", " wire merged;", " wire [1:0] unused;"]
+             " output [1:0] res_data;", " wire link_sum;", " wire link_carry;", " wire lane;", " wire merged;",
+             " wire [1:0] unused;"]
     lines += [f" wire [1:0] drain{index};" for index in range(tiles)]
-    lines.append(f" {flop} \\u_lane_register.lane_q  (.CLK(clk), .D(link_data[0]), .QN(lane));")
+    lines.append(" FAx1_ASAP7_75t_R link_adder (.A(link_data[0]), .B(link_data[0]), .CI(link_data[0]), "
+                 ".SN(link_sum), .CON(link_carry));")
+    lines.append(f" {flop} \\u_lane_register.lane_q  (.CLK(clk), .D(link_sum), .QN(lane));")
     for index in range(tiles):
         lines.append(f" cdo_tile \\g_tile[{index}].u_tile  (.clk(clk), .lane_data({{unused[{index}], lane}}), "
                      f".drain_data(drain{index}));")
@@ -56,7 +69,8 @@ def top_netlist():
     nets = {
         "clk": [("P", "clk", "I"), ("I", "u_lane_register.lane_q:CLK", "I"), ("I", "u_drain_merge.merged_q:CLK", "I")]
                + [("I", f"g_tile\\[{index}\\].u_tile:clk", "I") for index in range(tiles)],
-        "link_data[0]": [("P", "link_data[0]", "I"), ("I", "u_lane_register.lane_q:D", "I")],
+        "link_data[0]": [("P", "link_data[0]", "I")] + [("I", f"link_adder:{pin}", "I") for pin in ("A", "B", "CI")],
+        "link_sum": [("I", "link_adder:SN", "O"), ("I", "u_lane_register.lane_q:D", "I")],
         "lane": [("I", "u_lane_register.lane_q:QN", "O")] + lane_loads,
         "merged": [("I", "merge:Y", "O"), ("I", "u_drain_merge.merged_q:D", "I")],
         "res_data[0]": [("I", "u_drain_merge.merged_q:QN", "O"), ("P", "res_data[0]", "O")],
@@ -84,10 +98,10 @@ def spef(design, nets):
     return "\n".join(lines)
 
 
-def write_case(name, tree):
+def write_case(name, tree, missing):
     folder = os.path.join(out_dir, name)
     os.makedirs(folder, exist_ok=True)
-    tile_verilog, tile_spef = tile_netlist(tree)
+    tile_verilog, tile_spef = tile_netlist(tree, missing)
     top_verilog, top_spef = top_netlist()
     for file, text in (("cdo_tile.v", tile_verilog), ("cdo_tile.spef", tile_spef), ("cdo_top.v", top_verilog),
                        ("cdo_top.spef", top_spef)):
@@ -98,9 +112,12 @@ def write_case(name, tree):
                   "set_clock_uncertainty -hold 8 [get_clocks clk]\n"
                   "set_input_delay 100 -clock clk [get_ports {link_data[*]}]\n"
                   "set_output_delay 100 -clock clk [get_ports {res_data[*]}]\n")
-    print(f"make_case: wrote {name}/, {tiles} tiles with {tree} clock buffers before their registers")
+    lost = f", tile parasitics without {', '.join(missing)}" if missing else ""
+    print(f"make_case: wrote {name}/, {tiles} tiles with {tree} clock buffers before their registers{lost}")
 
 
-# Write the good case and the bad one, whose tiles clock their input registers late behind a deep tree
-write_case("good", good_tree)
-write_case("bad", bad_tree)
+# Write the good case and the bad one
+# The bad tiles clock their input registers late behind a deep tree. Their parasitics lack the net from the input
+# register to the drain register, which a timed path in each tile crosses, and one net of the clock tree.
+write_case("good", good_tree, [])
+write_case("bad", bad_tree, ["lane_q", "clock5"])
