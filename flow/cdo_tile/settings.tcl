@@ -57,3 +57,7 @@ set hold_margin 10
 # Detailed routing starts only if setup at global route is within the floor.
 set route_adjustment 0.25
 set route_slack_floor -5
+
+# Threshold recovery
+# The cells on port paths keep their flavour, because the top times those paths through the tile's views.
+set keep_port_paths 1

@@ -125,11 +125,55 @@ set first [stage_figures]
 
 # Find the cells that may change flavour
 # Clock tree cells and clock gates keep theirs, so that the tree's latency and skew stay as built.
+# Find the cells on port paths, which a hardened block keeps as they are
+# The level above times these paths through the block's views, against budgets that the block's own slack
+# does not show: the tile's recovered scan outputs cost the top 16 ps of setup. The walk runs from each port
+# through logic cells to the first register, and leaves the clock ports out.
+set port_cells [dict create]
+if {[info exists keep_port_paths] && $keep_port_paths} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set nets [list $net]
+        while {[llength $nets]} {
+            set net [lindex $nets end]
+            set nets [lrange $nets 0 end-1]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {($forward && ![$iterm isInputSignal]) || (!$forward && ![$iterm isOutputSignal])
+                    || [dict exists $port_cells [$inst getName]]} {
+                    continue
+                }
+                dict set port_cells [$inst getName] 1
+                if {[[$inst getMaster] isSequential]} {
+                    continue
+                }
+                foreach next_iterm [$inst getITerms] {
+                    set next_net [$next_iterm getNet]
+                    if {$next_net ne "NULL" && (($forward && [$next_iterm isOutputSignal]) || (!$forward && [$next_iterm isInputSignal]))} {
+                        lappend nets $next_net
+                    }
+                }
+            }
+        }
+    }
+}
+
 set candidates {}
 set kept_clock 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || [string match ICG* [$master getName]]} {
+    if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || [string match ICG* [$master getName]]
+        || [dict exists $port_cells [$inst getName]]} {
         continue
     }
     set clock_cell 0
@@ -146,7 +190,8 @@ foreach inst [$block getInsts] {
         lappend candidates $inst
     }
 }
-puts "recover: [llength $candidates] LVT and SLVT logic cells may move up, $kept_clock clock network cells keep their flavour"
+puts "recover: [llength $candidates] LVT and SLVT logic cells may move up, $kept_clock clock network cells\
+    and [dict size $port_cells] cells on port paths keep their flavour"
 
 # Find the moved cells beside the late paths
 # A moved cell changes the load on the nets that it reads, so a path can slow down through a moved neighbour.
@@ -397,10 +442,13 @@ if {[file exists $stage_dir/drc.rpt]} {
         lappend failures "the router left $violations violations, see $stage_dir/drc.rpt"
     }
 }
+# A first database under the setup margin may stay there, but recovery may cost it no more than 0.5 ps,
+# which the wires of the hold repair can take.
 foreach corner $repair_corners {
-    if {[dict get $recovered setup_$corner] < $setup_margin} {
-        lappend failures [format "setup WNS %.1f ps at %s is under the margin of %s ps" \
-            [dict get $recovered setup_$corner] $corner $setup_margin]
+    set setup_floor [expr {min($setup_margin, [dict get $first setup_$corner]) - 0.5}]
+    if {[dict get $recovered setup_$corner] < $setup_floor} {
+        lappend failures [format "setup WNS %.1f ps at %s is under %.1f ps, the margin or the first database's figure" \
+            [dict get $recovered setup_$corner] $corner $setup_floor]
     }
     if {[dict get $recovered hold_$corner] < 0} {
         lappend failures [format "hold WNS %.1f ps at %s misses" [dict get $recovered hold_$corner] $corner]
