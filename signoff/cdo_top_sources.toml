@@ -3,837 +3,780 @@
 # several points. Copy this file to signoff/cdo_top_sources.toml with make power-sources.
 [power.sources]
 VDD = [
-    ["M9", 20.580, 14.585],
-    ["M9", 20.580, 18.585],
-    ["M9", 20.580, 22.585],
-    ["M9", 25.780, 14.585],
-    ["M9", 25.780, 18.585],
-    ["M9", 25.780, 22.585],
-    ["M9", 30.980, 14.585],
-    ["M9", 30.980, 18.585],
-    ["M9", 30.980, 22.585],
-    ["M9", 20.580, 54.585],
-    ["M9", 20.580, 58.585],
-    ["M9", 20.580, 62.585],
-    ["M9", 25.780, 54.585],
-    ["M9", 25.780, 58.585],
-    ["M9", 25.780, 62.585],
-    ["M9", 30.980, 54.585],
-    ["M9", 30.980, 58.585],
-    ["M9", 30.980, 62.585],
-    ["M9", 20.580, 94.585],
-    ["M9", 20.580, 98.585],
-    ["M9", 20.580, 102.585],
-    ["M9", 25.780, 94.585],
-    ["M9", 25.780, 98.585],
-    ["M9", 25.780, 102.585],
-    ["M9", 30.980, 94.585],
-    ["M9", 30.980, 98.585],
-    ["M9", 30.980, 102.585],
-    ["M9", 20.580, 134.585],
-    ["M9", 20.580, 138.585],
-    ["M9", 20.580, 142.585],
-    ["M9", 25.780, 134.585],
-    ["M9", 25.780, 138.585],
-    ["M9", 25.780, 142.585],
-    ["M9", 30.980, 134.585],
-    ["M9", 30.980, 138.585],
-    ["M9", 30.980, 142.585],
-    ["M9", 20.580, 174.585],
-    ["M9", 20.580, 178.585],
-    ["M9", 20.580, 182.585],
-    ["M9", 25.780, 174.585],
-    ["M9", 25.780, 178.585],
-    ["M9", 25.780, 182.585],
-    ["M9", 30.980, 174.585],
-    ["M9", 30.980, 178.585],
-    ["M9", 30.980, 182.585],
-    ["M9", 20.580, 214.585],
-    ["M9", 20.580, 218.585],
-    ["M9", 20.580, 222.585],
-    ["M9", 25.780, 214.585],
-    ["M9", 25.780, 218.585],
-    ["M9", 25.780, 222.585],
-    ["M9", 30.980, 214.585],
-    ["M9", 30.980, 218.585],
-    ["M9", 30.980, 222.585],
-    ["M9", 20.580, 254.585],
-    ["M9", 20.580, 258.585],
-    ["M9", 20.580, 262.585],
-    ["M9", 25.780, 254.585],
-    ["M9", 25.780, 258.585],
-    ["M9", 25.780, 262.585],
-    ["M9", 30.980, 254.585],
-    ["M9", 30.980, 258.585],
-    ["M9", 30.980, 262.585],
-    ["M9", 20.580, 294.585],
-    ["M9", 20.580, 298.585],
-    ["M9", 20.580, 302.585],
-    ["M9", 25.780, 294.585],
-    ["M9", 25.780, 298.585],
-    ["M9", 25.780, 302.585],
-    ["M9", 30.980, 294.585],
-    ["M9", 30.980, 298.585],
-    ["M9", 30.980, 302.585],
-    ["M9", 20.580, 334.585],
-    ["M9", 20.580, 338.585],
-    ["M9", 20.580, 342.585],
-    ["M9", 25.780, 334.585],
-    ["M9", 25.780, 338.585],
-    ["M9", 25.780, 342.585],
-    ["M9", 30.980, 334.585],
-    ["M9", 30.980, 338.585],
-    ["M9", 30.980, 342.585],
-    ["M9", 20.580, 374.585],
-    ["M9", 20.580, 378.585],
-    ["M9", 20.580, 382.585],
-    ["M9", 25.780, 374.585],
-    ["M9", 25.780, 378.585],
-    ["M9", 25.780, 382.585],
-    ["M9", 30.980, 374.585],
-    ["M9", 30.980, 378.585],
-    ["M9", 30.980, 382.585],
-    ["M9", 62.180, 14.585],
-    ["M9", 62.180, 18.585],
-    ["M9", 62.180, 22.585],
-    ["M9", 67.380, 14.585],
-    ["M9", 67.380, 18.585],
-    ["M9", 67.380, 22.585],
-    ["M9", 72.580, 14.585],
-    ["M9", 72.580, 18.585],
-    ["M9", 72.580, 22.585],
-    ["M9", 62.180, 54.585],
-    ["M9", 62.180, 58.585],
-    ["M9", 62.180, 62.585],
-    ["M9", 67.380, 54.585],
-    ["M9", 67.380, 58.585],
-    ["M9", 67.380, 62.585],
-    ["M9", 72.580, 54.585],
-    ["M9", 72.580, 58.585],
-    ["M9", 72.580, 62.585],
-    ["M9", 62.180, 94.585],
-    ["M9", 62.180, 98.585],
-    ["M9", 62.180, 102.585],
-    ["M9", 67.380, 94.585],
-    ["M9", 67.380, 98.585],
-    ["M9", 67.380, 102.585],
-    ["M9", 72.580, 94.585],
-    ["M9", 72.580, 98.585],
-    ["M9", 72.580, 102.585],
-    ["M9", 62.180, 134.585],
-    ["M9", 62.180, 138.585],
-    ["M9", 62.180, 142.585],
-    ["M9", 67.380, 134.585],
-    ["M9", 67.380, 138.585],
-    ["M9", 67.380, 142.585],
-    ["M9", 72.580, 134.585],
-    ["M9", 72.580, 138.585],
-    ["M9", 72.580, 142.585],
-    ["M9", 62.180, 174.585],
-    ["M9", 62.180, 178.585],
-    ["M9", 62.180, 182.585],
-    ["M9", 67.380, 174.585],
-    ["M9", 67.380, 178.585],
-    ["M9", 67.380, 182.585],
-    ["M9", 72.580, 174.585],
-    ["M9", 72.580, 178.585],
-    ["M9", 72.580, 182.585],
-    ["M9", 62.180, 214.585],
-    ["M9", 62.180, 218.585],
-    ["M9", 62.180, 222.585],
-    ["M9", 67.380, 214.585],
-    ["M9", 67.380, 218.585],
-    ["M9", 67.380, 222.585],
-    ["M9", 72.580, 214.585],
-    ["M9", 72.580, 218.585],
-    ["M9", 72.580, 222.585],
-    ["M9", 62.180, 254.585],
-    ["M9", 62.180, 258.585],
-    ["M9", 62.180, 262.585],
-    ["M9", 67.380, 254.585],
-    ["M9", 67.380, 258.585],
-    ["M9", 67.380, 262.585],
-    ["M9", 72.580, 254.585],
-    ["M9", 72.580, 258.585],
-    ["M9", 72.580, 262.585],
-    ["M9", 62.180, 294.585],
-    ["M9", 62.180, 298.585],
-    ["M9", 62.180, 302.585],
-    ["M9", 67.380, 294.585],
-    ["M9", 67.380, 298.585],
-    ["M9", 67.380, 302.585],
-    ["M9", 72.580, 294.585],
-    ["M9", 72.580, 298.585],
-    ["M9", 72.580, 302.585],
-    ["M9", 62.180, 334.585],
-    ["M9", 62.180, 338.585],
-    ["M9", 62.180, 342.585],
-    ["M9", 67.380, 334.585],
-    ["M9", 67.380, 338.585],
-    ["M9", 67.380, 342.585],
-    ["M9", 72.580, 334.585],
-    ["M9", 72.580, 338.585],
-    ["M9", 72.580, 342.585],
-    ["M9", 62.180, 374.585],
-    ["M9", 62.180, 378.585],
-    ["M9", 62.180, 382.585],
-    ["M9", 67.380, 374.585],
-    ["M9", 67.380, 378.585],
-    ["M9", 67.380, 382.585],
-    ["M9", 72.580, 374.585],
-    ["M9", 72.580, 378.585],
-    ["M9", 72.580, 382.585],
-    ["M9", 98.580, 14.585],
-    ["M9", 98.580, 18.585],
-    ["M9", 98.580, 22.585],
-    ["M9", 103.780, 14.585],
-    ["M9", 103.780, 18.585],
-    ["M9", 103.780, 22.585],
-    ["M9", 108.980, 14.585],
-    ["M9", 108.980, 18.585],
-    ["M9", 108.980, 22.585],
-    ["M9", 114.180, 14.585],
-    ["M9", 114.180, 18.585],
-    ["M9", 114.180, 22.585],
-    ["M9", 98.580, 54.585],
-    ["M9", 98.580, 58.585],
-    ["M9", 98.580, 62.585],
-    ["M9", 103.780, 54.585],
-    ["M9", 103.780, 58.585],
-    ["M9", 103.780, 62.585],
-    ["M9", 108.980, 54.585],
-    ["M9", 108.980, 58.585],
-    ["M9", 108.980, 62.585],
-    ["M9", 114.180, 54.585],
-    ["M9", 114.180, 58.585],
-    ["M9", 114.180, 62.585],
-    ["M9", 98.580, 94.585],
-    ["M9", 98.580, 98.585],
-    ["M9", 98.580, 102.585],
-    ["M9", 103.780, 94.585],
-    ["M9", 103.780, 98.585],
-    ["M9", 103.780, 102.585],
-    ["M9", 108.980, 94.585],
-    ["M9", 108.980, 98.585],
-    ["M9", 108.980, 102.585],
-    ["M9", 114.180, 94.585],
-    ["M9", 114.180, 98.585],
-    ["M9", 114.180, 102.585],
-    ["M9", 98.580, 134.585],
-    ["M9", 98.580, 138.585],
-    ["M9", 98.580, 142.585],
-    ["M9", 103.780, 134.585],
-    ["M9", 103.780, 138.585],
-    ["M9", 103.780, 142.585],
-    ["M9", 108.980, 134.585],
-    ["M9", 108.980, 138.585],
-    ["M9", 108.980, 142.585],
-    ["M9", 114.180, 134.585],
-    ["M9", 114.180, 138.585],
-    ["M9", 114.180, 142.585],
-    ["M9", 98.580, 174.585],
-    ["M9", 98.580, 178.585],
-    ["M9", 98.580, 182.585],
-    ["M9", 103.780, 174.585],
-    ["M9", 103.780, 178.585],
-    ["M9", 103.780, 182.585],
-    ["M9", 108.980, 174.585],
-    ["M9", 108.980, 178.585],
-    ["M9", 108.980, 182.585],
-    ["M9", 114.180, 174.585],
-    ["M9", 114.180, 178.585],
-    ["M9", 114.180, 182.585],
-    ["M9", 98.580, 214.585],
-    ["M9", 98.580, 218.585],
-    ["M9", 98.580, 222.585],
-    ["M9", 103.780, 214.585],
-    ["M9", 103.780, 218.585],
-    ["M9", 103.780, 222.585],
-    ["M9", 108.980, 214.585],
-    ["M9", 108.980, 218.585],
-    ["M9", 108.980, 222.585],
-    ["M9", 114.180, 214.585],
-    ["M9", 114.180, 218.585],
-    ["M9", 114.180, 222.585],
-    ["M9", 98.580, 254.585],
-    ["M9", 98.580, 258.585],
-    ["M9", 98.580, 262.585],
-    ["M9", 103.780, 254.585],
-    ["M9", 103.780, 258.585],
-    ["M9", 103.780, 262.585],
-    ["M9", 108.980, 254.585],
-    ["M9", 108.980, 258.585],
-    ["M9", 108.980, 262.585],
-    ["M9", 114.180, 254.585],
-    ["M9", 114.180, 258.585],
-    ["M9", 114.180, 262.585],
-    ["M9", 98.580, 294.585],
-    ["M9", 98.580, 298.585],
-    ["M9", 98.580, 302.585],
-    ["M9", 103.780, 294.585],
-    ["M9", 103.780, 298.585],
-    ["M9", 103.780, 302.585],
-    ["M9", 108.980, 294.585],
-    ["M9", 108.980, 298.585],
-    ["M9", 108.980, 302.585],
-    ["M9", 114.180, 294.585],
-    ["M9", 114.180, 298.585],
-    ["M9", 114.180, 302.585],
-    ["M9", 98.580, 334.585],
-    ["M9", 98.580, 338.585],
-    ["M9", 98.580, 342.585],
-    ["M9", 103.780, 334.585],
-    ["M9", 103.780, 338.585],
-    ["M9", 103.780, 342.585],
-    ["M9", 108.980, 334.585],
-    ["M9", 108.980, 338.585],
-    ["M9", 108.980, 342.585],
-    ["M9", 114.180, 334.585],
-    ["M9", 114.180, 338.585],
-    ["M9", 114.180, 342.585],
-    ["M9", 98.580, 374.585],
-    ["M9", 98.580, 378.585],
-    ["M9", 98.580, 382.585],
-    ["M9", 103.780, 374.585],
-    ["M9", 103.780, 378.585],
-    ["M9", 103.780, 382.585],
-    ["M9", 108.980, 374.585],
-    ["M9", 108.980, 378.585],
-    ["M9", 108.980, 382.585],
-    ["M9", 114.180, 374.585],
-    ["M9", 114.180, 378.585],
-    ["M9", 114.180, 382.585],
-    ["M9", 140.180, 14.585],
-    ["M9", 140.180, 18.585],
-    ["M9", 140.180, 22.585],
-    ["M9", 145.380, 14.585],
-    ["M9", 145.380, 18.585],
-    ["M9", 145.380, 22.585],
-    ["M9", 150.580, 14.585],
-    ["M9", 150.580, 18.585],
-    ["M9", 150.580, 22.585],
-    ["M9", 140.180, 54.585],
-    ["M9", 140.180, 58.585],
-    ["M9", 140.180, 62.585],
-    ["M9", 145.380, 54.585],
-    ["M9", 145.380, 58.585],
-    ["M9", 145.380, 62.585],
-    ["M9", 150.580, 54.585],
-    ["M9", 150.580, 58.585],
-    ["M9", 150.580, 62.585],
-    ["M9", 140.180, 94.585],
-    ["M9", 140.180, 98.585],
-    ["M9", 140.180, 102.585],
-    ["M9", 145.380, 94.585],
-    ["M9", 145.380, 98.585],
-    ["M9", 145.380, 102.585],
-    ["M9", 150.580, 94.585],
-    ["M9", 150.580, 98.585],
-    ["M9", 150.580, 102.585],
-    ["M9", 140.180, 134.585],
-    ["M9", 140.180, 138.585],
-    ["M9", 140.180, 142.585],
-    ["M9", 145.380, 134.585],
-    ["M9", 145.380, 138.585],
-    ["M9", 145.380, 142.585],
-    ["M9", 150.580, 134.585],
-    ["M9", 150.580, 138.585],
-    ["M9", 150.580, 142.585],
-    ["M9", 140.180, 174.585],
-    ["M9", 140.180, 178.585],
-    ["M9", 140.180, 182.585],
-    ["M9", 145.380, 174.585],
-    ["M9", 145.380, 178.585],
-    ["M9", 145.380, 182.585],
-    ["M9", 150.580, 174.585],
-    ["M9", 150.580, 178.585],
-    ["M9", 150.580, 182.585],
-    ["M9", 140.180, 214.585],
-    ["M9", 140.180, 218.585],
-    ["M9", 140.180, 222.585],
-    ["M9", 145.380, 214.585],
-    ["M9", 145.380, 218.585],
-    ["M9", 145.380, 222.585],
-    ["M9", 150.580, 214.585],
-    ["M9", 150.580, 218.585],
-    ["M9", 150.580, 222.585],
-    ["M9", 140.180, 254.585],
-    ["M9", 140.180, 258.585],
-    ["M9", 140.180, 262.585],
-    ["M9", 145.380, 254.585],
-    ["M9", 145.380, 258.585],
-    ["M9", 145.380, 262.585],
-    ["M9", 150.580, 254.585],
-    ["M9", 150.580, 258.585],
-    ["M9", 150.580, 262.585],
-    ["M9", 140.180, 294.585],
-    ["M9", 140.180, 298.585],
-    ["M9", 140.180, 302.585],
-    ["M9", 145.380, 294.585],
-    ["M9", 145.380, 298.585],
-    ["M9", 145.380, 302.585],
-    ["M9", 150.580, 294.585],
-    ["M9", 150.580, 298.585],
-    ["M9", 150.580, 302.585],
-    ["M9", 140.180, 334.585],
-    ["M9", 140.180, 338.585],
-    ["M9", 140.180, 342.585],
-    ["M9", 145.380, 334.585],
-    ["M9", 145.380, 338.585],
-    ["M9", 145.380, 342.585],
-    ["M9", 150.580, 334.585],
-    ["M9", 150.580, 338.585],
-    ["M9", 150.580, 342.585],
-    ["M9", 140.180, 374.585],
-    ["M9", 140.180, 378.585],
-    ["M9", 140.180, 382.585],
-    ["M9", 145.380, 374.585],
-    ["M9", 145.380, 378.585],
-    ["M9", 145.380, 382.585],
-    ["M9", 150.580, 374.585],
-    ["M9", 150.580, 378.585],
-    ["M9", 150.580, 382.585],
-    ["M9", 181.780, 14.585],
-    ["M9", 181.780, 18.585],
-    ["M9", 181.780, 22.585],
-    ["M9", 186.980, 14.585],
-    ["M9", 186.980, 18.585],
-    ["M9", 186.980, 22.585],
-    ["M9", 192.180, 14.585],
-    ["M9", 192.180, 18.585],
-    ["M9", 192.180, 22.585],
-    ["M9", 181.780, 54.585],
-    ["M9", 181.780, 58.585],
-    ["M9", 181.780, 62.585],
-    ["M9", 186.980, 54.585],
-    ["M9", 186.980, 58.585],
-    ["M9", 186.980, 62.585],
-    ["M9", 192.180, 54.585],
-    ["M9", 192.180, 58.585],
-    ["M9", 192.180, 62.585],
-    ["M9", 181.780, 94.585],
-    ["M9", 181.780, 98.585],
-    ["M9", 181.780, 102.585],
-    ["M9", 186.980, 94.585],
-    ["M9", 186.980, 98.585],
-    ["M9", 186.980, 102.585],
-    ["M9", 192.180, 94.585],
-    ["M9", 192.180, 98.585],
-    ["M9", 192.180, 102.585],
-    ["M9", 181.780, 134.585],
-    ["M9", 181.780, 138.585],
-    ["M9", 181.780, 142.585],
-    ["M9", 186.980, 134.585],
-    ["M9", 186.980, 138.585],
-    ["M9", 186.980, 142.585],
-    ["M9", 192.180, 134.585],
-    ["M9", 192.180, 138.585],
-    ["M9", 192.180, 142.585],
-    ["M9", 181.780, 174.585],
-    ["M9", 181.780, 178.585],
-    ["M9", 181.780, 182.585],
-    ["M9", 186.980, 174.585],
-    ["M9", 186.980, 178.585],
-    ["M9", 186.980, 182.585],
-    ["M9", 192.180, 174.585],
-    ["M9", 192.180, 178.585],
-    ["M9", 192.180, 182.585],
-    ["M9", 181.780, 214.585],
-    ["M9", 181.780, 218.585],
-    ["M9", 181.780, 222.585],
-    ["M9", 186.980, 214.585],
-    ["M9", 186.980, 218.585],
-    ["M9", 186.980, 222.585],
-    ["M9", 192.180, 214.585],
-    ["M9", 192.180, 218.585],
-    ["M9", 192.180, 222.585],
-    ["M9", 181.780, 254.585],
-    ["M9", 181.780, 258.585],
-    ["M9", 181.780, 262.585],
-    ["M9", 186.980, 254.585],
-    ["M9", 186.980, 258.585],
-    ["M9", 186.980, 262.585],
-    ["M9", 192.180, 254.585],
-    ["M9", 192.180, 258.585],
-    ["M9", 192.180, 262.585],
-    ["M9", 181.780, 294.585],
-    ["M9", 181.780, 298.585],
-    ["M9", 181.780, 302.585],
-    ["M9", 186.980, 294.585],
-    ["M9", 186.980, 298.585],
-    ["M9", 186.980, 302.585],
-    ["M9", 192.180, 294.585],
-    ["M9", 192.180, 298.585],
-    ["M9", 192.180, 302.585],
-    ["M9", 181.780, 334.585],
-    ["M9", 181.780, 338.585],
-    ["M9", 181.780, 342.585],
-    ["M9", 186.980, 334.585],
-    ["M9", 186.980, 338.585],
-    ["M9", 186.980, 342.585],
-    ["M9", 192.180, 334.585],
-    ["M9", 192.180, 338.585],
-    ["M9", 192.180, 342.585],
-    ["M9", 181.780, 374.585],
-    ["M9", 181.780, 378.585],
-    ["M9", 181.780, 382.585],
-    ["M9", 186.980, 374.585],
-    ["M9", 186.980, 378.585],
-    ["M9", 186.980, 382.585],
-    ["M9", 192.180, 374.585],
-    ["M9", 192.180, 378.585],
-    ["M9", 192.180, 382.585],
+    ["M9", 15.380, 20.390],
+    ["M9", 15.380, 24.390],
+    ["M9", 15.380, 28.390],
+    ["M9", 20.580, 20.390],
+    ["M9", 20.580, 24.390],
+    ["M9", 20.580, 28.390],
+    ["M9", 25.780, 20.390],
+    ["M9", 25.780, 24.390],
+    ["M9", 25.780, 28.390],
+    ["M9", 15.380, 60.390],
+    ["M9", 15.380, 64.390],
+    ["M9", 15.380, 68.390],
+    ["M9", 20.580, 60.390],
+    ["M9", 20.580, 64.390],
+    ["M9", 20.580, 68.390],
+    ["M9", 25.780, 60.390],
+    ["M9", 25.780, 64.390],
+    ["M9", 25.780, 68.390],
+    ["M9", 15.380, 100.390],
+    ["M9", 15.380, 104.390],
+    ["M9", 15.380, 108.390],
+    ["M9", 20.580, 100.390],
+    ["M9", 20.580, 104.390],
+    ["M9", 20.580, 108.390],
+    ["M9", 25.780, 100.390],
+    ["M9", 25.780, 104.390],
+    ["M9", 25.780, 108.390],
+    ["M9", 15.380, 140.390],
+    ["M9", 15.380, 144.390],
+    ["M9", 15.380, 148.390],
+    ["M9", 20.580, 140.390],
+    ["M9", 20.580, 144.390],
+    ["M9", 20.580, 148.390],
+    ["M9", 25.780, 140.390],
+    ["M9", 25.780, 144.390],
+    ["M9", 25.780, 148.390],
+    ["M9", 15.380, 180.390],
+    ["M9", 15.380, 184.390],
+    ["M9", 15.380, 188.390],
+    ["M9", 20.580, 180.390],
+    ["M9", 20.580, 184.390],
+    ["M9", 20.580, 188.390],
+    ["M9", 25.780, 180.390],
+    ["M9", 25.780, 184.390],
+    ["M9", 25.780, 188.390],
+    ["M9", 15.380, 220.390],
+    ["M9", 15.380, 224.390],
+    ["M9", 15.380, 228.390],
+    ["M9", 20.580, 220.390],
+    ["M9", 20.580, 224.390],
+    ["M9", 20.580, 228.390],
+    ["M9", 25.780, 220.390],
+    ["M9", 25.780, 224.390],
+    ["M9", 25.780, 228.390],
+    ["M9", 15.380, 260.390],
+    ["M9", 15.380, 264.390],
+    ["M9", 15.380, 268.390],
+    ["M9", 20.580, 260.390],
+    ["M9", 20.580, 264.390],
+    ["M9", 20.580, 268.390],
+    ["M9", 25.780, 260.390],
+    ["M9", 25.780, 264.390],
+    ["M9", 25.780, 268.390],
+    ["M9", 15.380, 300.390],
+    ["M9", 15.380, 304.390],
+    ["M9", 15.380, 308.390],
+    ["M9", 20.580, 300.390],
+    ["M9", 20.580, 304.390],
+    ["M9", 20.580, 308.390],
+    ["M9", 25.780, 300.390],
+    ["M9", 25.780, 304.390],
+    ["M9", 25.780, 308.390],
+    ["M9", 15.380, 340.390],
+    ["M9", 15.380, 344.390],
+    ["M9", 15.380, 348.390],
+    ["M9", 20.580, 340.390],
+    ["M9", 20.580, 344.390],
+    ["M9", 20.580, 348.390],
+    ["M9", 25.780, 340.390],
+    ["M9", 25.780, 344.390],
+    ["M9", 25.780, 348.390],
+    ["M9", 15.380, 380.390],
+    ["M9", 15.380, 384.390],
+    ["M9", 15.380, 388.390],
+    ["M9", 20.580, 380.390],
+    ["M9", 20.580, 384.390],
+    ["M9", 20.580, 388.390],
+    ["M9", 25.780, 380.390],
+    ["M9", 25.780, 384.390],
+    ["M9", 25.780, 388.390],
+    ["M9", 56.980, 20.390],
+    ["M9", 56.980, 24.390],
+    ["M9", 56.980, 28.390],
+    ["M9", 62.180, 20.390],
+    ["M9", 62.180, 24.390],
+    ["M9", 62.180, 28.390],
+    ["M9", 67.380, 20.390],
+    ["M9", 67.380, 24.390],
+    ["M9", 67.380, 28.390],
+    ["M9", 56.980, 60.390],
+    ["M9", 56.980, 64.390],
+    ["M9", 56.980, 68.390],
+    ["M9", 62.180, 60.390],
+    ["M9", 62.180, 64.390],
+    ["M9", 62.180, 68.390],
+    ["M9", 67.380, 60.390],
+    ["M9", 67.380, 64.390],
+    ["M9", 67.380, 68.390],
+    ["M9", 56.980, 100.390],
+    ["M9", 56.980, 104.390],
+    ["M9", 56.980, 108.390],
+    ["M9", 62.180, 100.390],
+    ["M9", 62.180, 104.390],
+    ["M9", 62.180, 108.390],
+    ["M9", 67.380, 100.390],
+    ["M9", 67.380, 104.390],
+    ["M9", 67.380, 108.390],
+    ["M9", 56.980, 140.390],
+    ["M9", 56.980, 144.390],
+    ["M9", 56.980, 148.390],
+    ["M9", 62.180, 140.390],
+    ["M9", 62.180, 144.390],
+    ["M9", 62.180, 148.390],
+    ["M9", 67.380, 140.390],
+    ["M9", 67.380, 144.390],
+    ["M9", 67.380, 148.390],
+    ["M9", 56.980, 180.390],
+    ["M9", 56.980, 184.390],
+    ["M9", 56.980, 188.390],
+    ["M9", 62.180, 180.390],
+    ["M9", 62.180, 184.390],
+    ["M9", 62.180, 188.390],
+    ["M9", 67.380, 180.390],
+    ["M9", 67.380, 184.390],
+    ["M9", 67.380, 188.390],
+    ["M9", 56.980, 220.390],
+    ["M9", 56.980, 224.390],
+    ["M9", 56.980, 228.390],
+    ["M9", 62.180, 220.390],
+    ["M9", 62.180, 224.390],
+    ["M9", 62.180, 228.390],
+    ["M9", 67.380, 220.390],
+    ["M9", 67.380, 224.390],
+    ["M9", 67.380, 228.390],
+    ["M9", 56.980, 260.390],
+    ["M9", 56.980, 264.390],
+    ["M9", 56.980, 268.390],
+    ["M9", 62.180, 260.390],
+    ["M9", 62.180, 264.390],
+    ["M9", 62.180, 268.390],
+    ["M9", 67.380, 260.390],
+    ["M9", 67.380, 264.390],
+    ["M9", 67.380, 268.390],
+    ["M9", 56.980, 300.390],
+    ["M9", 56.980, 304.390],
+    ["M9", 56.980, 308.390],
+    ["M9", 62.180, 300.390],
+    ["M9", 62.180, 304.390],
+    ["M9", 62.180, 308.390],
+    ["M9", 67.380, 300.390],
+    ["M9", 67.380, 304.390],
+    ["M9", 67.380, 308.390],
+    ["M9", 56.980, 340.390],
+    ["M9", 56.980, 344.390],
+    ["M9", 56.980, 348.390],
+    ["M9", 62.180, 340.390],
+    ["M9", 62.180, 344.390],
+    ["M9", 62.180, 348.390],
+    ["M9", 67.380, 340.390],
+    ["M9", 67.380, 344.390],
+    ["M9", 67.380, 348.390],
+    ["M9", 56.980, 380.390],
+    ["M9", 56.980, 384.390],
+    ["M9", 56.980, 388.390],
+    ["M9", 62.180, 380.390],
+    ["M9", 62.180, 384.390],
+    ["M9", 62.180, 388.390],
+    ["M9", 67.380, 380.390],
+    ["M9", 67.380, 384.390],
+    ["M9", 67.380, 388.390],
+    ["M9", 98.580, 20.390],
+    ["M9", 98.580, 24.390],
+    ["M9", 98.580, 28.390],
+    ["M9", 103.780, 20.390],
+    ["M9", 103.780, 24.390],
+    ["M9", 103.780, 28.390],
+    ["M9", 108.980, 20.390],
+    ["M9", 108.980, 24.390],
+    ["M9", 108.980, 28.390],
+    ["M9", 98.580, 60.390],
+    ["M9", 98.580, 64.390],
+    ["M9", 98.580, 68.390],
+    ["M9", 103.780, 60.390],
+    ["M9", 103.780, 64.390],
+    ["M9", 103.780, 68.390],
+    ["M9", 108.980, 60.390],
+    ["M9", 108.980, 64.390],
+    ["M9", 108.980, 68.390],
+    ["M9", 98.580, 100.390],
+    ["M9", 98.580, 104.390],
+    ["M9", 98.580, 108.390],
+    ["M9", 103.780, 100.390],
+    ["M9", 103.780, 104.390],
+    ["M9", 103.780, 108.390],
+    ["M9", 108.980, 100.390],
+    ["M9", 108.980, 104.390],
+    ["M9", 108.980, 108.390],
+    ["M9", 98.580, 140.390],
+    ["M9", 98.580, 144.390],
+    ["M9", 98.580, 148.390],
+    ["M9", 103.780, 140.390],
+    ["M9", 103.780, 144.390],
+    ["M9", 103.780, 148.390],
+    ["M9", 108.980, 140.390],
+    ["M9", 108.980, 144.390],
+    ["M9", 108.980, 148.390],
+    ["M9", 98.580, 180.390],
+    ["M9", 98.580, 184.390],
+    ["M9", 98.580, 188.390],
+    ["M9", 103.780, 180.390],
+    ["M9", 103.780, 184.390],
+    ["M9", 103.780, 188.390],
+    ["M9", 108.980, 180.390],
+    ["M9", 108.980, 184.390],
+    ["M9", 108.980, 188.390],
+    ["M9", 98.580, 220.390],
+    ["M9", 98.580, 224.390],
+    ["M9", 98.580, 228.390],
+    ["M9", 103.780, 220.390],
+    ["M9", 103.780, 224.390],
+    ["M9", 103.780, 228.390],
+    ["M9", 108.980, 220.390],
+    ["M9", 108.980, 224.390],
+    ["M9", 108.980, 228.390],
+    ["M9", 98.580, 260.390],
+    ["M9", 98.580, 264.390],
+    ["M9", 98.580, 268.390],
+    ["M9", 103.780, 260.390],
+    ["M9", 103.780, 264.390],
+    ["M9", 103.780, 268.390],
+    ["M9", 108.980, 260.390],
+    ["M9", 108.980, 264.390],
+    ["M9", 108.980, 268.390],
+    ["M9", 98.580, 300.390],
+    ["M9", 98.580, 304.390],
+    ["M9", 98.580, 308.390],
+    ["M9", 103.780, 300.390],
+    ["M9", 103.780, 304.390],
+    ["M9", 103.780, 308.390],
+    ["M9", 108.980, 300.390],
+    ["M9", 108.980, 304.390],
+    ["M9", 108.980, 308.390],
+    ["M9", 98.580, 340.390],
+    ["M9", 98.580, 344.390],
+    ["M9", 98.580, 348.390],
+    ["M9", 103.780, 340.390],
+    ["M9", 103.780, 344.390],
+    ["M9", 103.780, 348.390],
+    ["M9", 108.980, 340.390],
+    ["M9", 108.980, 344.390],
+    ["M9", 108.980, 348.390],
+    ["M9", 98.580, 380.390],
+    ["M9", 98.580, 384.390],
+    ["M9", 98.580, 388.390],
+    ["M9", 103.780, 380.390],
+    ["M9", 103.780, 384.390],
+    ["M9", 103.780, 388.390],
+    ["M9", 108.980, 380.390],
+    ["M9", 108.980, 384.390],
+    ["M9", 108.980, 388.390],
+    ["M9", 134.980, 20.390],
+    ["M9", 134.980, 24.390],
+    ["M9", 134.980, 28.390],
+    ["M9", 140.180, 20.390],
+    ["M9", 140.180, 24.390],
+    ["M9", 140.180, 28.390],
+    ["M9", 145.380, 20.390],
+    ["M9", 145.380, 24.390],
+    ["M9", 145.380, 28.390],
+    ["M9", 134.980, 60.390],
+    ["M9", 134.980, 64.390],
+    ["M9", 134.980, 68.390],
+    ["M9", 140.180, 60.390],
+    ["M9", 140.180, 64.390],
+    ["M9", 140.180, 68.390],
+    ["M9", 145.380, 60.390],
+    ["M9", 145.380, 64.390],
+    ["M9", 145.380, 68.390],
+    ["M9", 134.980, 100.390],
+    ["M9", 134.980, 104.390],
+    ["M9", 134.980, 108.390],
+    ["M9", 140.180, 100.390],
+    ["M9", 140.180, 104.390],
+    ["M9", 140.180, 108.390],
+    ["M9", 145.380, 100.390],
+    ["M9", 145.380, 104.390],
+    ["M9", 145.380, 108.390],
+    ["M9", 134.980, 140.390],
+    ["M9", 134.980, 144.390],
+    ["M9", 134.980, 148.390],
+    ["M9", 140.180, 140.390],
+    ["M9", 140.180, 144.390],
+    ["M9", 140.180, 148.390],
+    ["M9", 145.380, 140.390],
+    ["M9", 145.380, 144.390],
+    ["M9", 145.380, 148.390],
+    ["M9", 134.980, 180.390],
+    ["M9", 134.980, 184.390],
+    ["M9", 134.980, 188.390],
+    ["M9", 140.180, 180.390],
+    ["M9", 140.180, 184.390],
+    ["M9", 140.180, 188.390],
+    ["M9", 145.380, 180.390],
+    ["M9", 145.380, 184.390],
+    ["M9", 145.380, 188.390],
+    ["M9", 134.980, 220.390],
+    ["M9", 134.980, 224.390],
+    ["M9", 134.980, 228.390],
+    ["M9", 140.180, 220.390],
+    ["M9", 140.180, 224.390],
+    ["M9", 140.180, 228.390],
+    ["M9", 145.380, 220.390],
+    ["M9", 145.380, 224.390],
+    ["M9", 145.380, 228.390],
+    ["M9", 134.980, 260.390],
+    ["M9", 134.980, 264.390],
+    ["M9", 134.980, 268.390],
+    ["M9", 140.180, 260.390],
+    ["M9", 140.180, 264.390],
+    ["M9", 140.180, 268.390],
+    ["M9", 145.380, 260.390],
+    ["M9", 145.380, 264.390],
+    ["M9", 145.380, 268.390],
+    ["M9", 134.980, 300.390],
+    ["M9", 134.980, 304.390],
+    ["M9", 134.980, 308.390],
+    ["M9", 140.180, 300.390],
+    ["M9", 140.180, 304.390],
+    ["M9", 140.180, 308.390],
+    ["M9", 145.380, 300.390],
+    ["M9", 145.380, 304.390],
+    ["M9", 145.380, 308.390],
+    ["M9", 134.980, 340.390],
+    ["M9", 134.980, 344.390],
+    ["M9", 134.980, 348.390],
+    ["M9", 140.180, 340.390],
+    ["M9", 140.180, 344.390],
+    ["M9", 140.180, 348.390],
+    ["M9", 145.380, 340.390],
+    ["M9", 145.380, 344.390],
+    ["M9", 145.380, 348.390],
+    ["M9", 134.980, 380.390],
+    ["M9", 134.980, 384.390],
+    ["M9", 134.980, 388.390],
+    ["M9", 140.180, 380.390],
+    ["M9", 140.180, 384.390],
+    ["M9", 140.180, 388.390],
+    ["M9", 145.380, 380.390],
+    ["M9", 145.380, 384.390],
+    ["M9", 145.380, 388.390],
+    ["M9", 176.580, 20.390],
+    ["M9", 176.580, 24.390],
+    ["M9", 176.580, 28.390],
+    ["M9", 181.780, 20.390],
+    ["M9", 181.780, 24.390],
+    ["M9", 181.780, 28.390],
+    ["M9", 186.980, 20.390],
+    ["M9", 186.980, 24.390],
+    ["M9", 186.980, 28.390],
+    ["M9", 176.580, 60.390],
+    ["M9", 176.580, 64.390],
+    ["M9", 176.580, 68.390],
+    ["M9", 181.780, 60.390],
+    ["M9", 181.780, 64.390],
+    ["M9", 181.780, 68.390],
+    ["M9", 186.980, 60.390],
+    ["M9", 186.980, 64.390],
+    ["M9", 186.980, 68.390],
+    ["M9", 176.580, 100.390],
+    ["M9", 176.580, 104.390],
+    ["M9", 176.580, 108.390],
+    ["M9", 181.780, 100.390],
+    ["M9", 181.780, 104.390],
+    ["M9", 181.780, 108.390],
+    ["M9", 186.980, 100.390],
+    ["M9", 186.980, 104.390],
+    ["M9", 186.980, 108.390],
+    ["M9", 176.580, 140.390],
+    ["M9", 176.580, 144.390],
+    ["M9", 176.580, 148.390],
+    ["M9", 181.780, 140.390],
+    ["M9", 181.780, 144.390],
+    ["M9", 181.780, 148.390],
+    ["M9", 186.980, 140.390],
+    ["M9", 186.980, 144.390],
+    ["M9", 186.980, 148.390],
+    ["M9", 176.580, 180.390],
+    ["M9", 176.580, 184.390],
+    ["M9", 176.580, 188.390],
+    ["M9", 181.780, 180.390],
+    ["M9", 181.780, 184.390],
+    ["M9", 181.780, 188.390],
+    ["M9", 186.980, 180.390],
+    ["M9", 186.980, 184.390],
+    ["M9", 186.980, 188.390],
+    ["M9", 176.580, 220.390],
+    ["M9", 176.580, 224.390],
+    ["M9", 176.580, 228.390],
+    ["M9", 181.780, 220.390],
+    ["M9", 181.780, 224.390],
+    ["M9", 181.780, 228.390],
+    ["M9", 186.980, 220.390],
+    ["M9", 186.980, 224.390],
+    ["M9", 186.980, 228.390],
+    ["M9", 176.580, 260.390],
+    ["M9", 176.580, 264.390],
+    ["M9", 176.580, 268.390],
+    ["M9", 181.780, 260.390],
+    ["M9", 181.780, 264.390],
+    ["M9", 181.780, 268.390],
+    ["M9", 186.980, 260.390],
+    ["M9", 186.980, 264.390],
+    ["M9", 186.980, 268.390],
+    ["M9", 176.580, 300.390],
+    ["M9", 176.580, 304.390],
+    ["M9", 176.580, 308.390],
+    ["M9", 181.780, 300.390],
+    ["M9", 181.780, 304.390],
+    ["M9", 181.780, 308.390],
+    ["M9", 186.980, 300.390],
+    ["M9", 186.980, 304.390],
+    ["M9", 186.980, 308.390],
+    ["M9", 176.580, 340.390],
+    ["M9", 176.580, 344.390],
+    ["M9", 176.580, 348.390],
+    ["M9", 181.780, 340.390],
+    ["M9", 181.780, 344.390],
+    ["M9", 181.780, 348.390],
+    ["M9", 186.980, 340.390],
+    ["M9", 186.980, 344.390],
+    ["M9", 186.980, 348.390],
+    ["M9", 176.580, 380.390],
+    ["M9", 176.580, 384.390],
+    ["M9", 176.580, 388.390],
+    ["M9", 181.780, 380.390],
+    ["M9", 181.780, 384.390],
+    ["M9", 181.780, 388.390],
+    ["M9", 186.980, 380.390],
+    ["M9", 186.980, 384.390],
+    ["M9", 186.980, 388.390],
 ]
 VSS = [
-    ["M9", 38.780, 34.585],
-    ["M9", 38.780, 38.585],
-    ["M9", 38.780, 42.585],
-    ["M9", 43.980, 34.585],
-    ["M9", 43.980, 38.585],
-    ["M9", 43.980, 42.585],
-    ["M9", 49.180, 34.585],
-    ["M9", 49.180, 38.585],
-    ["M9", 49.180, 42.585],
-    ["M9", 38.780, 74.585],
-    ["M9", 38.780, 78.585],
-    ["M9", 38.780, 82.585],
-    ["M9", 43.980, 74.585],
-    ["M9", 43.980, 78.585],
-    ["M9", 43.980, 82.585],
-    ["M9", 49.180, 74.585],
-    ["M9", 49.180, 78.585],
-    ["M9", 49.180, 82.585],
-    ["M9", 38.780, 114.585],
-    ["M9", 38.780, 118.585],
-    ["M9", 38.780, 122.585],
-    ["M9", 43.980, 114.585],
-    ["M9", 43.980, 118.585],
-    ["M9", 43.980, 122.585],
-    ["M9", 49.180, 114.585],
-    ["M9", 49.180, 118.585],
-    ["M9", 49.180, 122.585],
-    ["M9", 38.780, 154.585],
-    ["M9", 38.780, 158.585],
-    ["M9", 38.780, 162.585],
-    ["M9", 43.980, 154.585],
-    ["M9", 43.980, 158.585],
-    ["M9", 43.980, 162.585],
-    ["M9", 49.180, 154.585],
-    ["M9", 49.180, 158.585],
-    ["M9", 49.180, 162.585],
-    ["M9", 38.780, 194.585],
-    ["M9", 38.780, 198.585],
-    ["M9", 38.780, 202.585],
-    ["M9", 43.980, 194.585],
-    ["M9", 43.980, 198.585],
-    ["M9", 43.980, 202.585],
-    ["M9", 49.180, 194.585],
-    ["M9", 49.180, 198.585],
-    ["M9", 49.180, 202.585],
-    ["M9", 38.780, 234.585],
-    ["M9", 38.780, 238.585],
-    ["M9", 38.780, 242.585],
-    ["M9", 43.980, 234.585],
-    ["M9", 43.980, 238.585],
-    ["M9", 43.980, 242.585],
-    ["M9", 49.180, 234.585],
-    ["M9", 49.180, 238.585],
-    ["M9", 49.180, 242.585],
-    ["M9", 38.780, 274.585],
-    ["M9", 38.780, 278.585],
-    ["M9", 38.780, 282.585],
-    ["M9", 43.980, 274.585],
-    ["M9", 43.980, 278.585],
-    ["M9", 43.980, 282.585],
-    ["M9", 49.180, 274.585],
-    ["M9", 49.180, 278.585],
-    ["M9", 49.180, 282.585],
-    ["M9", 38.780, 314.585],
-    ["M9", 38.780, 318.585],
-    ["M9", 38.780, 322.585],
-    ["M9", 43.980, 314.585],
-    ["M9", 43.980, 318.585],
-    ["M9", 43.980, 322.585],
-    ["M9", 49.180, 314.585],
-    ["M9", 49.180, 318.585],
-    ["M9", 49.180, 322.585],
-    ["M9", 38.780, 354.585],
-    ["M9", 38.780, 358.585],
-    ["M9", 38.780, 362.585],
-    ["M9", 43.980, 354.585],
-    ["M9", 43.980, 358.585],
-    ["M9", 43.980, 362.585],
-    ["M9", 49.180, 354.585],
-    ["M9", 49.180, 358.585],
-    ["M9", 49.180, 362.585],
-    ["M9", 80.380, 34.585],
-    ["M9", 80.380, 38.585],
-    ["M9", 80.380, 42.585],
-    ["M9", 85.580, 34.585],
-    ["M9", 85.580, 38.585],
-    ["M9", 85.580, 42.585],
-    ["M9", 90.780, 34.585],
-    ["M9", 90.780, 38.585],
-    ["M9", 90.780, 42.585],
-    ["M9", 80.380, 74.585],
-    ["M9", 80.380, 78.585],
-    ["M9", 80.380, 82.585],
-    ["M9", 85.580, 74.585],
-    ["M9", 85.580, 78.585],
-    ["M9", 85.580, 82.585],
-    ["M9", 90.780, 74.585],
-    ["M9", 90.780, 78.585],
-    ["M9", 90.780, 82.585],
-    ["M9", 80.380, 114.585],
-    ["M9", 80.380, 118.585],
-    ["M9", 80.380, 122.585],
-    ["M9", 85.580, 114.585],
-    ["M9", 85.580, 118.585],
-    ["M9", 85.580, 122.585],
-    ["M9", 90.780, 114.585],
-    ["M9", 90.780, 118.585],
-    ["M9", 90.780, 122.585],
-    ["M9", 80.380, 154.585],
-    ["M9", 80.380, 158.585],
-    ["M9", 80.380, 162.585],
-    ["M9", 85.580, 154.585],
-    ["M9", 85.580, 158.585],
-    ["M9", 85.580, 162.585],
-    ["M9", 90.780, 154.585],
-    ["M9", 90.780, 158.585],
-    ["M9", 90.780, 162.585],
-    ["M9", 80.380, 194.585],
-    ["M9", 80.380, 198.585],
-    ["M9", 80.380, 202.585],
-    ["M9", 85.580, 194.585],
-    ["M9", 85.580, 198.585],
-    ["M9", 85.580, 202.585],
-    ["M9", 90.780, 194.585],
-    ["M9", 90.780, 198.585],
-    ["M9", 90.780, 202.585],
-    ["M9", 80.380, 234.585],
-    ["M9", 80.380, 238.585],
-    ["M9", 80.380, 242.585],
-    ["M9", 85.580, 234.585],
-    ["M9", 85.580, 238.585],
-    ["M9", 85.580, 242.585],
-    ["M9", 90.780, 234.585],
-    ["M9", 90.780, 238.585],
-    ["M9", 90.780, 242.585],
-    ["M9", 80.380, 274.585],
-    ["M9", 80.380, 278.585],
-    ["M9", 80.380, 282.585],
-    ["M9", 85.580, 274.585],
-    ["M9", 85.580, 278.585],
-    ["M9", 85.580, 282.585],
-    ["M9", 90.780, 274.585],
-    ["M9", 90.780, 278.585],
-    ["M9", 90.780, 282.585],
-    ["M9", 80.380, 314.585],
-    ["M9", 80.380, 318.585],
-    ["M9", 80.380, 322.585],
-    ["M9", 85.580, 314.585],
-    ["M9", 85.580, 318.585],
-    ["M9", 85.580, 322.585],
-    ["M9", 90.780, 314.585],
-    ["M9", 90.780, 318.585],
-    ["M9", 90.780, 322.585],
-    ["M9", 80.380, 354.585],
-    ["M9", 80.380, 358.585],
-    ["M9", 80.380, 362.585],
-    ["M9", 85.580, 354.585],
-    ["M9", 85.580, 358.585],
-    ["M9", 85.580, 362.585],
-    ["M9", 90.780, 354.585],
-    ["M9", 90.780, 358.585],
-    ["M9", 90.780, 362.585],
-    ["M9", 121.980, 34.585],
-    ["M9", 121.980, 38.585],
-    ["M9", 121.980, 42.585],
-    ["M9", 127.180, 34.585],
-    ["M9", 127.180, 38.585],
-    ["M9", 127.180, 42.585],
-    ["M9", 132.380, 34.585],
-    ["M9", 132.380, 38.585],
-    ["M9", 132.380, 42.585],
-    ["M9", 121.980, 74.585],
-    ["M9", 121.980, 78.585],
-    ["M9", 121.980, 82.585],
-    ["M9", 127.180, 74.585],
-    ["M9", 127.180, 78.585],
-    ["M9", 127.180, 82.585],
-    ["M9", 132.380, 74.585],
-    ["M9", 132.380, 78.585],
-    ["M9", 132.380, 82.585],
-    ["M9", 121.980, 114.585],
-    ["M9", 121.980, 118.585],
-    ["M9", 121.980, 122.585],
-    ["M9", 127.180, 114.585],
-    ["M9", 127.180, 118.585],
-    ["M9", 127.180, 122.585],
-    ["M9", 132.380, 114.585],
-    ["M9", 132.380, 118.585],
-    ["M9", 132.380, 122.585],
-    ["M9", 121.980, 154.585],
-    ["M9", 121.980, 158.585],
-    ["M9", 121.980, 162.585],
-    ["M9", 127.180, 154.585],
-    ["M9", 127.180, 158.585],
-    ["M9", 127.180, 162.585],
-    ["M9", 132.380, 154.585],
-    ["M9", 132.380, 158.585],
-    ["M9", 132.380, 162.585],
-    ["M9", 121.980, 194.585],
-    ["M9", 121.980, 198.585],
-    ["M9", 121.980, 202.585],
-    ["M9", 127.180, 194.585],
-    ["M9", 127.180, 198.585],
-    ["M9", 127.180, 202.585],
-    ["M9", 132.380, 194.585],
-    ["M9", 132.380, 198.585],
-    ["M9", 132.380, 202.585],
-    ["M9", 121.980, 234.585],
-    ["M9", 121.980, 238.585],
-    ["M9", 121.980, 242.585],
-    ["M9", 127.180, 234.585],
-    ["M9", 127.180, 238.585],
-    ["M9", 127.180, 242.585],
-    ["M9", 132.380, 234.585],
-    ["M9", 132.380, 238.585],
-    ["M9", 132.380, 242.585],
-    ["M9", 121.980, 274.585],
-    ["M9", 121.980, 278.585],
-    ["M9", 121.980, 282.585],
-    ["M9", 127.180, 274.585],
-    ["M9", 127.180, 278.585],
-    ["M9", 127.180, 282.585],
-    ["M9", 132.380, 274.585],
-    ["M9", 132.380, 278.585],
-    ["M9", 132.380, 282.585],
-    ["M9", 121.980, 314.585],
-    ["M9", 121.980, 318.585],
-    ["M9", 121.980, 322.585],
-    ["M9", 127.180, 314.585],
-    ["M9", 127.180, 318.585],
-    ["M9", 127.180, 322.585],
-    ["M9", 132.380, 314.585],
-    ["M9", 132.380, 318.585],
-    ["M9", 132.380, 322.585],
-    ["M9", 121.980, 354.585],
-    ["M9", 121.980, 358.585],
-    ["M9", 121.980, 362.585],
-    ["M9", 127.180, 354.585],
-    ["M9", 127.180, 358.585],
-    ["M9", 127.180, 362.585],
-    ["M9", 132.380, 354.585],
-    ["M9", 132.380, 358.585],
-    ["M9", 132.380, 362.585],
-    ["M9", 158.380, 34.585],
-    ["M9", 158.380, 38.585],
-    ["M9", 158.380, 42.585],
-    ["M9", 163.580, 34.585],
-    ["M9", 163.580, 38.585],
-    ["M9", 163.580, 42.585],
-    ["M9", 168.780, 34.585],
-    ["M9", 168.780, 38.585],
-    ["M9", 168.780, 42.585],
-    ["M9", 173.980, 34.585],
-    ["M9", 173.980, 38.585],
-    ["M9", 173.980, 42.585],
-    ["M9", 158.380, 74.585],
-    ["M9", 158.380, 78.585],
-    ["M9", 158.380, 82.585],
-    ["M9", 163.580, 74.585],
-    ["M9", 163.580, 78.585],
-    ["M9", 163.580, 82.585],
-    ["M9", 168.780, 74.585],
-    ["M9", 168.780, 78.585],
-    ["M9", 168.780, 82.585],
-    ["M9", 173.980, 74.585],
-    ["M9", 173.980, 78.585],
-    ["M9", 173.980, 82.585],
-    ["M9", 158.380, 114.585],
-    ["M9", 158.380, 118.585],
-    ["M9", 158.380, 122.585],
-    ["M9", 163.580, 114.585],
-    ["M9", 163.580, 118.585],
-    ["M9", 163.580, 122.585],
-    ["M9", 168.780, 114.585],
-    ["M9", 168.780, 118.585],
-    ["M9", 168.780, 122.585],
-    ["M9", 173.980, 114.585],
-    ["M9", 173.980, 118.585],
-    ["M9", 173.980, 122.585],
-    ["M9", 158.380, 154.585],
-    ["M9", 158.380, 158.585],
-    ["M9", 158.380, 162.585],
-    ["M9", 163.580, 154.585],
-    ["M9", 163.580, 158.585],
-    ["M9", 163.580, 162.585],
-    ["M9", 168.780, 154.585],
-    ["M9", 168.780, 158.585],
-    ["M9", 168.780, 162.585],
-    ["M9", 173.980, 154.585],
-    ["M9", 173.980, 158.585],
-    ["M9", 173.980, 162.585],
-    ["M9", 158.380, 194.585],
-    ["M9", 158.380, 198.585],
-    ["M9", 158.380, 202.585],
-    ["M9", 163.580, 194.585],
-    ["M9", 163.580, 198.585],
-    ["M9", 163.580, 202.585],
-    ["M9", 168.780, 194.585],
-    ["M9", 168.780, 198.585],
-    ["M9", 168.780, 202.585],
-    ["M9", 173.980, 194.585],
-    ["M9", 173.980, 198.585],
-    ["M9", 173.980, 202.585],
-    ["M9", 158.380, 234.585],
-    ["M9", 158.380, 238.585],
-    ["M9", 158.380, 242.585],
-    ["M9", 163.580, 234.585],
-    ["M9", 163.580, 238.585],
-    ["M9", 163.580, 242.585],
-    ["M9", 168.780, 234.585],
-    ["M9", 168.780, 238.585],
-    ["M9", 168.780, 242.585],
-    ["M9", 173.980, 234.585],
-    ["M9", 173.980, 238.585],
-    ["M9", 173.980, 242.585],
-    ["M9", 158.380, 274.585],
-    ["M9", 158.380, 278.585],
-    ["M9", 158.380, 282.585],
-    ["M9", 163.580, 274.585],
-    ["M9", 163.580, 278.585],
-    ["M9", 163.580, 282.585],
-    ["M9", 168.780, 274.585],
-    ["M9", 168.780, 278.585],
-    ["M9", 168.780, 282.585],
-    ["M9", 173.980, 274.585],
-    ["M9", 173.980, 278.585],
-    ["M9", 173.980, 282.585],
-    ["M9", 158.380, 314.585],
-    ["M9", 158.380, 318.585],
-    ["M9", 158.380, 322.585],
-    ["M9", 163.580, 314.585],
-    ["M9", 163.580, 318.585],
-    ["M9", 163.580, 322.585],
-    ["M9", 168.780, 314.585],
-    ["M9", 168.780, 318.585],
-    ["M9", 168.780, 322.585],
-    ["M9", 173.980, 314.585],
-    ["M9", 173.980, 318.585],
-    ["M9", 173.980, 322.585],
-    ["M9", 158.380, 354.585],
-    ["M9", 158.380, 358.585],
-    ["M9", 158.380, 362.585],
-    ["M9", 163.580, 354.585],
-    ["M9", 163.580, 358.585],
-    ["M9", 163.580, 362.585],
-    ["M9", 168.780, 354.585],
-    ["M9", 168.780, 358.585],
-    ["M9", 168.780, 362.585],
-    ["M9", 173.980, 354.585],
-    ["M9", 173.980, 358.585],
-    ["M9", 173.980, 362.585],
+    ["M9", 38.780, 40.390],
+    ["M9", 38.780, 44.390],
+    ["M9", 38.780, 48.390],
+    ["M9", 43.980, 40.390],
+    ["M9", 43.980, 44.390],
+    ["M9", 43.980, 48.390],
+    ["M9", 49.180, 40.390],
+    ["M9", 49.180, 44.390],
+    ["M9", 49.180, 48.390],
+    ["M9", 38.780, 80.390],
+    ["M9", 38.780, 84.390],
+    ["M9", 38.780, 88.390],
+    ["M9", 43.980, 80.390],
+    ["M9", 43.980, 84.390],
+    ["M9", 43.980, 88.390],
+    ["M9", 49.180, 80.390],
+    ["M9", 49.180, 84.390],
+    ["M9", 49.180, 88.390],
+    ["M9", 38.780, 120.390],
+    ["M9", 38.780, 124.390],
+    ["M9", 38.780, 128.390],
+    ["M9", 43.980, 120.390],
+    ["M9", 43.980, 124.390],
+    ["M9", 43.980, 128.390],
+    ["M9", 49.180, 120.390],
+    ["M9", 49.180, 124.390],
+    ["M9", 49.180, 128.390],
+    ["M9", 38.780, 160.390],
+    ["M9", 38.780, 164.390],
+    ["M9", 38.780, 168.390],
+    ["M9", 43.980, 160.390],
+    ["M9", 43.980, 164.390],
+    ["M9", 43.980, 168.390],
+    ["M9", 49.180, 160.390],
+    ["M9", 49.180, 164.390],
+    ["M9", 49.180, 168.390],
+    ["M9", 38.780, 200.390],
+    ["M9", 38.780, 204.390],
+    ["M9", 38.780, 208.390],
+    ["M9", 43.980, 200.390],
+    ["M9", 43.980, 204.390],
+    ["M9", 43.980, 208.390],
+    ["M9", 49.180, 200.390],
+    ["M9", 49.180, 204.390],
+    ["M9", 49.180, 208.390],
+    ["M9", 38.780, 240.390],
+    ["M9", 38.780, 244.390],
+    ["M9", 38.780, 248.390],
+    ["M9", 43.980, 240.390],
+    ["M9", 43.980, 244.390],
+    ["M9", 43.980, 248.390],
+    ["M9", 49.180, 240.390],
+    ["M9", 49.180, 244.390],
+    ["M9", 49.180, 248.390],
+    ["M9", 38.780, 280.390],
+    ["M9", 38.780, 284.390],
+    ["M9", 38.780, 288.390],
+    ["M9", 43.980, 280.390],
+    ["M9", 43.980, 284.390],
+    ["M9", 43.980, 288.390],
+    ["M9", 49.180, 280.390],
+    ["M9", 49.180, 284.390],
+    ["M9", 49.180, 288.390],
+    ["M9", 38.780, 320.390],
+    ["M9", 38.780, 324.390],
+    ["M9", 38.780, 328.390],
+    ["M9", 43.980, 320.390],
+    ["M9", 43.980, 324.390],
+    ["M9", 43.980, 328.390],
+    ["M9", 49.180, 320.390],
+    ["M9", 49.180, 324.390],
+    ["M9", 49.180, 328.390],
+    ["M9", 38.780, 360.390],
+    ["M9", 38.780, 364.390],
+    ["M9", 38.780, 368.390],
+    ["M9", 43.980, 360.390],
+    ["M9", 43.980, 364.390],
+    ["M9", 43.980, 368.390],
+    ["M9", 49.180, 360.390],
+    ["M9", 49.180, 364.390],
+    ["M9", 49.180, 368.390],
+    ["M9", 75.180, 40.390],
+    ["M9", 75.180, 44.390],
+    ["M9", 75.180, 48.390],
+    ["M9", 80.380, 40.390],
+    ["M9", 80.380, 44.390],
+    ["M9", 80.380, 48.390],
+    ["M9", 85.580, 40.390],
+    ["M9", 85.580, 44.390],
+    ["M9", 85.580, 48.390],
+    ["M9", 75.180, 80.390],
+    ["M9", 75.180, 84.390],
+    ["M9", 75.180, 88.390],
+    ["M9", 80.380, 80.390],
+    ["M9", 80.380, 84.390],
+    ["M9", 80.380, 88.390],
+    ["M9", 85.580, 80.390],
+    ["M9", 85.580, 84.390],
+    ["M9", 85.580, 88.390],
+    ["M9", 75.180, 120.390],
+    ["M9", 75.180, 124.390],
+    ["M9", 75.180, 128.390],
+    ["M9", 80.380, 120.390],
+    ["M9", 80.380, 124.390],
+    ["M9", 80.380, 128.390],
+    ["M9", 85.580, 120.390],
+    ["M9", 85.580, 124.390],
+    ["M9", 85.580, 128.390],
+    ["M9", 75.180, 160.390],
+    ["M9", 75.180, 164.390],
+    ["M9", 75.180, 168.390],
+    ["M9", 80.380, 160.390],
+    ["M9", 80.380, 164.390],
+    ["M9", 80.380, 168.390],
+    ["M9", 85.580, 160.390],
+    ["M9", 85.580, 164.390],
+    ["M9", 85.580, 168.390],
+    ["M9", 75.180, 200.390],
+    ["M9", 75.180, 204.390],
+    ["M9", 75.180, 208.390],
+    ["M9", 80.380, 200.390],
+    ["M9", 80.380, 204.390],
+    ["M9", 80.380, 208.390],
+    ["M9", 85.580, 200.390],
+    ["M9", 85.580, 204.390],
+    ["M9", 85.580, 208.390],
+    ["M9", 75.180, 240.390],
+    ["M9", 75.180, 244.390],
+    ["M9", 75.180, 248.390],
+    ["M9", 80.380, 240.390],
+    ["M9", 80.380, 244.390],
+    ["M9", 80.380, 248.390],
+    ["M9", 85.580, 240.390],
+    ["M9", 85.580, 244.390],
+    ["M9", 85.580, 248.390],
+    ["M9", 75.180, 280.390],
+    ["M9", 75.180, 284.390],
+    ["M9", 75.180, 288.390],
+    ["M9", 80.380, 280.390],
+    ["M9", 80.380, 284.390],
+    ["M9", 80.380, 288.390],
+    ["M9", 85.580, 280.390],
+    ["M9", 85.580, 284.390],
+    ["M9", 85.580, 288.390],
+    ["M9", 75.180, 320.390],
+    ["M9", 75.180, 324.390],
+    ["M9", 75.180, 328.390],
+    ["M9", 80.380, 320.390],
+    ["M9", 80.380, 324.390],
+    ["M9", 80.380, 328.390],
+    ["M9", 85.580, 320.390],
+    ["M9", 85.580, 324.390],
+    ["M9", 85.580, 328.390],
+    ["M9", 75.180, 360.390],
+    ["M9", 75.180, 364.390],
+    ["M9", 75.180, 368.390],
+    ["M9", 80.380, 360.390],
+    ["M9", 80.380, 364.390],
+    ["M9", 80.380, 368.390],
+    ["M9", 85.580, 360.390],
+    ["M9", 85.580, 364.390],
+    ["M9", 85.580, 368.390],
+    ["M9", 116.780, 40.390],
+    ["M9", 116.780, 44.390],
+    ["M9", 116.780, 48.390],
+    ["M9", 121.980, 40.390],
+    ["M9", 121.980, 44.390],
+    ["M9", 121.980, 48.390],
+    ["M9", 127.180, 40.390],
+    ["M9", 127.180, 44.390],
+    ["M9", 127.180, 48.390],
+    ["M9", 116.780, 80.390],
+    ["M9", 116.780, 84.390],
+    ["M9", 116.780, 88.390],
+    ["M9", 121.980, 80.390],
+    ["M9", 121.980, 84.390],
+    ["M9", 121.980, 88.390],
+    ["M9", 127.180, 80.390],
+    ["M9", 127.180, 84.390],
+    ["M9", 127.180, 88.390],
+    ["M9", 116.780, 120.390],
+    ["M9", 116.780, 124.390],
+    ["M9", 116.780, 128.390],
+    ["M9", 121.980, 120.390],
+    ["M9", 121.980, 124.390],
+    ["M9", 121.980, 128.390],
+    ["M9", 127.180, 120.390],
+    ["M9", 127.180, 124.390],
+    ["M9", 127.180, 128.390],
+    ["M9", 116.780, 160.390],
+    ["M9", 116.780, 164.390],
+    ["M9", 116.780, 168.390],
+    ["M9", 121.980, 160.390],
+    ["M9", 121.980, 164.390],
+    ["M9", 121.980, 168.390],
+    ["M9", 127.180, 160.390],
+    ["M9", 127.180, 164.390],
+    ["M9", 127.180, 168.390],
+    ["M9", 116.780, 200.390],
+    ["M9", 116.780, 204.390],
+    ["M9", 116.780, 208.390],
+    ["M9", 121.980, 200.390],
+    ["M9", 121.980, 204.390],
+    ["M9", 121.980, 208.390],
+    ["M9", 127.180, 200.390],
+    ["M9", 127.180, 204.390],
+    ["M9", 127.180, 208.390],
+    ["M9", 116.780, 240.390],
+    ["M9", 116.780, 244.390],
+    ["M9", 116.780, 248.390],
+    ["M9", 121.980, 240.390],
+    ["M9", 121.980, 244.390],
+    ["M9", 121.980, 248.390],
+    ["M9", 127.180, 240.390],
+    ["M9", 127.180, 244.390],
+    ["M9", 127.180, 248.390],
+    ["M9", 116.780, 280.390],
+    ["M9", 116.780, 284.390],
+    ["M9", 116.780, 288.390],
+    ["M9", 121.980, 280.390],
+    ["M9", 121.980, 284.390],
+    ["M9", 121.980, 288.390],
+    ["M9", 127.180, 280.390],
+    ["M9", 127.180, 284.390],
+    ["M9", 127.180, 288.390],
+    ["M9", 116.780, 320.390],
+    ["M9", 116.780, 324.390],
+    ["M9", 116.780, 328.390],
+    ["M9", 121.980, 320.390],
+    ["M9", 121.980, 324.390],
+    ["M9", 121.980, 328.390],
+    ["M9", 127.180, 320.390],
+    ["M9", 127.180, 324.390],
+    ["M9", 127.180, 328.390],
+    ["M9", 116.780, 360.390],
+    ["M9", 116.780, 364.390],
+    ["M9", 116.780, 368.390],
+    ["M9", 121.980, 360.390],
+    ["M9", 121.980, 364.390],
+    ["M9", 121.980, 368.390],
+    ["M9", 127.180, 360.390],
+    ["M9", 127.180, 364.390],
+    ["M9", 127.180, 368.390],
+    ["M9", 158.380, 40.390],
+    ["M9", 158.380, 44.390],
+    ["M9", 158.380, 48.390],
+    ["M9", 163.580, 40.390],
+    ["M9", 163.580, 44.390],
+    ["M9", 163.580, 48.390],
+    ["M9", 168.780, 40.390],
+    ["M9", 168.780, 44.390],
+    ["M9", 168.780, 48.390],
+    ["M9", 158.380, 80.390],
+    ["M9", 158.380, 84.390],
+    ["M9", 158.380, 88.390],
+    ["M9", 163.580, 80.390],
+    ["M9", 163.580, 84.390],
+    ["M9", 163.580, 88.390],
+    ["M9", 168.780, 80.390],
+    ["M9", 168.780, 84.390],
+    ["M9", 168.780, 88.390],
+    ["M9", 158.380, 120.390],
+    ["M9", 158.380, 124.390],
+    ["M9", 158.380, 128.390],
+    ["M9", 163.580, 120.390],
+    ["M9", 163.580, 124.390],
+    ["M9", 163.580, 128.390],
+    ["M9", 168.780, 120.390],
+    ["M9", 168.780, 124.390],
+    ["M9", 168.780, 128.390],
+    ["M9", 158.380, 160.390],
+    ["M9", 158.380, 164.390],
+    ["M9", 158.380, 168.390],
+    ["M9", 163.580, 160.390],
+    ["M9", 163.580, 164.390],
+    ["M9", 163.580, 168.390],
+    ["M9", 168.780, 160.390],
+    ["M9", 168.780, 164.390],
+    ["M9", 168.780, 168.390],
+    ["M9", 158.380, 200.390],
+    ["M9", 158.380, 204.390],
+    ["M9", 158.380, 208.390],
+    ["M9", 163.580, 200.390],
+    ["M9", 163.580, 204.390],
+    ["M9", 163.580, 208.390],
+    ["M9", 168.780, 200.390],
+    ["M9", 168.780, 204.390],
+    ["M9", 168.780, 208.390],
+    ["M9", 158.380, 240.390],
+    ["M9", 158.380, 244.390],
+    ["M9", 158.380, 248.390],
+    ["M9", 163.580, 240.390],
+    ["M9", 163.580, 244.390],
+    ["M9", 163.580, 248.390],
+    ["M9", 168.780, 240.390],
+    ["M9", 168.780, 244.390],
+    ["M9", 168.780, 248.390],
+    ["M9", 158.380, 280.390],
+    ["M9", 158.380, 284.390],
+    ["M9", 158.380, 288.390],
+    ["M9", 163.580, 280.390],
+    ["M9", 163.580, 284.390],
+    ["M9", 163.580, 288.390],
+    ["M9", 168.780, 280.390],
+    ["M9", 168.780, 284.390],
+    ["M9", 168.780, 288.390],
+    ["M9", 158.380, 320.390],
+    ["M9", 158.380, 324.390],
+    ["M9", 158.380, 328.390],
+    ["M9", 163.580, 320.390],
+    ["M9", 163.580, 324.390],
+    ["M9", 163.580, 328.390],
+    ["M9", 168.780, 320.390],
+    ["M9", 168.780, 324.390],
+    ["M9", 168.780, 328.390],
+    ["M9", 158.380, 360.390],
+    ["M9", 158.380, 364.390],
+    ["M9", 158.380, 368.390],
+    ["M9", 163.580, 360.390],
+    ["M9", 163.580, 364.390],
+    ["M9", 163.580, 368.390],
+    ["M9", 168.780, 360.390],
+    ["M9", 168.780, 364.390],
+    ["M9", 168.780, 368.390],
 ]
