@@ -198,20 +198,24 @@ power-sources: $(TOP)/floorplan/cdo_top.odb
 # The kit has one set of extraction rules, so the parasitics of every corner are the same extraction. The
 # timing views come from constraints without a driving cell, each in a session of its own.
 define handoff_level
-$(2)_HANDOFF := $$(addprefix $(BUILD)/$(1)/handoff/$(1),.lef .sdc .v _SS.lib _TT.lib _FF.lib _SS.spef _TT.spef _FF.spef)
+$(2)_HANDOFF := $$(addprefix $(BUILD)/$(1)/handoff/$(1),.lef _func.sdc _shift.sdc .v _SS.lib _TT.lib _FF.lib _SS.spef _TT.spef _FF.spef)
 $(3): $$($(2)_HANDOFF)
 .PHONY: $(3)
 
-$(BUILD)/$(1)/handoff/inputs.sha: $(BUILD)/$(1)/final/$(1).odb constraints/$(1)/func.sdc flow/stages/handoff.tcl \
+$(BUILD)/$(1)/handoff/inputs.sha: $(BUILD)/$(1)/final/$(1).odb constraints/$(1)/func.sdc constraints/$(1)/shift.sdc flow/stages/handoff.tcl \
     flow/stages/handoff_model.tcl $(FLOW_COMMON) $$($(1)_LAYOUT_DEPS) FORCE
 	$$(call stamp,$(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef $$(filter-out FORCE,$$^),$(ROUTER_CMD))
 
 $(BUILD)/$(1)/handoff/model.sdc: $(BUILD)/$(1)/handoff/inputs.sha
 	grep -v '^set_driving_cell' constraints/$(1)/func.sdc > $$@
 
-$(BUILD)/$(1)/handoff/$(1).lef $(BUILD)/$(1)/handoff/$(1).sdc &: $(BUILD)/$(1)/handoff/inputs.sha
-	@echo "== hand-off abstract and constraints of $(1)"
-	LEVEL=$(1) $(ROUTER_CMD) flow/stages/handoff.tcl 2>&1 | tee $$(@D)/handoff.log
+$(BUILD)/$(1)/handoff/$(1).lef $(BUILD)/$(1)/handoff/$(1)_func.sdc &: $(BUILD)/$(1)/handoff/inputs.sha
+	@echo "== hand-off abstract and function mode constraints of $(1)"
+	LEVEL=$(1) MODE=func $(ROUTER_CMD) flow/stages/handoff.tcl 2>&1 | tee $$(@D)/handoff.log
+
+$(BUILD)/$(1)/handoff/$(1)_shift.sdc: $(BUILD)/$(1)/handoff/inputs.sha
+	@echo "== hand-off shift mode constraints of $(1)"
+	LEVEL=$(1) MODE=shift $(ROUTER_CMD) flow/stages/handoff.tcl 2>&1 | tee $$(@D)/handoff_shift.log
 
 $(BUILD)/$(1)/handoff/$(1)_%.lib: $(BUILD)/$(1)/handoff/model.sdc
 	@echo "== hand-off timing view of $(1) at $$*"
@@ -225,6 +229,19 @@ $(BUILD)/$(1)/handoff/$(1)_%.spef: $(BUILD)/$(1)/handoff/inputs.sha
 endef
 $(eval $(call handoff_level,cdo_tile,TILE,tile-handoff))
 $(eval $(call handoff_level,cdo_top,TOP,top-handoff))
+
+# Hand-off folder of each level
+# It takes the final GDS, every hand-off view and the threshold report, and lists them with their corner or
+# mode, origin and checksum in MANIFEST.txt.
+HANDOFF := $(BUILD)/handoff
+handoff: $(HANDOFF)/cdo_tile/MANIFEST.txt $(HANDOFF)/cdo_top/MANIFEST.txt
+.PHONY: handoff
+
+$(HANDOFF)/cdo_tile/MANIFEST.txt: $(TILE_HANDOFF) $(TILE)/final/cdo_tile.gds $(TILE)/vt_leakage/passed scripts/handoff.py
+	python3 scripts/handoff.py --level cdo_tile --build $(BUILD) --out $(@D)
+
+$(HANDOFF)/cdo_top/MANIFEST.txt: $(TOP_HANDOFF) $(TOP)/final/cdo_top.gds $(TOP)/vt_leakage/passed scripts/handoff.py
+	python3 scripts/handoff.py --level cdo_top --build $(BUILD) --out $(@D)
 
 # Equivalence of the tile's netlists with its RTL
 # The placed netlist has stitched chains, so it is proved with scan_en low and without the scan outputs.

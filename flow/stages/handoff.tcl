@@ -1,14 +1,17 @@
-# Hand-off abstract and constraints
+# Hand-off abstract and constraints of one mode
 
 set stage handoff
 source flow/stages/common.tcl
 read_db $level_dir/final/$level.odb
 
-# Write the abstract
-write_abstract_lef -bloat_occupied_layers $stage_dir/$level.lef
+# Write the abstract once, with the function mode
+set mode $::env(MODE)
+if {$mode eq "func"} {
+    write_abstract_lef -bloat_occupied_layers $stage_dir/$level.lef
+}
 
-# Write the constraints as timed on the tree
+# Write the mode's constraints as timed on the tree
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc constraints/$level/$mode.sdc
 set_propagated_clock [all_clocks]
-write_sdc $stage_dir/$level.sdc
+write_sdc $stage_dir/${level}_$mode.sdc
