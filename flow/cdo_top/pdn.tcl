@@ -57,18 +57,18 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Lay out the bump sites on the bump pitch of each rail, VSS offset by half a pitch both ways
+# The two rails' sites together form one grid of half the pitch, which is centred on the die. Centring each rail
+# on its own cost VSS a row and a column at the die edges, and its drop rose to 2.16%.
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
-proc bump_positions {length pitch pad shift} {
-    set count [expr {int(($length - $pad) / $pitch) + 1}]
-    set first [expr {($length - ($count - 1) * $pitch) / 2 + $shift}]
+proc bump_positions {length pitch pad rail} {
+    set step [expr {$pitch / 2}]
+    set count [expr {int(($length - $pad) / $step) + 1}]
+    set first [expr {($length - ($count - 1) * $step) / 2}]
     set positions {}
-    for {set index 0} {$index < $count} {incr index} {
-        set position [expr {$first + $index * $pitch}]
-        if {$position - $pad / 2 >= 0 && $position + $pad / 2 <= $length} {
-            lappend positions $position
-        }
+    for {set index $rail} {$index < $count} {incr index 2} {
+        lappend positions [expr {$first + $index * $step}]
     }
     return $positions
 }
@@ -80,7 +80,7 @@ puts $sources "# Supply feed points of cdo_top, written by flow/cdo_top/pdn.tcl"
 puts $sources "# Each bump, on a $bump_pitch um pitch for each rail, feeds the M9 straps under its $bump_pad um pad at"
 puts $sources "# several points. Copy this file to signoff/cdo_top_sources.toml with make power-sources."
 puts $sources "\[power.sources\]"
-foreach {net_name shift} [list VDD 0 VSS [expr {$bump_pitch / 2}]] {
+foreach {net_name rail} {VDD 0 VSS 1} {
     set straps {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
@@ -90,8 +90,8 @@ foreach {net_name shift} [list VDD 0 VSS [expr {$bump_pitch / 2}]] {
         }
     }
     set points {}
-    foreach x [bump_positions $die_width $bump_pitch $bump_pad $shift] {
-        foreach y [bump_positions $die_height $bump_pitch $bump_pad $shift] {
+    foreach x [bump_positions $die_width $bump_pitch $bump_pad $rail] {
+        foreach y [bump_positions $die_height $bump_pitch $bump_pad $rail] {
             foreach strap [lsort -real -unique $straps] {
                 if {abs($strap - $x) > $bump_pad / 2} continue
                 foreach step {-0.25 0 0.25} {
