@@ -62,6 +62,9 @@ set clock_layers M4-M7
 # Chain index and the clock port whose flops it takes. Chains 0 to 7 run through the tiles and are wired in the RTL.
 set scan_enable_port scan_en
 set scan_chains {8 clk 9 clk 10 clk 11 reg_clk}
+# Each chain runs out from its scan input and back to its scan output, both at the south strip, because the
+# scan outputs have half a cycle of budget in function mode.
+set scan_out_and_back 1
 set sync_first_stages {
     u_core_reset.first_stage*
     u_reg_reset.first_stage*

@@ -59,6 +59,9 @@ dict for {clock flops} $scan_flops {
 }
 
 # Share each clock's flops among its chains in bands from south to north
+# A level that sets scan_out_and_back deals them out in turn from south to north instead, so that every chain
+# has flops beside its pins. A chain that lay wholly in the top's north strip drove its scan output 400 um away.
+set out_and_back [expr {[info exists scan_out_and_back] && $scan_out_and_back}]
 set chain_flops {}
 foreach clock [lsort -unique [dict values $scan_chains]] {
     set chains [lsort -integer [dict keys [dict filter $scan_chains value $clock]]]
@@ -69,6 +72,14 @@ foreach clock [lsort -unique [dict values $scan_chains]] {
     }
     set by_place [lsort -integer -index 0 [lsort -integer -index 1 $by_place]]
     set count [llength $by_place]
+    if {$out_and_back} {
+        set position 0
+        foreach entry $by_place {
+            dict lappend chain_flops [lindex $chains [expr {$position % [llength $chains]}]] [lindex $entry 2]
+            incr position
+        }
+        continue
+    }
     set start 0
     set position 0
     foreach index $chains {
@@ -79,18 +90,9 @@ foreach clock [lsort -unique [dict values $scan_chains]] {
     }
 }
 
-# Stitch each chain
-set report {}
-set order_lines {}
-dict for {index flops} $chain_flops {
-    set in_port [$block findBTerm "scan_in\[$index\]"]
-    set out_port [$block findBTerm "scan_out\[$index\]"]
-    if {$in_port eq "NULL" || $out_port eq "NULL"} {
-        error "scan: chain $index has no scan_in\[$index\] or scan_out\[$index\] port"
-    }
-
-    # Order the flops by nearest neighbour from the scan input pin
-    set box [$in_port getBBox]
+# Order flops by nearest neighbour from a pin
+proc nearest_order {flops pin} {
+    set box [$pin getBBox]
     set here_x [$box xMin]
     set here_y [$box yMin]
     set order {}
@@ -111,6 +113,35 @@ dict for {index flops} $chain_flops {
         lappend order $inst
         set flops [lreplace $flops $best $best]
         lassign [$inst getLocation] here_x here_y
+    }
+    return $order
+}
+
+# Stitch each chain
+set report {}
+set order_lines {}
+dict for {index flops} $chain_flops {
+    set in_port [$block findBTerm "scan_in\[$index\]"]
+    set out_port [$block findBTerm "scan_out\[$index\]"]
+    if {$in_port eq "NULL" || $out_port eq "NULL"} {
+        error "scan: chain $index has no scan_in\[$index\] or scan_out\[$index\] port"
+    }
+
+    # Order the flops by nearest neighbour from the scan input pin
+    # Out and back, every other flop goes out from the scan input, and the rest come back, ordered from the
+    # scan output, so that the chain also ends beside its output.
+    if {$out_and_back} {
+        set outward {}
+        set backward {}
+        foreach {first second} $flops {
+            lappend outward $first
+            if {$second ne ""} {
+                lappend backward $second
+            }
+        }
+        set order [concat [nearest_order $outward $in_port] [lreverse [nearest_order $backward $out_port]]]
+    } else {
+        set order [nearest_order $flops $in_port]
     }
 
     # Keep a first synchronizer stage off the end of the chain
