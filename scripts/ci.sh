@@ -1,14 +1,9 @@
 #!/usr/bin/env bash
 # Continuous integration steps
-set -uo pipefail
-cd "$(dirname "$0")/.."
-
 THREADS=${THREADS:-4}
 CORES=${CI_CORES:-12}
 run_name=ci
-source scripts/steps.sh
-
-mkdir -p build/ci
+source "$(dirname "$0")/steps.sh"
 
 step "model tests" python3 -m pytest -q model/test_model.py
 

@@ -1,5 +1,10 @@
 # Step runner for the CI and sign-off scripts
 
+# Run from the project's root, with the logs in build/$run_name
+set -uo pipefail
+cd "$(dirname "${BASH_SOURCE[0]}")/.."
+mkdir -p "build/$run_name"
+
 passed=0
 failed=0
 failures=()
