@@ -2,9 +2,15 @@
 include = "signoff/cdo_tile.limits.toml"
 design = "designs/cdo_tile.json"
 
+# Layout stage judged
+# The recovered final layout is signed off. The first closed database (the route stage) is timed with
+# -D stage=route and --only slack, for the threshold report.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/cdo_tile/synth/synth.v"
-def = "build/cdo_tile/final/cdo_tile.def"
+def = "build/cdo_tile/$stage/cdo_tile.def"
 gds = "build/cdo_tile/final/cdo_tile.gds"
 
 [[mode]]

@@ -3,9 +3,15 @@ include = ["signoff/cdo_top.limits.toml", "signoff/cdo_top_sources.toml"]
 design = "design.json"
 patience = 3
 
+# Layout stage judged
+# The recovered final layout is signed off. The first closed database (the route stage) is timed with
+# -D stage=route and --only slack, for the threshold report.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/cdo_top/synth/synth.v"
-def = "build/cdo_top/final/cdo_top.def"
+def = "build/cdo_top/$stage/cdo_top.def"
 gds = "build/cdo_top/final/cdo_top.gds"
 
 [[mode]]
