@@ -156,24 +156,25 @@ endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
 # Tile views for the top
-# Each view is written in a session of its own, and the timing views from constraints without a driving cell.
-# Once the tile has a final layout, the top takes the hand-off views of the routed tile.
-TILE_VIEW_STAGE ?= $(if $(wildcard $(TILE)/final/cdo_tile.odb),final,place)
+# The top takes the hand-off views of the routed tile. CI, which stops the tile at placement, sets
+# TILE_VIEW_STAGE=place and takes views of the placed tile instead. Each view is written in a session of its own,
+# and the timing views from constraints without a driving cell. The stage is part of the views' stamp, so that
+# views of one stage are never taken for the other's.
+TILE_VIEW_STAGE ?= final
 tile-views: $(TILE_VIEWS)
 
 ifeq ($(TILE_VIEW_STAGE),final)
-$(TILE)/views/cdo_tile.lef: $(TILE)/handoff/cdo_tile.lef
-	@echo "== routed abstract of cdo_tile for the top"
-	@mkdir -p $(@D)
-	cp $< $@
+$(TILE)/views/inputs.sha: $(TILE)/handoff/cdo_tile.lef $(TILE)/handoff/cdo_tile_SS.lib $(TILE)/handoff/cdo_tile_TT.lib \
+    $(TILE)/handoff/cdo_tile_FF.lib FORCE
+	$(call stamp,$(filter-out FORCE,$^),final)
 
-$(TILE)/views/cdo_tile_%.lib: $(TILE)/handoff/cdo_tile_%.lib
-	@echo "== routed timing view of cdo_tile at $* for the top"
-	@mkdir -p $(@D)
-	cp $< $@
+$(TILE_VIEWS) &: $(TILE)/views/inputs.sha
+	@echo "== routed views of cdo_tile for the top"
+	cp $(TILE)/handoff/cdo_tile.lef $(TILE)/handoff/cdo_tile_SS.lib $(TILE)/handoff/cdo_tile_TT.lib \
+	    $(TILE)/handoff/cdo_tile_FF.lib $(@D)
 else
 $(TILE)/views/inputs.sha: $(TILE)/place/cdo_tile.odb constraints/cdo_tile/func.sdc flow/stages/abstract.tcl flow/stages/timing_model.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(ROUTER_CMD))
+	$(call stamp,$(filter-out FORCE,$^),place $(ROUTER_CMD))
 
 $(TILE)/views/views.sdc: $(TILE)/views/inputs.sha
 	grep -v '^set_driving_cell' constraints/cdo_tile/func.sdc > $@

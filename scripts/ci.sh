@@ -3,6 +3,8 @@
 THREADS=${THREADS:-4}
 CORES=${CI_CORES:-12}
 run_name=ci
+# The tile stops at placement here, so the top takes the placed tile's views
+export TILE_VIEW_STAGE=place
 source "$(dirname "$0")/steps.sh"
 
 step "model tests" python3 -m pytest -q model/test_model.py
