@@ -21,14 +21,38 @@ TARGETS = {
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PHYSICAL_CLASSES = {"CORE WELLTAP", "CORE SPACER", "CORE ENDCAP"}
+SUPPLY_USES = ("POWER", "GROUND")
+READ_ERRORS = (OSError, RuntimeError, AttributeError, KeyError, ValueError, IndexError)
 
-failures = []
+
+class Checks:
+    def __init__(self, name):
+        self.name = name
+        self.failures = []
+
+    def report(self, ok, text):
+        print(f"{self.name}: {'ok  ' if ok else 'FAIL'} {text}")
+        if not ok:
+            self.failures.append(text)
+
+    def run(self, steps, *options):
+        parser = argparse.ArgumentParser()
+        for option in options:
+            parser.add_argument(f"--{option}", required=True)
+        args = parser.parse_args()
+        try:
+            steps(args)
+        except READ_ERRORS as error:
+            print(f"{self.name}: FAIL cannot read the design or settings: {error!r}")
+            sys.exit(2)
+        if self.failures:
+            print(f"{self.name}: FAIL, {len(self.failures)} targets missed")
+            sys.exit(1)
+        print(f"{self.name}: PASS")
 
 
-def report(ok, text):
-    print(f"check_floorplan: {'ok  ' if ok else 'FAIL'} {text}")
-    if not ok:
-        failures.append(text)
+checks = Checks("check_floorplan")
+report = checks.report
 
 
 def read_tcl_variables(script, names):
@@ -142,6 +166,30 @@ def on_edge(box, die, edge):
     }[edge]
 
 
+def split_pins(pins):
+    signal_pins = [pin for pin in pins if pin["use"] not in SUPPLY_USES]
+    supply_pins = [pin for pin in pins if pin["use"] in SUPPLY_USES]
+    return signal_pins, supply_pins
+
+
+def off_edge(pins, die, edge):
+    return [pin["name"] for pin in pins if pin["box"] is None or not on_edge(pin["box"], die, edge)]
+
+
+def check_layer_settings(report, settings, top_layer):
+    for name in ("signal_layers", "clock_layers"):
+        low, _, high = settings[name].partition("-")
+        report(LAYER_ORDER.index(low) <= LAYER_ORDER.index(high) <= LAYER_ORDER.index(top_layer),
+               f"{name} setting {settings[name]} (top layer {top_layer})")
+
+
+def check_wire_layers(report, nets_section, top_layer):
+    top = LAYER_ORDER.index(top_layer)
+    routed_layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", nets_section))
+    high = sorted(layer for layer in routed_layers if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > top)
+    report(not high, f"no signal wire above {top_layer} ({high})")
+
+
 def check_settings(settings):
     print("check_floorplan: flow settings")
     report(abs(float(settings["core_utilization"]) - TARGETS["utilization"]) < 1e-9,
@@ -150,11 +198,7 @@ def check_settings(settings):
            f"aspect ratio setting {settings['core_aspect']} (target {TARGETS['aspect']})")
     report(settings["pin_edge"] == TARGETS["pin_edge"], f"pin edge setting {settings['pin_edge']}")
     report(set(settings["pin_layers"].split()) == TARGETS["pin_layers"], f"pin layer setting {settings['pin_layers']}")
-    top = TARGETS["top_routing_layer"]
-    for name in ("signal_layers", "clock_layers"):
-        low, _, high = settings[name].partition("-")
-        report(LAYER_ORDER.index(low) <= LAYER_ORDER.index(high) <= LAYER_ORDER.index(top),
-               f"{name} setting {settings[name]} (top layer {top})")
+    check_layer_settings(report, settings, TARGETS["top_routing_layer"])
     chains = settings["scan_chains"].split()[0::2]
     report(sorted(int(index) for index in chains) == list(range(TARGETS["chains"])),
            f"scan chain setting {chains} (target {TARGETS['chains']} chains)")
@@ -211,9 +255,8 @@ def check_placed(path, cells, settings):
 
     # Check signal pins on the named edge and layers, supply pins on the strap layer
     edge = TARGETS["pin_edge"]
-    signal_pins = [pin for pin in pins if pin["use"] not in ("POWER", "GROUND")]
-    supply_pins = [pin for pin in pins if pin["use"] in ("POWER", "GROUND")]
-    misplaced = [pin["name"] for pin in signal_pins if pin["box"] is None or not on_edge(pin["box"], die, edge)]
+    signal_pins, supply_pins = split_pins(pins)
+    misplaced = off_edge(signal_pins, die, edge)
     wrong_layer = [pin["name"] for pin in signal_pins if pin["layer"] not in TARGETS["pin_layers"]]
     report(not misplaced, f"{len(signal_pins)} signal pins on the {edge} edge ({len(misplaced)} elsewhere: {misplaced[:5]})")
     report(not wrong_layer, f"signal pins on {sorted(TARGETS['pin_layers'])} ({len(wrong_layer)} others: {wrong_layer[:5]})")
@@ -227,10 +270,7 @@ def check_placed(path, cells, settings):
            f"{len(supply_pins)} supply pin shapes on {sorted(supply_layers, key=str)} (target {TARGETS['supply_pin_layer']})")
 
     # Look for wires above the top layer
-    top = LAYER_ORDER.index(TARGETS["top_routing_layer"])
-    routed_layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", sections["NETS"]))
-    high = sorted(layer for layer in routed_layers if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > top)
-    report(not high, f"no signal wire above {TARGETS['top_routing_layer']} ({high})")
+    check_wire_layers(report, sections["NETS"], TARGETS["top_routing_layer"])
 
     # Find scan flops, buffers and inverters by their kit views
     scan_flops = sorted(inst for inst, master in components.items()
@@ -290,29 +330,16 @@ def check_placed(path, cells, settings):
            f"every scan flop in exactly one chain ({unchained} outside, {len(chained) - len(set(chained))} twice)")
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--floorplan", required=True)
-    parser.add_argument("--placed", required=True)
-    args = parser.parse_args()
-    try:
-        platform = read_tcl_variables("flow/platform.tcl", ["tech_lef", "cell_lefs"])
-        settings = read_tcl_variables(args.settings, [
-            "core_utilization", "core_aspect", "pin_edge", "pin_layers", "signal_layers", "clock_layers",
-            "scan_chains", "scan_enable_port"])
-        cells = read_lef_cells(platform["cell_lefs"].split())
-        check_settings(settings)
-        check_floorplan(args.floorplan, cells, read_site_height(platform["cell_lefs"].split()[0]))
-        check_placed(args.placed, cells, settings)
-    except (OSError, RuntimeError, AttributeError, KeyError, ValueError, IndexError) as error:
-        print(f"check_floorplan: FAIL cannot read the design or settings: {error!r}")
-        sys.exit(2)
-    if failures:
-        print(f"check_floorplan: FAIL, {len(failures)} targets missed")
-        sys.exit(1)
-    print("check_floorplan: PASS")
+def check_all(args):
+    platform = read_tcl_variables("flow/platform.tcl", ["tech_lef", "cell_lefs"])
+    settings = read_tcl_variables(args.settings, [
+        "core_utilization", "core_aspect", "pin_edge", "pin_layers", "signal_layers", "clock_layers",
+        "scan_chains", "scan_enable_port"])
+    cells = read_lef_cells(platform["cell_lefs"].split())
+    check_settings(settings)
+    check_floorplan(args.floorplan, cells, read_site_height(platform["cell_lefs"].split()[0]))
+    check_placed(args.placed, cells, settings)
 
 
 if __name__ == "__main__":
-    main()
+    checks.run(check_all, "settings", "floorplan", "placed")

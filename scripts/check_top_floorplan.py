@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 # Top outline, tile array and pin check
 
-import argparse
 import os
 import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import LAYER_ORDER, def_sections, def_statements, on_edge, read_lef_cells, read_pins, read_tcl_variables
+from check_floorplan import (LAYER_ORDER, Checks, check_layer_settings, check_wire_layers, def_sections, def_statements,
+                             off_edge, read_lef_cells, read_pins, read_tcl_variables, split_pins)
 
 # The outline is a 1:2 rectangle, held within the rounding of its sides to rows and sites.
 TARGETS = {
@@ -25,13 +25,8 @@ PIN_SIDES = [("link_", "south"), ("res_", "north"), ("vec_", "west"), ("reg_", "
              ("clk", "west"), ("rst_n", "west")]
 TILE_NAME = re.compile(r"^g_tile\[(\d+)\]\.u_tile$")
 
-failures = []
-
-
-def report(ok, text):
-    print(f"check_top_floorplan: {'ok  ' if ok else 'FAIL'} {text}")
-    if not ok:
-        failures.append(text)
+checks = Checks("check_top_floorplan")
+report = checks.report
 
 
 def read_lef_sizes(paths):
@@ -146,7 +141,7 @@ def check_cells(placements, cell_sizes, block_sizes, column_boxes):
 
 
 def check_pins(die, pins, top_layer):
-    signal_pins = [pin for pin in pins if pin["use"] not in ("POWER", "GROUND")]
+    signal_pins, _ = split_pins(pins)
     sides = {}
     for pin in signal_pins:
         sides.setdefault(side_of(pin["name"]), []).append(pin)
@@ -154,60 +149,38 @@ def check_pins(die, pins, top_layer):
     for prefix, side in PIN_SIDES:
         group = [pin for pin in signal_pins if side_of(pin["name"]) == side and
                  (pin["name"] == prefix or (prefix.endswith("_") and pin["name"].startswith(prefix)))]
-        astray = [pin["name"] for pin in group if pin["box"] is None or not on_edge(pin["box"], die, side)]
+        astray = off_edge(group, die, side)
         report(group and not astray, f"{len(group)} {prefix}{'*' if prefix.endswith('_') else ''} pins on the {side} edge "
                                      f"({len(astray)} elsewhere: {astray[:3]})")
     high = sorted({pin["layer"] for pin in signal_pins if pin["layer"] not in LAYER_ORDER[:LAYER_ORDER.index(top_layer) + 1]}, key=str)
     report(not high, f"signal pins on {top_layer} or below ({high})")
 
 
-def check_layers(settings, nets_section):
-    top_layer = TARGETS["top_routing_layer"]
-    top = LAYER_ORDER.index(top_layer)
-    for name in ("signal_layers", "clock_layers"):
-        low, _, high = settings[name].partition("-")
-        report(LAYER_ORDER.index(low) <= LAYER_ORDER.index(high) <= top, f"{name} setting {settings[name]} (top layer {top_layer})")
-    routed_layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", nets_section))
-    high = sorted(layer for layer in routed_layers if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > top)
-    report(not high, f"no signal wire above {top_layer} ({high})")
-
-
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--placed", required=True)
-    args = parser.parse_args()
-    try:
-        platform = read_tcl_variables("flow/platform.tcl", ["cell_lefs"])
-        settings = read_tcl_variables(args.settings, ["signal_layers", "clock_layers", "block_lefs"])
-        cell_lefs = platform["cell_lefs"].split()
-        block_lefs = settings["block_lefs"].split()
-        cell_sizes = read_lef_sizes(cell_lefs)
-        block_classes = read_lef_cells(block_lefs)
-        block_sizes = {name: size for name, size in read_lef_sizes(block_lefs).items()
-                       if block_classes[name]["class"].startswith("BLOCK")}
-        if not block_sizes:
-            raise ValueError(f"no block in {block_lefs}")
-        print(f"check_top_floorplan: placed design {args.placed}")
-        units, die_dbu, _, sections = def_sections(args.placed)
-        die = [value / units for value in die_dbu]
-        placements = read_placements(sections["COMPONENTS"], units)
-        pins = read_pins(sections["PINS"])
-        pins = [dict(pin, box=tuple(value / units for value in pin["box"]) if pin["box"] else None) for pin in pins]
-        check_outline(die)
-        column_boxes = check_tiles(die, placements, block_sizes)
-        if column_boxes:
-            check_cells(placements, cell_sizes, block_sizes, column_boxes)
-        check_pins(die, pins, TARGETS["top_routing_layer"])
-        check_layers(settings, sections["NETS"])
-    except (OSError, RuntimeError, AttributeError, KeyError, ValueError, IndexError) as error:
-        print(f"check_top_floorplan: FAIL cannot read the design or settings: {error!r}")
-        sys.exit(2)
-    if failures:
-        print(f"check_top_floorplan: FAIL, {len(failures)} targets missed")
-        sys.exit(1)
-    print("check_top_floorplan: PASS")
+def check_all(args):
+    platform = read_tcl_variables("flow/platform.tcl", ["cell_lefs"])
+    settings = read_tcl_variables(args.settings, ["signal_layers", "clock_layers", "block_lefs"])
+    cell_lefs = platform["cell_lefs"].split()
+    block_lefs = settings["block_lefs"].split()
+    cell_sizes = read_lef_sizes(cell_lefs)
+    block_classes = read_lef_cells(block_lefs)
+    block_sizes = {name: size for name, size in read_lef_sizes(block_lefs).items()
+                   if block_classes[name]["class"].startswith("BLOCK")}
+    if not block_sizes:
+        raise ValueError(f"no block in {block_lefs}")
+    print(f"check_top_floorplan: placed design {args.placed}")
+    units, die_dbu, _, sections = def_sections(args.placed)
+    die = [value / units for value in die_dbu]
+    placements = read_placements(sections["COMPONENTS"], units)
+    pins = read_pins(sections["PINS"])
+    pins = [dict(pin, box=tuple(value / units for value in pin["box"]) if pin["box"] else None) for pin in pins]
+    check_outline(die)
+    column_boxes = check_tiles(die, placements, block_sizes)
+    if column_boxes:
+        check_cells(placements, cell_sizes, block_sizes, column_boxes)
+    check_pins(die, pins, TARGETS["top_routing_layer"])
+    check_layer_settings(report, settings, TARGETS["top_routing_layer"])
+    check_wire_layers(report, sections["NETS"], TARGETS["top_routing_layer"])
 
 
 if __name__ == "__main__":
-    main()
+    checks.run(check_all, "settings", "placed")
