@@ -20,8 +20,11 @@ documents describe it for the block owner and for chip integration.
      - the ports of both levels, the data formats, the register map and
        handshake, and the outcome wherever requests or resets meet
    * - `Integration notes <integration.rst>`__
-     - start-up, port timing budgets, tile placement, scan chains, power
-       feed and the hand-off views
+     - the outline and pins, start-up, clocks, port timing budgets, tile
+       placement, scan chains, power feed and the hand-off views
+   * - `Threshold and leakage report <threshold.rst>`__
+     - the threshold mix, TT leakage and slack of each level's first closed
+       and signed-off databases, and how the recovery stage works
    * - `Design review <design_review.rst>`__
      - the faults found in the plan and in the built design, their fixes and
        the tests and runs that cover them

@@ -4,11 +4,154 @@ Erromango-CDO integration notes
 
 You integrate the engine as one hardened block, ``cdo_top``, which contains 16
 placed copies of the hardened tile ``cdo_tile``. The die carries four engines,
-each a separate instance of ``cdo_top`` with its own ports, clocks and resets.
-The link lanes come from the adjacent SRAM bank partition on the south edge, the
-vector stream and the register port enter on the west edge, and results leave
-on the north edge. The pin sides and layers are given in the specification,
-Floorplan, and the behaviour at the ports in the interface specification.
+each a separate instance of ``cdo_top`` with separate ports, clocks, resets and
+supply connections. The link lanes come from the adjacent SRAM bank partition
+on the south edge, the vector stream and the register port enter on the west
+edge, and results leave on the north edge. The behaviour at the ports is given
+in the interface specification.
+
+The figures below are taken from the final layouts that the whole sign-off runs
+judged in the release run of ``make signoff``, run 24 for ``cdo_tile`` and run
+26 for ``cdo_top`` in the run table (runs/index.rst), and from the
+port-register clock check on those layouts (run 29).
+
+
+Outline
+=======
+
+The block is a rectangle of 204.444 x 408.780 um (83,573 um2, 1:1.9995). The
+rows start 1.08 um inside each edge, and no cell lies closer to the boundary
+than that core margin. The supply straps on M7 and M8 come to within 0.55 um
+of the edge, and the pins lie on the edge itself. The regions inside the block
+are these, in block coordinates with the origin at the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Region
+     - x (um)
+     - y (um)
+   * - core
+     - 1.080 to 203.364
+     - 1.080 to 407.700
+   * - south strip
+     - 1.080 to 203.364
+     - 1.080 to 10.288
+   * - left tile column (R0)
+     - 1.080 to 89.262
+     - 12.288 to 377.514
+   * - spine
+     - 89.262 to 115.182
+     - 12.288 to 377.514
+   * - right tile column (MY)
+     - 115.182 to 203.364
+     - 12.288 to 377.514
+   * - north strip
+     - 1.080 to 203.364
+     - 379.514 to 407.700
+
+The abstract obstructs all metal layers over the whole block, and you cannot
+route over it. All connections are made at the pins on its edges and at the
+supply pins.
+
+Four engines on the die
+-----------------------
+
+Because the link pins are on the south edge, the plainest arrangement is four
+engines side by side in R0, all facing the SRAM bank partition along their
+south edges. The row is 817.776 um wide plus the channels between the engines,
+and 408.780 um high. The west pins of each engine then face the east edge of
+the neighbour, which has no pins. You must leave a routing channel on the west
+side of each engine for its vector stream, register port, clocks, resets and
+scan. The west pins use only the lowest 10 um of that edge, and the channel
+carries signals only near the south corner.
+
+Mirrored pairs need fewer channels. Place an engine in MY directly west of one
+in R0, and the two sets of west pins face each other across one shared channel.
+A row of four (MY, R0, MY, R0) then has two such channels. The table shows what
+each orientation does to the pin sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Orientation
+     - Link
+     - Results
+     - Other pins
+   * - R0
+     - south
+     - north
+     - west edge, at the south corner
+   * - MY
+     - south
+     - north
+     - east edge, at the south corner. The link lanes run in the opposite
+       order along the edge, with lane 0 at the east end.
+   * - MX
+     - north
+     - south
+     - west edge, at the north corner
+   * - R180
+     - north
+     - south
+     - east edge, at the north corner
+
+MX and R180 are useful only when a bank partition lies north of the engine,
+for example in two rows of two engines with a partition above and below. A
+mirrored engine also needs its bump pattern mirrored (see Power).
+
+
+Pins
+====
+
+All pins are placed on the die boundary, on every second routing track of the
+two layers of their edge. The final layout's DEF gives the position of each
+pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 24 36
+
+   * - Ports
+     - Edge
+     - Layers
+     - Span along the edge
+     - Order
+   * - link_data[511:0], link_valid, link_ready (514 pins)
+     - south
+     - M5, M7
+     - x = 88.140 to 116.268 um (28.128 um), centred on the spine at
+       102.222 um
+     - lanes 0 to 7 from the west end towards the centre, then link_ready
+       and link_valid, then lanes 15 to 8 from the centre to the east end
+   * - res_data[127:0], res_ready, res_valid (130 pins)
+     - north
+     - M5, M7
+     - x = 98.700 to 105.744 um (7.044 um), centred on the spine
+     - res_data[0] at the west end, rising to res_data[127], then
+       res_ready and res_valid
+   * - clk, rst_n, reg_*, scan_*, vec_* (164 pins)
+     - west
+     - M4, M6
+     - y = 1.040 to 9.996 um (8.956 um), beside the south strip
+     - clk and rst_n nearest the south corner, then by name and index:
+       reg_ack, reg_addr, reg_clk, reg_rdata, reg_req, reg_rst_n,
+       reg_wdata, reg_write, scan_en, scan_in, scan_out, vec_data,
+       vec_ready, vec_valid
+
+Each link lane takes about 1.7 um of the south edge. In the west half, bit 0 of
+each lane is at its west end. The east half is the mirror image, with bit 0 of
+each lane at its east end. Lanes k and k + 8 feed the two tiles of row k and
+lie at the same distance from the centre, which keeps the lanes from crossing
+inside the block. Keep this order outside as well to avoid crossings in the
+channel to the bank partition.
+
+clk is on M6 at y = 1.040 um and reg_clk on M6 at y = 1.296 um. rst_n is on M4
+at y = 1.068 um and reg_rst_n on M4 at y = 3.180 um. Each pin shape is 0.024
+by 0.084 um on M4 and M5 and 0.032 by 0.070 um on M6 and M7, with the long side
+pointing into the block.
 
 
 Clocks
@@ -17,13 +160,91 @@ Clocks
 clk and reg_clk are asynchronous. The engine assumes no frequency or phase
 relation between them, and all crossings are synchronized inside. Their periods
 in each mode are in the specification, Clocks and modes. In shift mode both are
-driven by the tester and scan_en is held at 1.
+driven by the tester and scan_en is held at 1. Keep both clocks running while
+either reset is low, because the resets assert and release on their clocks
+(interface specification, Resets).
 
-Inside the block the clk root wire runs from the pin to the middle of the tile
-rows, where a balanced tree starts, so your chip-level tree only needs to
-deliver clk to the pin. The block's insertion delay is in its Liberty view. Keep
-both clocks running while either reset is low, because the resets assert and
-release on their clocks (interface specification, Resets).
+Inside the block the clk root wire runs from the pin east along the south strip
+to the spine centre line and then north up the spine to the middle of the tile
+rows. It is 296.0 um long and is driven by three BUFx12f trunk buffers, at
+(3.0, 1.0), (102.2, 46.9) and (102.2, 194.9) um. The balanced tree starts at the
+last of them, at y = 194.9 um, and reaches the tile rows and both strips with
+matched north and south arms. reg_clk has a separate tree from its pin and
+clocks the 70 registers on the register-port side.
+
+The top's tree is balanced to the registers inside the tiles. It therefore
+reaches the 16 tile clock pins early by about the insertion delay of the tile,
+at 303.1 to 334.9 ps at SS and 180.8 to 195.9 ps at FF (port-register clock
+check, run 29).
+
+Insertion delay
+---------------
+
+The timing views carry the insertion delay of each clock as a function of the
+input slew, and your chip-level tree only needs to deliver the edge to the pin.
+Balance it to the registers inside the engine with that delay, as the top does
+with its tiles, because the port budgets count from there (see Port timing
+budgets). The figures in the table were measured with the BUFx2_ASAP7_75t_R
+driver of the constraints at the clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 8 22 24 24
+
+   * - Level
+     - Clock
+     - Corner
+     - All registers, mean (ps)
+     - Port registers, mean and range (ps)
+     - Router's final stage, mean and range (ps)
+   * - cdo_top
+     - clk
+     - SS
+     - 568.7
+     - 574.0 (557.2 to 582.1)
+     - 614.1 (596.0 to 621.1)
+   * - cdo_top
+     - clk
+     - FF
+     - 324.2
+     - 324.3 (316.4 to 332.8)
+     - 346.3 (338.0 to 355.8)
+   * - cdo_top
+     - reg_clk
+     - SS
+     - 332.2
+     - 332.3 (327.9 to 343.4)
+     - 356.6 (351.6 to 367.7)
+   * - cdo_top
+     - reg_clk
+     - FF
+     - 194.7
+     - 195.0 (185.2 to 200.3)
+     - 208.6 (198.1 to 214.1)
+   * - cdo_tile
+     - clk
+     - SS
+     - 258.5
+     - 257.8 (254.8 to 262.7)
+     - 277.8 (274.3 to 283.1)
+   * - cdo_tile
+     - clk
+     - FF
+     - 135.0
+     - 133.5 (130.5 to 137.8)
+     - 143.3 (140.2 to 147.9)
+
+The first two figure columns come from the project's port-register clock check
+(``make port-clocks-LEVEL``, run 29), which reads the final DEF and SPEF into
+the OpenROAD timer. The last column comes from the report that the router
+writes at the end of the final stage (``final.log`` of each level). The router
+reads 6 to 8% higher, and there are two likely reasons. The check takes the
+arrival at each register midway between the early and the late arrival, which
+is how the port budgets count. The router reads each arrival from the clock
+line of a path report, which is the late arrival with the 5% derate. The two
+also find the port registers differently, through timed paths and through the
+fanout in the netlist, and count 922 and 924 port registers on clk and 66 and
+68 on reg_clk. Use the first figures when you compare with the port budgets.
 
 
 Resets and start-up
@@ -32,10 +253,10 @@ Resets and start-up
 Bring the engine up in this order:
 
 #. Start both clocks.
-#. Assert rst_n and reg_rst_n together and hold both low for the power-up time
-   (interface specification, Resets). This is longer than either reset's
-   minimum low time, because the register port's request flop must be cleared
-   before the core leaves reset.
+#. Assert rst_n and reg_rst_n together and hold both low for at least 8
+   reg_clk cycles (interface specification, Resets). This is longer than either
+   reset's minimum low time, because the register port's request flop must be
+   cleared before the core leaves reset.
 #. Release them in either order.
 #. Write SIZE and SCALE for the first site, then set CTRL.enable.
 #. Start the link and vector sources at the first beat of a site.
@@ -60,10 +281,7 @@ Port timing budgets
 
 The budgets below are the part of each path that lies outside the engine. For an
 input it is the input delay and for an output the output delay. The engine uses
-the rest of the period less the clock uncertainty. Minimum delays are 0 ps, so
-hold at the pins is the engine's concern. Budgets are counted from the mean
-arrival of the clock at the engine's port registers, and each port is timed
-with a BUFx2_ASAP7_75t_R driver and a 5 fF load.
+the rest of the period less the clock uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -83,27 +301,63 @@ with a BUFx2_ASAP7_75t_R driver and a 5 fF load.
      - 500 ps
    * - reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_rdata
      - reg_clk
-     - 50% of the reg_clk period
-   * - scan_en, scan_in[10:0], scan_out[10:0] in func
+     - 50% of the reg_clk period (2,000 ps)
+   * - scan_in[10:0], scan_out[10:0] in func
      - clk
-     - 50% of the clk period
+     - 50% of the clk period (500 ps)
    * - scan_in[11], scan_out[11] in func
      - reg_clk
-     - 50% of the reg_clk period
-   * - every port in shift
-     - shift clocks
-     - 40% of the period
+     - 50% of the reg_clk period (2,000 ps)
+   * - every clocked port in shift
+     - clk or reg_clk
+     - 40% of the 10 ns period (4,000 ps)
    * - rst_n, reg_rst_n
      - none
-     - asynchronous, synchronized inside, with the wire to each reset chain
-       held within 1 ns
+     - asynchronous, synchronized inside
+   * - scan_en
+     - none
+     - static, held at 0 in func and 1 in shift
+
+The constraints assume the following at all ports in both modes:
+
+* Each input, clk and reg_clk included, is driven by a BUFx2_ASAP7_75t_R, and
+  each output drives 5 fF.
+* The clock uncertainty is 30 ps for setup and 8 ps for hold on both clocks.
+  Cells and wires are derated by 5% early and late.
+* Budgets are counted from the clock's mean arrival at the block's registers.
+  The hand-off constraints refer each budget to the register nearest that mean
+  (``g_convert[0].u_convert.leading_zeros_q[5]`` for clk and
+  ``u_core_reset_reg.first_stage`` for reg_clk).
+* Minimum input and output delays are 0 ps. Hold at the pins is the concern
+  of the engine.
+
+You must guarantee the following:
+
+* Your part of each path fits its budget, counted from the mean clock arrival
+  at the registers of the engine, with a driver no weaker than BUFx2 close to
+  each input pin and no more than 5 fF on each output pin. Otherwise time the
+  ports again with your driver and load.
+* The shortest outside path is 0 ps or more, counted the same way. A flop that
+  launches into the engine must not be clocked earlier than the registers of
+  the engine, and one that captures from it not later, unless its wire covers
+  the difference.
+* Each reset pin comes from a flop or a glitch-free reset tree, and each low
+  pulse lasts at least the minimum low time of the interface specification,
+  Resets, because a shorter pulse can reach one reset chain and miss another.
+  Inside the block the wire from each reset pin to the first flop of each
+  chain is held within 1 ns, which lets the core and the register port see a
+  core reset in the same cycle or the next. You need not time the reset pins
+  against either clock.
+* scan_en changes only while both clocks are stopped, because no path from it
+  is timed in either mode.
 
 
 Hardened tile
 =============
 
-The 16 tiles are placed in two columns of eight. Tile k drives lane k and owns
-the rows r with r mod 16 = k.
+The 16 tiles are placed in two columns of eight with a 45.888 um row pitch,
+which leaves 1.878 um channels. Tile k drives lane k and owns the rows r with
+r mod 16 = k.
 
 .. list-table::
    :header-rows: 1
@@ -122,10 +376,10 @@ the rows r with r mod 16 = k.
      - k - 8
      - MY
 
-Each tile faces the spine with its pin edge. The tile routes on M2 to M6, so
-the top must not route on M1 to M6 over a tile. Its signal pins are on M4
-and M6 along the inner edge, its clock pin is in the middle of that edge, and
-its supply pins are the M6 straps.
+The tile is 88.182 x 44.010 um. Each tile faces the spine with its pin edge. The
+tile routes on M2 to M6, and the top must not route on M1 to M6 over a tile. Its
+signal pins are on M4 and M6 along the inner edge, its clock pin is in the
+middle of that edge, and its supply pins are the M6 straps.
 
 Each tile port is registered next to its pin. The tile is constrained so that a
 boundary path uses at most 300 ps inside the tile, and the top's wires and
@@ -133,63 +387,149 @@ launching or capturing registers get the rest of the clk period. The tile's
 minimum input delay is 50 ps, which is the hold margin that the top must leave
 on the short lane and broadcast paths into the south tile rows.
 
-Because the top's clock tree is balanced to the tiles' internal registers
-(specification, Clocks and modes), the tile's Liberty views must carry the
-insertion delay of the routed tile. Views taken from an earlier stage give a
-different delay and can hide hold misses at the tile boundary.
+Because the clock tree of the top is balanced to the registers inside the
+tiles (specification, Clocks and modes), the timing views of the tile must
+carry the insertion delay of the routed tile. Views taken from an earlier stage
+give a different delay and can hide hold misses at the tile boundary.
 
 
 Scan chains
 ===========
 
-The top has 12 chains. Chains 0 to 7 thread the tile chains column by column,
-and chains 8 to 11 hold the top's own flops.
+The top has 12 chains and one scan_en pin, which also holds all clock gates
+open in shift. Chains 0 to 7 thread the tile chains column by column, and
+chains 8 to 11 hold the flops of the top. The lengths are those of the final
+netlists. The four chains of each tile hold 777, 776, 776 and 776 flops.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 74
+   :widths: 10 12 58 20
 
    * - Chain
      - Clock
      - Path from scan_in[j] to scan_out[j]
-   * - 0 to 3
+     - Flops
+   * - 0
      - clk
-     - tile chain j of tiles 0 to 7 in turn (left column, south to north)
-   * - 4 to 7
+     - tile chain 0 of tiles 0 to 7 in turn (left column, south to north)
+     - 6,216
+   * - 1 to 3
      - clk
-     - tile chain j - 4 of tiles 8 to 15 in turn (right column, south to
-       north)
+     - tile chain j of tiles 0 to 7 in turn
+     - 6,208 each
+   * - 4
+     - clk
+     - tile chain 0 of tiles 8 to 15 in turn (right column, south to north)
+     - 6,216
+   * - 5 to 7
+     - clk
+     - tile chain j - 4 of tiles 8 to 15 in turn
+     - 6,208 each
    * - 8 to 10
      - clk
-     - the top's own clk flops, stitched by location
+     - the clk flops of the top, dealt to the three chains in turn from
+       south to north
+     - 1,348 each
    * - 11
      - reg_clk
-     - the top's own reg_clk flops
+     - the reg_clk flops of the top
+     - 70
 
-The tile and top chains are stitched in the layout flow. In RTL each scan_out
-is tied to 0. In the placed tile the four chains hold 777, 776, 776 and 776
-flops, so chains 0 to 7 of the top hold 6,208 to 6,216 flops each and set the
-shift time. At the top's latest placement its own chains 8 to 10 hold 1,348
-flops each and chain 11 holds 70.
+Chains 8 to 11 run out from their scan_in pin through every other flop and come
+back through the rest, so that each ends beside its scan_out pin on the west
+edge. The engine holds 53,794 scan flops. Chains 0 and 4 set the shift time, at
+6,216 shift cycles a load. The chains are stitched in the layout flow, and in
+an RTL simulation all scan_out bits stay at 0.
 
 
 Power
 =====
 
-The engine has one supply pair, VDD and VSS, and no power domains. Feed each
-rail through bumps over the block, landing on the M9 straps, at the pitch given
-in the specification, Layers and power grid. That section also gives how the
-static drop is shared between the tile and the top. The drop is checked with
-each bump modelled as several source points on the straps under its pad. If
-your bump plan differs, the top's drop run must be repeated with your bump
-positions.
+The engine has one supply pair, VDD and VSS, and no power domains. The block's
+grid is M1 and M2 rails in the strips and the spine, M7 straps, M8 horizontal
+straps (1.6 um wide on a 5.4 um pitch) and M9 vertical straps (1.6 um wide on a
+5.2 um pitch for each rail) over the whole block. Over the tiles the M7 straps
+lie on the tile's 5.4 um strap pitch and carry the supply down to the tiles' M6
+supply pins, except over the 15 um band at each column's inner edge, which is
+kept free for spine routes. Your bumps land on the M9 straps, 39 for each rail,
+which the LEF gives as supply pins.
+
+The drop analysis assumes bumps with 16 um pads on a 40 um pitch for each rail.
+The sites of both rails form one grid of half that pitch, centred on the block,
+with VDD on the even columns and rows and VSS on the odd ones. The VSS bumps
+are thus offset by half a pitch in both directions. Each bump is given as feed
+points at the pad centre and 4 um north and south of it, on each M9 strap of
+its rail under the pad (three or four straps). The grid script writes the feed
+points at the floorplan, and ``make power-sources`` copies them into
+``signoff/cdo_top_sources.toml``, which the sign-off run reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 26 26 18
+
+   * - Rail
+     - Bumps
+     - Pad centres, x (um)
+     - Pad centres, y (um)
+     - Feed points
+   * - VDD
+     - 50 (5 x 10)
+     - 12.222 to 172.222
+     - 14.390 to 374.390
+     - 480
+   * - VSS
+     - 50 (5 x 10)
+     - 32.222 to 192.222
+     - 34.390 to 394.390
+     - 480
+
+In R0 the pattern repeats on a chip-wide 40 um bump grid when the engines stand
+a multiple of 40 um apart, for example 240 um, which leaves a 35.556 um channel.
+A mirrored engine needs the mirror image of the pattern. MY moves each rail
+onto the columns of the other, MX onto its rows, and R180 swaps the two rails.
+If your bumps do not follow the pattern of each engine's orientation, repeat
+the top's drop analysis with your bump positions.
+
+The static drop limit of 3% per rail is shared out as 1.0% inside the tile and
+2.0% in the top, because the two drops add at a tile's cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 20 30
+
+   * - Level
+     - Limit
+     - VDD
+     - VSS
+     - Run
+   * - cdo_tile
+     - 1.0%
+     - 0.396% (2.77 mV)
+     - 0.375% (2.63 mV)
+     - sign-off, run 24
+
+   * - cdo_top
+     - 2.0%
+     - 0.672% (4.70 mV)
+     - 0.960% (6.72 mV)
+     - sign-off, run 26
+
+The top's worst points on both rails lie at the south end of the spine, at the
+clock buffers there. In the strips and the spine, each net's M7 straps stand
+every 5.4 um, which halved the top's drop there (runs/008).
+
+The tile drew 8.41 mW and the whole engine 147.0 mW at TT on the workload run
+of the testbench (runs 24 and 26).
 
 
 Hand-off views
 ==============
 
-The Makefile builds these views for both ``cdo_tile`` and ``cdo_top`` from a
-clean checkout and the installed tools.
+``make handoff`` collects the views of each level into
+``build/handoff/cdo_tile`` and ``build/handoff/cdo_top``. It fails if any view
+is missing. ``MANIFEST.txt`` in each folder lists each file with its kind,
+corner or mode, checksum and the step that made it, and the commit it was built
+from.
 
 .. list-table::
    :header-rows: 1
@@ -200,19 +540,42 @@ clean checkout and the installed tools.
    * - GDS
      - the merged layout. The top's GDS contains the tile layouts.
    * - LEF
-     - the abstract, with signal pins, supply pins and routing obstructions
+     - the abstract, with signal pins, supply pins and obstructions
    * - Liberty
-     - the timing model at the SS, TT and FF corners, one view per corner
+     - the timing model of function mode at the SS, TT and FF corners, one
+       file per corner
    * - Netlist
-     - the routed netlist with the scan chains stitched
+     - the routed netlist with the scan chains stitched. The top's netlist
+       instantiates ``cdo_tile``, whose netlist is in the tile's folder.
    * - SPEF
-     - the parasitics extracted from the routed database, one file per
-       corner. The kit has one set of extraction rules, so the three files
-       hold the same extraction.
+     - the parasitics of the routed layout, one file per corner
    * - SDC
-     - the func and shift constraints, arranged by clock and interface
+     - the func and shift constraints as timed on the built tree, with the
+       reference registers of the budgets written out
+   * - Threshold report
+     - the Vt mix and TT leakage of the first closed and the final database
 
-The Vt mix and TT leakage of each level's first closed database and of its
-signed-off database are recorded in runs/. Until every level passes sign-off,
-the views come from the best routed database, and the README says that they
-are not signed off.
+Every view is written from the final layout that the level's sign-off run
+judged. The LEF and timing views of the top already contain the tiles. You need
+the views of the tile only for flat timing or a netlist simulation of the
+engine.
+
+What the views leave out or estimate
+------------------------------------
+
+* The kit has one set of extraction rules, and the three SPEF files hold the
+  same extraction. Wire resistance and capacitance are the same at SS and FF,
+  and only the cells differ.
+* The timing views are written one corner a session from the function-mode
+  constraints without the driving cell, which would otherwise be counted into
+  every arc. Shift mode has no timing view. Time it from the netlist, the
+  SPEF and the shift constraints. The area in the timing views is not the
+  block's footprint, which you take from the LEF.
+* The LEF is an abstract with bloated obstructions, which cover all metal
+  layers over the whole block. It declares no SYMMETRY. The top places its
+  tiles mirrored from an abstract written the same way.
+* The drop figures rest on the bump model above, with ideal supplies at the
+  feed points. The package and the bumps themselves are not modelled.
+* Power is taken at TT on the workload run of the testbench. Its activity
+  comes from a simulation without cell delays, which leaves out glitch power.
+* The kit has no antenna rules, and neither level was checked for antennas.

@@ -511,25 +511,28 @@ pin.
 Top
 ---
 
-The top is close to a 1:2 rectangle. Two columns of eight tiles stand on either
+The top is a 1:2 rectangle. Two columns of eight tiles stand on either
 side of a central spine. The left column is unmirrored and the right column is
 mirrored (MY), so all tiles face the spine with their pins. The spine is the
 top's logic region and is sized from the signals it carries and the logic that
-settles in it. Lanes, broadcast and drain run along it.
+settles in it. Lanes, broadcast and drain run along it. The drain merge chains
+the rows up the spine, and synthesis keeps that chain's nets, so that each
+row's two tiles are merged beside the row.
 
 Channels between tile rows are at most 10 um and are sized from the routes that
 turn in them. They hold no cells and let routes on M7 over the tiles turn back
 into the spine. A band of M7 over the inner 15 um of each tile column is kept
-free of supply straps, as overflow for spine routes. The spine rows are longer
+free of supply straps, as room for spine routes, but the spine's width does not
+count on it. The spine rows are longer
 than 14 um, so they all get tap cells.
 
-A south strip under the tile array and a north strip above it are sized for the
-units that serve the link and result ports. Only the lane registers are held in
-their strip by a placement region, next to the link pins. The region leaves the
-strip's eight rows at the die edge to the port buffers. The sequencer, vector
-FIFO, configuration block, collector, converters and result FIFO are placed
-freely and settle near the ends of the spine, because holding them in a
-full-width strip spread them along it and cost 140 to 280 ps of setup.
+A south strip under the tile array and a north strip above it hold the units
+that serve the link and result ports. The lane registers are held in the south
+strip next to the link pins, and the collector, converters and result FIFO in
+the north strip next to the result pins. Each held unit takes with it the
+logic that feeds only its own cells. The regions leave each strip's eight rows
+at the die edge to the port buffers. The sequencer, vector FIFO, configuration
+block and register port are placed freely.
 
 .. list-table::
    :header-rows: 1
@@ -558,10 +561,19 @@ only.
 The tile grid is M1 and M2 rails, M5 vertical straps and M6 horizontal straps,
 both on a 5.4 um pitch. The M6 straps are the tile's supply pins. In the top,
 M7 straps carry the supply down to the tiles' M6 pins, and M8 horizontal and M9
-vertical straps form the top grid. The top is fed from bumps, with the bumps of
-each rail on a 40 um pitch. For the drop analysis each bump is given as several
-source points on the M9 straps under its 16 um pad, not as one point and not as
-feeds along whole straps.
+vertical straps form the top grid. In the strips and the spine, M7 straps of
+each net stand every 5.4 um and join the M1 and M2 rails through stacked vias.
+At 10.8 um those vias limited the supply to the clock buffers at the spine's
+ends, where VSS dropped 2.15% (runs/008).
+
+The top is fed from bumps, with the bumps of each rail on a 40 um pitch and VSS
+offset from VDD by half a pitch in both directions. The two rails' sites form
+one grid of half the pitch, centred on the die, which gives each rail 50 bumps
+on the 204.444 x 408.780 um die. For the drop analysis each bump is given as
+several source points on the M9 straps under its 16 um pad, not as one point
+and not as feeds along whole straps. The power grid script writes these 960
+points, and sign-off reads the committed copy in signoff/cdo_top_sources.toml
+and fails while it differs from the one that the last floorplan wrote.
 
 The static drop limit of 3% per rail is shared out as 1.0% inside the tile and
 2.0% in the top, because the two drops add at a tile's cells.
@@ -596,7 +608,8 @@ row. It carries 846 signals at L = 3:
 * 104 shared bits, which are the 96-bit broadcast, five beat-control bits, the
   two drain-slot bits and scan enable,
 * 264 drain bits, one bus because the drain merge ORs each row's two tiles
-  before it chains up the spine,
+  before it chains up the spine (synthesis keeps the chain, which it otherwise
+  rebalanced into a tree across rows),
 * 16 scan bits, because each column's four chains pass up the spine and come
   back.
 
@@ -604,12 +617,13 @@ The vertical layers M3, M5 and M7 (pitches 36, 48 and 64 nm) give 27.8, 20.8
 and 15.6 tracks per micron of spine. M3 is counted at 60%, because the spine's
 own cells take about two fifths of it for pins and rail vias. The kit's global
 routing adjustment of 25% leaves 39.8 usable tracks per micron. With a margin
-of 1.1 for detours and repeaters, the routes need 23.36 um. The logic that is
-not held in a strip comes to 2,367 um2 with scan flops, and at the placement
-density of 60% along the eight tile rows it adds 10.74 um. The spine is
-therefore 34.128 um wide, rounded up to two sites. In a trial placement with a
-narrower spine the global route overflowed by 3,800 tracks at 26.6 um and by
-452 tracks at 29.8 um (runs/002).
+of 1.1 for detours and repeaters, the routes need 23.36 um. The free M7 bands
+over the columns are not counted, because global routes put few lanes there
+(runs/007). The logic that is not held in a strip comes to 542 um2 with scan
+flops, and at the placement density of 60% along the eight tile rows it adds
+2.46 um. The spine is therefore 25.920 um wide, rounded up to two sites.
+Without the kept drain chain, a 25.8 um spine overflowed by 19,785 tracks at
+global route (runs/007).
 
 *Channels.* Routes that spill from the spine into the free M7 band over a
 column turn on M4 and M6 in the channels. The two 15 um bands hold about 176
@@ -618,16 +632,20 @@ channels. M4 and M6 together give 27.3 usable tracks per micron, so a channel
 needs 1.84 um. The tile pitch is then rounded up to the 0.192 um grid on which
 tile pins land on both M4 and M6 tracks, which makes each channel 1.878 um.
 
-*Strips.* The strips are sized at 30% utilization, half the placement density,
-because the placed cells come to about twice the synthesized area with port
-buffers and repair. The south strip needs 5.8 um for its 367 um2 of cells, but
-the 164 west pins need 10.0 um of edge below the tile columns, so it is 9.18 um
-high. The north strip is 16.47 um high for its 1,036 um2 of cells.
+*Strips.* The strips are sized at 35% utilization, well under the placement
+density, because the regions leave the rows at the die edge to the port buffers
+and the repair adds cells. The south strip needs 6.4 um for its 454 um2 of
+cells, but the 164 west pins need 10.0 um of edge below the tile columns, so it
+is 9.18 um high. The north strip needs at least 26.46 um for its 1,861 um2 of
+cells, which include the logic that feeds the north units.
 
-*Die.* Two 88.182 um tiles, the 34.128 um spine and a 1.08 um core margin on
-each side give a width of 212.652 um. The core margins, the two strips, a
-2 um tap halo on each side of the tile array, eight tile rows and seven
-channels give a height of 397.170 um. The ratio is 1:1.87.
+*Die.* Two 88.182 um tiles, the 25.920 um spine and a 1.08 um core margin on
+each side give a width of 204.444 um. The height is twice that, rounded down to
+the rows, 408.780 um (1:1.999), and the north strip takes the 28.19 um left
+above the tile array after the core margins, the south strip, a 2 um tap halo
+on each side of the array, eight tile rows and seven channels. The die is
+83,573 um2, under the 84,500 um2 goal. Had the strips needed more height than
+twice the width gives, the spine would have been widened instead.
 
 *Drop.* An estimate at the expected 1.3 to 1.6 W/mm2 gives about 2.2% to 2.7%
 of drop in the top with one source point per bump at a 50 um pitch, which is
@@ -635,10 +653,10 @@ over the top's 2.0% share. The drop in a strap mesh between feed points grows
 about as the square of their spacing, so a 40 um pitch scales it by 0.64, to
 about 1.4% to 1.7%. Spreading each bump's feed over the straps under its pad
 removes the crowding at a single point and lowers it further. The routed
-tile's sign-off run (runs/003) reported 0.41% of drop inside the tile, well
+tile's first sign-off run (runs/003) reported 0.41% of drop inside the tile, well
 within its share, and 8.63 mW, which is about 2.2 W/mm2 over the tile and above
-the range that this estimate assumes. The sign-off drop run on the routed top
-decides.
+the range that this estimate assumes. The sign-off drop runs on the routed
+layouts decide, and runs/009 gives their figures.
 
 
 Timing closure and Vt
@@ -650,8 +668,8 @@ SLVT at most 32% and RVT at least 35% of each level's cells and still meet setup
 and hold in every mode and corner. Recovery is a slack-driven Vt swap on the
 routed database. Because the multiplier arrays leave little room for upsizing
 at 62%, the pipeline is cut so that the multipliers meet timing mostly in RVT
-and LVT. The Vt mix and TT leakage of both databases are reported for each
-level in runs/.
+and LVT. The recovery stage, and the Vt mix and TT leakage of both databases of
+each level, are described in the threshold and leakage report.
 
 
 Verification

@@ -15,16 +15,16 @@ cdo_tile,timed_endpoints,12972
 cdo_tile,wire_length_um,79698.2
 cdo_top,bench_result_latency,7
 cdo_top,bench_site_cycles,2304
-cdo_top,cell_area_um2,3210.62
-cdo_top,core_area_um2,83146.4
-cdo_top,die_area_um2,84459
+cdo_top,cell_area_um2,3370.72
+cdo_top,core_area_um2,82252.7
+cdo_top,die_area_um2,83572.6
 cdo_top,excepted_endpoints,352
 cdo_top,exceptions,22
-cdo_top,hold_slack_ns,0.005126
+cdo_top,hold_slack_ns,0.014744
 cdo_top,max_delays_ns,1
 cdo_top,period_ns,1
-cdo_top,power_mw,150.047
-cdo_top,setup_slack_ns,0.023397
-cdo_top,synth_cells,14427
+cdo_top,power_mw,147.007
+cdo_top,setup_slack_ns,0.011181
+cdo_top,synth_cells,15246
 cdo_top,timed_endpoints,21272
-cdo_top,wire_length_um,550588
+cdo_top,wire_length_um,494310

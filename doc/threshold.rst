@@ -1,0 +1,116 @@
+==========================================
+Erromango-CDO threshold and leakage report
+==========================================
+
+Each level is built twice from the same routed layout. The first closed
+database is the route stage's, which synthesis and repair fill with RVT, LVT
+and SLVT cells as timing needs. The signed-off database is the final stage's,
+after the threshold recovery stage has moved cells with setup slack to a higher
+threshold. The statement of work caps SLVT at 32% of a level's cells and asks
+for at least 35% RVT in the signed-off database.
+
+Both databases
+==============
+
+Cells are the placed logic cells without taps, fill and decap, and without the
+hardened tiles at the top. TT leakage is at the typical corner (TT, 0.70 V,
+25 C). The top's leakage adds its 16 tiles, each at the figure of the tile's
+database of the same kind. Setup is the worst slack at SS in the func and shift
+modes, and hold the worst at FF, both from the sign-off command on the
+extracted layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 9 8 8 8 17 12 12
+
+   * - Level
+     - Database
+     - Cells
+     - RVT
+     - LVT
+     - SLVT
+     - TT leakage
+     - Setup SS
+     - Hold FF
+   * - cdo_tile
+     - first closed
+     - 15,952
+     - 65.0%
+     - 26.7%
+     - 8.3%
+     - 15.28 uW
+     - +45.1 ps
+     - +6.7 ps
+   * - cdo_tile
+     - signed off
+     - 16,150
+     - 82.2%
+     - 15.3%
+     - 2.5%
+     - 6.75 uW
+     - +16.3 ps
+     - +10.1 ps
+   * - cdo_top
+     - first closed
+     - 24,413
+     - 83.6%
+     - 10.6%
+     - 5.8%
+     - 25.30 uW own, 269.71 uW with the tiles
+     - +26.7 ps
+     - +13.2 ps
+   * - cdo_top
+     - signed off
+     - 24,912
+     - 89.8%
+     - 10.0%
+     - 0.2%
+     - 7.10 uW own, 115.06 uW with the tiles
+     - +11.2 ps
+     - +14.7 ps
+
+The figures come from the release run of ``make signoff`` (runs/009): the
+shares and leakage from the project's threshold check (``make
+vt-leakage-cdo_tile vt-leakage-cdo_top``, row 29 of runs/index.rst), the signed-off
+databases' slack from the whole sign-off runs (rows 24 and 26), and the first
+closed databases' slack from sign-off runs with ``--only slack`` on the route
+stage's layout (rows 25 and 27). Recovery cut the engine's typical leakage by
+57%. An SLVT cell leaks about nine times as much as an LVT one in the tile's
+first database (7.8 against 0.83 nW at TT), so most of the saving comes from
+the SLVT cells that moved to LVT.
+
+How the recovery works
+======================
+
+The recovery stage (``flow/stages/recover.tcl``) runs on the routed database
+of each level, the tile first because its views feed the top.
+
+#. It extracts the routed wires and times the first database at SS and FF.
+#. It ranks the LVT and SLVT logic cells by the worst setup slack through
+   them at SS, with scan enable free so that shift paths count too.
+#. It moves the cells with the most slack one flavour up, SLVT to LVT first
+   and then LVT to RVT, in batches of a twentieth of the candidates, and times
+   the result after each batch.
+#. A moved cell whose slack falls under the level's setup margin plus 2 ps
+   goes back, as do the moved cells beside a path that falls under that floor.
+   A batch in which most cells came back is halved, and a cell that comes back
+   twice stays where it is.
+#. It repairs hold at both corners with the level's hold margin, places the
+   new cells with every other cell locked, and routes the changed nets.
+#. It extracts again and fails if the router left a violation, if setup fell
+   under the lower of the margin and the first database's figure by more than
+   0.5 ps, if hold is negative at either corner, or if the mix breaks the
+   limits above.
+
+The kit's RVT, LVT and SLVT twins have the same outline, pins and metal and
+differ only in their implant layers, so a swap needs no new wiring. The stage
+checks this for each pair of masters before it swaps one. Clock tree cells and
+clock gates keep their flavour, so that the tree's latency and skew stay as
+built. In the tile, every cell between a port and its first register also
+keeps its flavour, because the top times those paths through the tile's views:
+when the tile's scan output paths were recovered, the top lost 16 ps of setup
+on them (runs/008).
+
+The SLVT cells that remain (396 in the tile and 45 in the top) are those whose
+moves came back in every batch, because the paths through them had no setup
+slack above the margin to give.
