@@ -26,9 +26,9 @@ def views(level, build):
     for corner in CORNERS:
         rows.append((os.path.join(handoff, f"{level}_{corner}.spef"), f"{level}_{corner}.spef", "parasitics (SPEF)",
                      corner, "final stage, final/final.log; one extraction serves every corner"))
-    for mode in ("func", "shift"):
+    for mode, log in (("func", "handoff.log"), ("shift", "handoff_shift.log")):
         rows.append((os.path.join(handoff, f"{level}_{mode}.sdc"), f"{level}_{mode}.sdc", "constraints (SDC)",
-                     mode, "hand-off, handoff/handoff.log"))
+                     mode, f"hand-off, handoff/{log}"))
     rows.append((os.path.join(build, level, "vt_leakage", "vt_leakage.log"), f"{level}_vt_leakage.rpt",
                  "threshold mix and TT leakage", "TT", "vt-leakage check, vt_leakage/vt_leakage.log"))
     return rows
