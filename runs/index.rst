@@ -25,6 +25,19 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 14   engine     flat timing       +30.8   0         +1.0    n/a       n/a   n/a        func SS setup, FF hold; all modes pass (006)
 15   cdo_top    sign-off, whole   +23.4   0         +5.1    0         0     3,211      SIGNOFF PASS, recorded (signoff/cdo_top_whole.txt)
 16   cdo_tile   sign-off, whole   +45.1   0         +6.7    0         0     2,629      SIGNOFF PASS again with the final bench, recorded
+17   cdo_top    global route      -169.2  -1,246    +15.1   20,832    n/a   n/a        1:2, north units held with their logic, 25.8 um spine (007)
+18   cdo_top    route             +20.7   0         +15.0   456       0     n/a        as 17 with the drain chain kept in synthesis (007)
+19   cdo_top    sign-off, partial +26.1   0         +12.6   345       0     n/a        final settings; slack pass, slew fail on scan enable (007)
+20   cdo_tile   sign-off, whole   +16.3   0         +10.1   0         0     2,645      recovered, port paths kept; SIGNOFF PASS, recorded (008)
+21   cdo_tile   sign-off, slack   +45.1   0         +6.7    n/a       n/a   n/a        first closed database (route stage) (008)
+22   cdo_top    sign-off, whole   -5.6    -5.6      pass    470       0     n/a        FAIL: slack on the rst_n bound, VSS drop 2.16% (008)
+23   cdo_top    sign-off, partial +11.2   0         +14.7   400       0     n/a        M7 straps every 5.4 um; VSS drop 0.93%, slack pass (008)
+24   cdo_tile   sign-off, whole   +16.3   0         +10.1   0         0     2,645      release run, SIGNOFF PASS, recorded; --release PASS (009)
+25   cdo_tile   sign-off, slack   +45.1   0         +6.7    n/a       n/a   n/a        release run, first closed database (009)
+26   cdo_top    sign-off, whole   +11.2   0         +14.7   400       0     3,371      release run, SIGNOFF PASS, recorded; --release PASS (009)
+27   cdo_top    sign-off, slack   +26.7   0         +13.2   n/a       n/a   n/a        release run, first closed database (009)
+28   engine     flat timing       +10.3   0         +10.4   n/a       n/a   n/a        release run, every mode and corner (009)
+29   both       own checks        n/a     n/a       n/a     n/a       n/a   n/a        release run: outline, scan, four-state, Vt, port clocks (009)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records
@@ -36,5 +49,8 @@ Records
 - 004_top_placement_timing.rst: closing the top's placed timing by RTL changes
 - 005_top_route_signoff.rst: the top's clock trunk, route to GDS and first whole sign-off run
 - 006_own_checks_flat_timing.rst: flat timing, threshold mix, leakage, outline and port clocks
+- 007_top_outline.rst: the top at a 1:2 outline, the north strip and the kept drain chain
+- 008_recovery_signoff.rst: threshold recovery of both levels and their sign-off at the new outline
+- 009_release.rst: release 1.0, one make signoff run from a clean checkout
 
-Pictures: cdo_tile_placed.png, cdo_tile_final.png, cdo_top_placed.png, cdo_top_final.png.
+Pictures (release run, runs/009): cdo_tile_placed.png, cdo_tile_final.png, cdo_top_placed.png, cdo_top_final.png.

@@ -9,61 +9,77 @@ engine is 16 hardened `cdo_tile` instances in two columns about a central
 spine in `cdo_top`, which holds the lane input registers, the vector broadcast,
 the global stall, the result collector and the configuration registers.
 
-<img src="runs/cdo_top_final.png" alt="The routed cdo_top: two columns of eight tiles about the spine" width="240">
+<img src="runs/cdo_top_final.png" alt="The routed cdo_top: two columns of eight tiles about the spine" width="200">
 
-## Targets and results
+## Release 1.0
 
-Figures come from the runs in [runs/index.rst](runs/index.rst), on the layouts
-of commit 9a0491a (RTL frozen at bb19ddd). Limits are the specification's.
+Release 1.0 is commit f3d14dc. Every figure below comes from one `make signoff`
+run of that commit from a fresh clone into an empty build folder, with
+`THREADS=8` (runs/009, rows 24 to 29 of [runs/index.rst](runs/index.rst)). The
+commits after it change only documents, records and the hand-off manifest's
+text. Limits are the specification's.
 
 | target | limit | cdo_tile | cdo_top | source |
 |---|---|---|---|---|
-| setup at SS (0.63 V, 100 C), clk 1.0 ns | slack >= 0 | +45.1 ps | +23.4 ps | sign-off, whole run |
-| hold at FF | slack >= 0 | +6.7 ps | +5.1 ps | sign-off, whole run |
+| setup at SS (0.63 V, 100 C), clk 1.0 ns, func / shift | slack >= 0 | +16.3 / +104.1 ps | +11.2 / +54.5 ps | sign-off, whole runs (rows 24, 26) |
+| hold at FF, every mode | slack >= 0 | +10.1 ps | +14.7 ps | sign-off, whole runs |
 | register port (reg_clk 4.0 ns) and scan shift (10 ns) | slack >= 0 | met | met | sign-off, func and shift modes |
-| flat timing of the engine, func | slack >= 0 | | setup +30.8 ps SS, hold +1.0 ps FF | runs/006 |
+| flat timing of the engine, func / shift | slack >= 0 | | setup +10.3 / +38.6 ps SS, hold +10.4 ps FF | row 28 |
 | site cycles at N = 64 | at most 2,304 | | 2,304 | bench, workload run |
 | result latency | at most 14 cycles | | 7 cycles | bench, workload run |
-| threshold mix | SLVT <= 32%, RVT >= 35% | 8.3%, 65.0% | 4.2%, 91.0% | runs/006 |
-| TT leakage | reported | 15.3 uW | 12.0 uW own, 256.4 uW with the tiles | runs/006 |
-| static IR drop | tile 1.0%, top 2.0% | 0.41% | VDD 0.98%, VSS 1.67% | sign-off ir (bump sources at the top) |
-| starting utilization, tile | 62%, 2:1 | 62.0% at the floorplan (69.4% routed), 2.004:1 | | check_floorplan.py, runs/003 |
-| outline and channels, top | 1:2, channels <= 10 um | | 212.7 x 397.2 um (1:1.87), 1.88 um | runs/006 |
-| port-register skew | 5% of the period or 30 ps from the mean | 3.8 ps | 11.0 ps | sign-off clocks |
-| cells (estimate; locked ceiling) | 26,000 / 12,000 (52,000 / 24,000) | 12,838 synthesized, 15,952 placed | 14,427 synthesized, 22,485 placed | runs/001, sign-off size |
-| DRC, LVS | no error beyond a stock block's | pass | pass | sign-off drc, lvs |
+| threshold mix, signed-off database | SLVT <= 32%, RVT >= 35% | 2.5%, 82.2% | 0.2%, 89.8% | threshold check (row 29) |
+| threshold mix, first closed database | SLVT <= 32% | 8.3% (RVT 65.0%) | 5.8% (RVT 83.6%) | threshold check |
+| TT leakage, first closed / signed off | reported | 15.3 / 6.7 uW | 25.3 / 7.1 uW own, 269.7 / 115.1 uW with the tiles | threshold check |
+| static IR drop, VDD / VSS | tile 1.0%, top 2.0% | 0.40% / 0.38% | 0.67% / 0.96% | sign-off ir (bump feed points at the top) |
+| die area | at most 3,900 / 84,500 um2 | 3,880.9 um2 | 83,573 um2 | sign-off goals |
+| outline | tile 2:1 at 62% start, top 1:2 | 88.182 x 44.010 um, 62.0% at the floorplan, 69.8% routed | 204.444 x 408.780 um (1:1.9995), channels 1.878 um | floorplan checks, sign-off |
+| port-register skew from the mean, clk | 5% of the period | 3.6 ps | 11.7 ps | sign-off clocks |
+| cells (estimate; locked ceiling) | 26,000 / 12,000 (52,000 / 24,000) | 12,838 synthesized, 16,150 placed | 15,246 synthesized, 24,912 placed | sign-off size |
+| power on the workload at TT | reported | 8.41 mW | 147.0 mW | sign-off power |
+| DRC, LVS, router | no error beyond a stock block's | pass, 0 violations | pass, 0 violations | sign-off drc, lvs, routing |
 | layers | tile M1-M6, top M7, M8/M9 supply | signals M2-M6 | signals M2-M7, grid to M9 | sign-off routing |
 
 ## Status
 
-Both levels are full size, routed to GDS and signed off: the whole sign-off
-run gave SIGNOFF PASS for cdo_tile (run 10 of the table) and for cdo_top
-(run 15, with the tile as a hardened block), in the func and shift modes at
-SS, TT and FF, and the project's own checks pass (runs/006): scan shift
-through every chain (4 in the tile, 12 at the top), four-state reset runs, the threshold
-mix and TT leakage, the top's outline and channels, port-register clocks and
-flat timing of the whole engine. [signoff/pending](signoff/pending) lists no
-open item.
+Release 1.0 is signed off. In the release run both levels gave SIGNOFF PASS in
+their whole sign-off runs, in the func and shift modes at SS, TT and FF, the top
+with the tile as a hardened block, and `signoff run --release` then gave
+SIGNOFF PASS on each level (27 and 30 checks passed). The project's own checks
+passed on the same layouts: the outline, tile array and pins of both levels
+(the top at 1:2 within 0.5%), scan shift through every chain (4 in the tile, 12
+at the top), four-state reset runs, the threshold mix and TT leakage of both
+databases, clock arrival at the port registers, and flat timing of the whole
+engine with full parasitics. [signoff/pending](signoff/pending) lists no open
+item. CI (`.ci/run`) passed on the same commit from a clean clone with an empty
+HOME.
 
-The RTL is frozen at commit bb19ddd. From there on an RTL change needs a
-reason from a report, a review finding or a failing test, written in its
-commit message and in runs/.
+What was closed in this release:
+
+- The top is a 1:2 rectangle within its area goal. Its spine came down from
+  34.1 um to 25.9 um once the north units were held in the north strip with
+  their logic and synthesis kept the drain merge's row chain (runs/007).
+- Each level has a first closed database (the route stage) and a signed-off,
+  threshold-recovered one; doc/threshold.rst reports both (runs/008).
+- The bump feed points are written by the grid script, committed with it, and
+  checked by sign-off against the ones the last floorplan wrote.
+- Flat timing annotates every driver, and fails on a driver on a timed path
+  without parasitics.
 
 What stays thin or unmeasured:
 
-- Hold margins at FF are small: +6.7 ps in the tile and +5.1 ps at the top
-  (sign-off), +1.0 ps on a vector input in flat timing, where the port
-  budgets count from the mean arrival over the tiles' registers too.
-- Flat timing left 85 drivers without parasitics (runs/006).
-- Both levels met the threshold mix on their first closed databases, so no
-  threshold recovery was run; the first closed and the signed-off databases
-  are the same.
-- The bump feed points are copied into signoff/cdo_top.toml from the power
-  grid script's output by hand, and must be copied again when the die
-  changes. The result FIFO and converters settle in the spine rather than the
-  north strip, which the floorplan allows.
-- The tile is about half the 26,000-cell estimate even at three right-hand
-  sides (runs/001), and the top is 14,427 cells against 12,000.
+- Setup at SS is +11.2 ps at the top and +16.3 ps in the tile; flat timing
+  reads +10.3 ps, on a vector input. Hold at FF is +10.1 ps in the tile.
+- The tile keeps its port paths out of the recovery, so its views match the
+  paths the top was closed against; 396 SLVT cells stay in the tile.
+- The lock check was not applicable in the clean clone, which has no locked
+  files beside it; `signoff lock` in the working checkout passed.
+- Repeated code that the duplicates tool still lists is of the same shape with
+  other content (the bench's sweep headers, parameter blocks, the RTL's
+  repeated register groups) and was left as it is.
+
+The RTL is frozen at commit bb19ddd. An RTL change needs a reason from a
+report, a review finding or a failing test, written in its commit message and
+in runs/.
 
 ## What you need
 
@@ -72,9 +88,10 @@ What stays thin or unmeasured:
 - Synthesis, the router, the simulator and the equivalence checker: their
   versions, command lines and the step each one runs are in
   [tools/README.rst](tools/README.rst).
-- OpenROAD and OpenSTA (pictures, flat timing, leakage), KLayout (GDS), Verilator
-  (the bench, under the sign-off command), Python 3 with NumPy and pytest, and
-  the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
+- OpenROAD and OpenSTA (floorplan script, pictures, flat timing, leakage),
+  KLayout (GDS), Verilator (the bench, under the sign-off command), Python 3
+  with NumPy and pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
+  `$FLOW_HOME/platforms/asap7`.
 
 Make `build/` a link to a folder outside the checkout (for example under
 /var/cache) before you build; everything the Makefile makes goes there.
@@ -83,13 +100,17 @@ Make `build/` a link to a folder outside the checkout (for example under
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench and mutants of cdo_top, the tile's flow through placement with its checks and equivalence proof, the tile's scan shift and four-state runs, and the early sign-off of both levels |
-| `make cdo_tile-final tile-handoff` | the tile from RTL to GDS and its hand-off views |
-| `make cdo_top-final` | the top from RTL to GDS, on the routed tile's views |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level, and the project's own scripts |
+| `make ci` | the test command: model tests, bench, coverage and mutants of cdo_top, the tile's flow through placement with its checks and equivalence proof, the tile's scan shift and four-state runs, the top's floorplan with its feed points, and the early sign-off of both levels |
+| `make cdo_tile-final tile-handoff` | the tile from RTL to GDS through threshold recovery, and its hand-off views |
+| `make cdo_top-final top-handoff` | the top from RTL to GDS on the routed tile's views, and its hand-off views |
+| `make LEVEL-route` | a level's first closed database, before threshold recovery |
+| `make handoff` | the hand-off folder of each level in build/handoff, with a manifest |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level, the project's own checks and the hand-off folders (about two hours at `THREADS=8`) |
+| `make power-sources` | copies the bump feed points that the top's floorplan wrote into signoff/ |
 | `python3 model/gen_cases.py` | regenerates the test cases in tests/cases from the reference model |
 
-A stage reruns only when the content of its inputs changes.
+A stage reruns only when the content of its inputs, or the thread count,
+changes. Runs repeat exactly at a fixed thread count.
 
 ## Repository
 
@@ -101,8 +122,8 @@ A stage reruns only when the content of its inputs changes.
 | tests/ | generated cases (tests/cases), netlist simulation benches |
 | constraints/ | SDC of each level by mode (func, shift) |
 | flow/ | floorplan scripts, stage scripts and settings of each level |
-| scripts/ | the project's own checks and CI steps |
-| signoff/ | sign-off configurations, the locked limits and the pending list |
-| doc/ | specification, interface, integration notes and the review table |
+| scripts/ | the project's own checks, the hand-off folder and the CI and sign-off steps |
+| signoff/ | sign-off configurations, the locked limits, the feed points and the pending list |
+| doc/ | specification, interface, integration notes, threshold and leakage report, review table |
 | runs/ | the table of runs, run records, report excerpts and pictures |
 | tools/ | everything that names a team tool |
