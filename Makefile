@@ -164,14 +164,14 @@ TILE_VIEW_STAGE ?= final
 tile-views: $(TILE_VIEWS)
 
 ifeq ($(TILE_VIEW_STAGE),final)
-$(TILE)/views/inputs.sha: $(TILE)/handoff/cdo_tile.lef $(TILE)/handoff/cdo_tile_SS.lib $(TILE)/handoff/cdo_tile_TT.lib \
-    $(TILE)/handoff/cdo_tile_FF.lib FORCE
+TILE_ROUTED_VIEWS := $(subst $(TILE)/views/,$(TILE)/handoff/,$(TILE_VIEWS))
+
+$(TILE)/views/inputs.sha: $(TILE_ROUTED_VIEWS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),final)
 
 $(TILE_VIEWS) &: $(TILE)/views/inputs.sha
 	@echo "== routed views of cdo_tile for the top"
-	cp $(TILE)/handoff/cdo_tile.lef $(TILE)/handoff/cdo_tile_SS.lib $(TILE)/handoff/cdo_tile_TT.lib \
-	    $(TILE)/handoff/cdo_tile_FF.lib $(@D)
+	cp $(TILE_ROUTED_VIEWS) $(@D)
 else
 $(TILE)/views/inputs.sha: $(TILE)/place/cdo_tile.odb constraints/cdo_tile/func.sdc flow/stages/abstract.tcl flow/stages/timing_model.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^),place $(ROUTER_CMD))
