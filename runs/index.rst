@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow or of the sign-off command. WNS, TNS and hold
 are at SS for setup and FF for hold unless the note says otherwise, in ps.
 Overflow is global-route overflow in tracks, DRC the router's violation count.
-Records of the runs that decided something are listed under the table.
+Records of the runs that decided something are listed under the table. Rows 30
+and 31 were added after the release rows and ran before them.
 
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area um2   Note
@@ -38,6 +39,8 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 27   cdo_top    sign-off, slack   +26.7   0         +13.2   n/a       n/a   n/a        release run, first closed database (009)
 28   engine     flat timing       +10.3   0         +10.4   n/a       n/a   n/a        release run, every mode and corner (009)
 29   both       own checks        n/a     n/a       n/a     n/a       n/a   n/a        release run: outline, scan, four-state, Vt, port clocks (009)
+30   both       make signoff      -90.5   n/a       n/a     n/a       n/a   n/a        clean run of 3abed4b; top stopped at global route on placed-tile views (008)
+31   cdo_top    sign-off, ir      n/a     n/a       n/a     n/a       n/a   n/a        three other bump arrays, VSS 2.14 to 2.19%, all FAIL (008)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records
