@@ -521,6 +521,60 @@ $(BUILD)/$(1)/port_clocks/passed: $(BUILD)/$(1)/port_clocks/inputs.sha
 endef
 $(foreach level,cdo_tile cdo_top,$(eval $(call port_clocks_level,$(level))))
 
+# Hold cells by what they fix
+# Each routed level is read twice, its first closed database (the route) and the final layout, from the DEF
+# that each stage writes beside its database. The cases of tests/cases/hold_cells_bad run first: the good case
+# must print every line of its expected_good.txt, the bad case must fail, and the cut-off DEF must fail with
+# status 2.
+HOLD_STAGES := route final
+HOLD_CASE := tests/cases/hold_cells_bad
+cdo_top_HOLD_FILES := $(TILE)/views/cdo_tile.lef
+.PHONY: hold-cells-cases hold-cells-cdo_tile hold-cells-cdo_top
+hold-cells-cases: $(TILE)/hold_cells/cases.passed
+
+$(TILE)/hold_cells/cases.sha: scripts/hold_cells.tcl flow/platform.tcl flow/cdo_tile/settings.tcl $(HOLD_CASE)/make_case.py \
+    $(HOLD_CASE)/expected.txt $(HOLD_CASE)/expected_good.txt $(HOLD_CASE)/expected_truncated.txt FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TILE)/hold_cells/cases.passed: $(TILE)/hold_cells/cases.sha
+	@echo "== hold cell report on the cases of $(HOLD_CASE)"
+	rm -f $@
+	python3 $(HOLD_CASE)/make_case.py $(@D)/case
+	LEVEL=cdo_tile HOLD_DEF=$(@D)/case/good/tile.def HOLD_REPORT=$(@D)/case/good.rpt \
+	    $(OPENROAD_CMD) scripts/hold_cells.tcl > $(@D)/case/good.log 2>&1 || { cat $(@D)/case/good.log; exit 1; }
+	while read -r line; do grep -qF -- "$$line" $(@D)/case/good.rpt || { cat $(@D)/case/good.rpt; \
+	    echo "the good case did not print: $$line"; exit 1; }; done < $(HOLD_CASE)/expected_good.txt
+	$(call expect_failure,LEVEL=cdo_tile HOLD_DEF=$(@D)/case/bad/tile.def HOLD_REPORT=$(@D)/case/bad.rpt \
+	    $(OPENROAD_CMD) scripts/hold_cells.tcl,$(@D)/case/bad.log,$(HOLD_CASE)/expected.txt)
+	@echo "== hold cell report on a cut-off DEF, which must fail with status 2"
+	if LEVEL=cdo_tile HOLD_DEF=$(@D)/case/truncated/tile.def HOLD_REPORT=$(@D)/case/truncated.rpt \
+	    $(OPENROAD_CMD) scripts/hold_cells.tcl > $(@D)/case/truncated.log 2>&1; then \
+	    cat $(@D)/case/truncated.log; echo "the cut-off DEF passed"; exit 1; else status=$$?; fi; \
+	cat $(@D)/case/truncated.log; \
+	if [ $$status -ne 2 ]; then echo "the cut-off DEF ended with status $$status"; exit 1; fi; \
+	while read -r line; do grep -qF -- "$$line" $(@D)/case/truncated.log || { echo "the cut-off DEF did not print: $$line"; exit 1; }; \
+	done < $(HOLD_CASE)/expected_truncated.txt; \
+	echo "the cut-off DEF failed as expected"
+	touch $@
+
+define hold_cells_level
+hold-cells-$(1): $(BUILD)/$(1)/hold_cells/hold_cells.rpt
+
+$(BUILD)/$(1)/hold_cells/inputs.sha: scripts/hold_cells.tcl flow/platform.tcl flow/$(1)/settings.tcl FORCE
+	$$(call stamp,$$(wildcard $$(foreach stage,$(HOLD_STAGES),$(BUILD)/$(1)/$$(stage)/$(1).def) $$($(1)_HOLD_FILES)) \
+	    $$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/hold_cells/hold_cells.rpt: $(BUILD)/$(1)/hold_cells/inputs.sha $(TILE)/hold_cells/cases.passed
+	rm -f $$@
+	for stage in $(HOLD_STAGES); do \
+	    echo "== hold cells of the $$$$stage layout of $(1) (log $$(@D)/$$$$stage.log)"; \
+	    LEVEL=$(1) HOLD_DEF=$(BUILD)/$(1)/$$$$stage/$(1).def HOLD_BUILD=$(BUILD) HOLD_REPORT=$$(@D)/$$$$stage.rpt \
+	        $(OPENROAD_CMD) scripts/hold_cells.tcl 2>&1 | tee $$(@D)/$$$$stage.log; \
+	done
+	{ cat $$(@D)/route.rpt; echo; cat $$(@D)/final.rpt; } > $$@
+endef
+$(foreach level,cdo_tile cdo_top,$(eval $(call hold_cells_level,$(level))))
+
 # Flat timing of the engine, one mode and corner a session
 # The top's routed netlist and parasitics are timed with every tile's own. A top that is only placed is timed
 # with FLAT_TOP_STAGE=place, on wires estimated from its placement.

@@ -25,6 +25,7 @@ step "floorplan and scan targets" make check-floorplan check-floorplan-cdo_top T
 step "scan shift and four-state runs" make scan-shift four-state THREADS="$THREADS"
 step "threshold mix and leakage" make vt-leakage-cdo_tile vt-leakage-cdo_top THREADS="$THREADS"
 step "clock arrival at the port registers" make port-clocks-cdo_tile port-clocks-cdo_top THREADS="$THREADS"
+step "hold cells by what they fix" make hold-cells-cdo_tile hold-cells-cdo_top THREADS="$THREADS"
 step "flat timing of the engine" make flat-timing THREADS="$THREADS"
 
 # Collect the hand-off views of both levels
