@@ -401,7 +401,9 @@ as held data, qualified by the synchronized handshake.
 Scan is full. Flops are swapped for ASAP7 scan flops after the floorplan, and
 chains are stitched by location after the first global placement, never in RTL.
 A chain stays inside one clock domain and never ends on a synchronizer's first
-stage. The tile has 4 chains and the top 12, and the integration notes, Scan
+stage. In a tile chain the flops behind one clock gate follow each other,
+because a link between two branches of the clock tree needs a hold buffer at FF.
+The tile has 4 chains and the top 12, and the integration notes, Scan
 chains, list them. Clock gates are ASAP7 ICG cells behind the
 ``cdo_clock_gate`` wrapper, with their test enable on scan_en.
 

@@ -3,7 +3,8 @@
 set block [ord::get_db_block]
 
 # Follow a clock pin back through clock gates and buffers to its port
-proc clock_port {iterm} {
+# With at_gate set, the walk stops at the first clock gate and returns that gate's name instead.
+proc clock_port {iterm {at_gate 0}} {
     set net [$iterm getNet]
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
@@ -14,6 +15,9 @@ proc clock_port {iterm} {
             return ""
         }
         set input [$driver findITerm CLK]
+        if {$input ne "NULL" && $at_gate} {
+            return [$driver getName]
+        }
         if {$input eq "NULL"} {
             set input [$driver findITerm A]
         }
@@ -90,31 +94,77 @@ foreach clock [lsort -unique [dict values $scan_chains]] {
     }
 }
 
-# Order flops by nearest neighbour from a pin
-proc nearest_order {flops pin} {
-    set box [$pin getBBox]
-    set here_x [$box xMin]
-    set here_y [$box yMin]
+# Find the flop nearest a point, as its position in the list
+proc nearest_flop {flops here_x here_y} {
+    set best 0
+    set best_distance -1
+    set position 0
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $position
+            set best_distance $distance
+        }
+        incr position
+    }
+    return $best
+}
+
+# Order flops by nearest neighbour from a point
+proc nearest_from {flops here_x here_y} {
     set order {}
     while {[llength $flops]} {
-        set best 0
-        set best_distance -1
-        set position 0
-        foreach inst $flops {
-            lassign [$inst getLocation] x y
-            set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
-            if {$best_distance < 0 || $distance < $best_distance} {
-                set best $position
-                set best_distance $distance
-            }
-            incr position
-        }
+        set best [nearest_flop $flops $here_x $here_y]
         set inst [lindex $flops $best]
         lappend order $inst
         set flops [lreplace $flops $best $best]
         lassign [$inst getLocation] here_x here_y
     }
     return $order
+}
+
+# Order flops by nearest neighbour from a pin
+proc nearest_order {flops pin} {
+    set box [$pin getBBox]
+    return [nearest_from $flops [$box xMin] [$box yMin]]
+}
+
+# Order flops one clock branch after another, by nearest neighbour within each
+# A branch is the clock gate or port that a flop's clock comes from. Two branches share only the trunk of the
+# tree, so the 5% derates fall on most of both insertion delays, and at FF a link between them needs about 15 ps
+# more hold than a link inside a branch, which most of them then took as a buffer. The branch nearest the scan
+# input starts the chain, and the branch nearest the scan output ends it, ordered back from that pin.
+proc branch_order {flops in_pin out_pin} {
+    set branches [dict create]
+    foreach inst $flops {
+        dict lappend branches [clock_port [$inst findITerm CLK] 1] $inst
+    }
+    if {[dict size $branches] < 2} {
+        return [nearest_order $flops $in_pin]
+    }
+
+    # Pick the first and last branches
+    set box [$in_pin getBBox]
+    set here_x [$box xMin]
+    set here_y [$box yMin]
+    set first [clock_port [[lindex $flops [nearest_flop $flops $here_x $here_y]] findITerm CLK] 1]
+    set others [concat {*}[dict values [dict remove $branches $first]]]
+    set box [$out_pin getBBox]
+    set last [clock_port [[lindex $others [nearest_flop $others [$box xMin] [$box yMin]]] findITerm CLK] 1]
+    set tail [lreverse [nearest_order [dict get $branches $last] $out_pin]]
+    set branches [dict remove $branches $last]
+
+    # Walk the other branches, each entered at its flop nearest the last one stitched
+    set order {}
+    while {[dict size $branches]} {
+        set rest [concat {*}[dict values $branches]]
+        set branch [clock_port [[lindex $rest [nearest_flop $rest $here_x $here_y]] findITerm CLK] 1]
+        lappend order {*}[nearest_from [dict get $branches $branch] $here_x $here_y]
+        lassign [[lindex $order end] getLocation] here_x here_y
+        set branches [dict remove $branches $branch]
+    }
+    return [concat $order $tail]
 }
 
 # Stitch each chain
@@ -127,7 +177,7 @@ dict for {index flops} $chain_flops {
         error "scan: chain $index has no scan_in\[$index\] or scan_out\[$index\] port"
     }
 
-    # Order the flops by nearest neighbour from the scan input pin
+    # Order the flops from the scan input pin
     # Out and back, every other flop goes out from the scan input, and the rest come back, ordered from the
     # scan output, so that the chain also ends beside its output.
     if {$out_and_back} {
@@ -141,7 +191,7 @@ dict for {index flops} $chain_flops {
         }
         set order [concat [nearest_order $outward $in_port] [lreverse [nearest_order $backward $out_port]]]
     } else {
-        set order [nearest_order $flops $in_port]
+        set order [branch_order $flops $in_port $out_port]
     }
 
     # Keep a first synchronizer stage off the end of the chain
@@ -157,7 +207,14 @@ dict for {index flops} $chain_flops {
 
     # Join scan_in, each QN to the next SI, and the last QN towards scan_out
     set net [$in_port getNet]
+    set crossings 0
+    set previous ""
     foreach inst $order {
+        set branch [clock_port [$inst findITerm CLK] 1]
+        if {$previous ne "" && $branch ne $previous} {
+            incr crossings
+        }
+        set previous $branch
         [$inst findITerm SI] connect $net
         set output [$inst findITerm QN]
         set net [$output getNet]
@@ -190,7 +247,7 @@ dict for {index flops} $chain_flops {
 
     set first [[lindex $order 0] getName]
     set end [[lindex $order end] getName]
-    puts "scan: chain $index has [llength $order] flops, from $first to $end"
+    puts "scan: chain $index has [llength $order] flops and $crossings links between clock branches, from $first to $end"
     lappend report [format "%-5s %-10s %6d  %s  %s" $index [dict get $scan_chains $index] [llength $order] $first $end]
     set position 0
     foreach inst $order {
