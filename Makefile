@@ -106,7 +106,8 @@ $(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/place/inputs.sha
 $(1)-cts: $(BUILD)/$(1)/cts/$(1).odb
 $(1)-route: $(BUILD)/$(1)/route/$(1).odb
 $(1)-recover: $(BUILD)/$(1)/recover/$(1).odb
-$(1)-final: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).png
+$(1)-final: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).png \
+    $(BUILD)/$(1)/final/port_slack_SS.rpt $(BUILD)/$(1)/final/port_slack_FF.rpt
 .PHONY: $(1)-cts $(1)-route $(1)-recover $(1)-final
 
 $(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(1).odb flow/stages/cts.tcl $(FLOW_CORNERS) \
@@ -143,6 +144,15 @@ $(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/recover/$(1).odb flow/stages/finis
 $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/inputs.sha
 	@echo "== final layout of $(1) (log $$(@D)/final.log)"
 	LEVEL=$(1) $(ROUTER_CMD) flow/stages/finish.tcl 2>&1 | tee $$(@D)/final.log
+
+# Port slack of the final layout in sign-off's timer, one corner a session
+# The router times an output delay's reference register like a capturing register, from its early arrival at
+# setup and its late arrival at hold, with common-path credit. Sign-off's timer takes the late arrival at setup
+# and the early one at hold. On release 1.0's layouts, with the same wires, the router read output ports 15 to
+# 35 ps worse than sign-off's timer.
+$(BUILD)/$(1)/final/port_slack_%.rpt: $(BUILD)/$(1)/final/$(1).odb scripts/port_slack.tcl
+	@echo "== port slack of $(1) at $$* (log $$(@D)/port_slack_$$*.log)"
+	LEVEL=$(1) CORNER=$$* $$(OPENROAD_CMD) scripts/port_slack.tcl 2>&1 | tee $$(@D)/port_slack_$$*.log
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb flow/stream.py flow/platform.tcl flow/$(1)/settings.tcl $$($(1)_GDS_DEPS)
 	@echo "== GDS of $(1) (log $$(@D)/stream.log)"

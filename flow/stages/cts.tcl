@@ -31,13 +31,13 @@ clock_tree_synthesis -max_skew $clock_max_skew {*}$tree_options
 report_clock_latency -include_internal_latency > $stage_dir/latency.rpt
 
 # Budget the ports against the tree
-# The constraints are read again once the tree stands, so that port delays count from the mean clock arrival.
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+# The constraints are read again once the tree stands and its wires are estimated, so that port delays count
+# from the mean clock arrival of the loaded tree.
 estimate_parasitics -placement
+read_constraints
 report_stage_timing tree
 report_port_registers tree
+report_port_slack tree
 
 # Repair setup and hold at every corner
 # Scan enable is left free here so that hold is also repaired on the shift paths between chained flops.
@@ -56,8 +56,10 @@ check_placement
 
 # Report timing
 estimate_parasitics -placement
+read_constraints
 report_stage_timing repaired
 report_port_registers repaired
+report_port_slack repaired
 
 # Save the tree
 write_db $stage_dir/$level.odb

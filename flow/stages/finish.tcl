@@ -6,9 +6,7 @@ source flow/stages/port_registers.tcl
 
 # Read the recovered route and constraints
 read_db $level_dir/recover/$level.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_constraints
 source $rc_tcl
 run_router_hook
 
@@ -26,9 +24,11 @@ write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $stage_dir/$le
 extract_parasitics -ext_model_file $rc_rules
 write_spef $stage_dir/$level.spef
 read_spef $stage_dir/$level.spef
+read_constraints
 
 # Report timing on the extracted wires
 report_stage_timing extracted
 report_port_registers extracted
+report_port_slack extracted
 report_clock_min_period
 report_wire_length -summary

@@ -5,9 +5,7 @@ source flow/stages/corners.tcl
 
 # Read the route and constraints
 read_db $level_dir/route/$level.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_constraints
 source $rc_tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -21,11 +19,12 @@ set flavour_of {R RVT L LVT SL SLVT}
 set slower {SL L L R}
 set twins [dict create]
 
-# Extract the wires and read them back
+# Extract the wires and read them back, then the constraints on them
 proc extract_wires {label} {
     extract_parasitics -ext_model_file $::rc_rules
     write_spef $::stage_dir/${::level}_$label.spef
     read_spef $::stage_dir/${::level}_$label.spef
+    read_constraints
 }
 
 # Count the logic cells by flavour
@@ -121,6 +120,7 @@ proc cell_slack {inst} {
 # Time the first closed database
 extract_wires first
 report_stage_timing first
+report_port_slack first
 set first [stage_figures]
 
 # Find the cells that may change flavour
@@ -417,6 +417,7 @@ write_def $stage_dir/$level.def
 # Time the recovered database
 extract_wires recovered
 report_stage_timing recovered
+report_port_slack recovered
 set recovered [stage_figures]
 
 # Print the summary

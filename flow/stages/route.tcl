@@ -6,9 +6,7 @@ source flow/stages/port_buffers.tcl
 
 # Read the tree and constraints
 read_db $level_dir/cts/$level.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_constraints
 source $rc_tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -62,7 +60,9 @@ file delete $stage_dir/congestion.rpt
 global_route -verbose -guide_file $stage_dir/$level.guide -congestion_report_file $stage_dir/congestion.rpt
 report_overflow global
 estimate_parasitics -global_routing
+read_constraints
 report_stage_timing global
+report_port_slack global
 
 # Repair on the global routes
 if {[info exists hold_cells]} {
@@ -85,7 +85,9 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 report_overflow global_repaired
 check_placement
 estimate_parasitics -global_routing
+read_constraints
 report_stage_timing global_repaired
+report_port_slack global_repaired
 write_db $stage_dir/${level}_global.odb
 
 # Stop before detailed routing if setup is still short
