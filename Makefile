@@ -339,9 +339,10 @@ clean:
 	rm -rf $(BUILD)/cdo_tile $(BUILD)/cdo_top
 
 # Netlist simulations
-# The scan shift runs each level's latest netlist against the chain order written at stitching. The four-state
-# run takes the synthesized netlist and the latest one. The top simulates with the tile's netlist in its tile
-# instances. The tile's runs also take the bad cases of tests/cases, which must fail with the expected lines.
+# The scan shift runs each level's latest netlist against the chain order written at stitching, in which the top
+# lists each tile chain that it threads. The four-state run takes the synthesized netlist and the latest one. The
+# top simulates with the tile's netlist in its tile instances. The scan shift of each level and the tile's
+# four-state run also take the bad cases of tests/cases, which must fail with the expected lines.
 SIM_STAGES := final route cts place
 sim_stage = $(firstword $(foreach stage,$(SIM_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage)/$(1).v),$(stage))) place)
 TILE_SIM_NETLIST ?= $(TILE)/$(call sim_stage,cdo_tile)/cdo_tile.v
@@ -375,8 +376,9 @@ $(TILE)/scan_shift/passed: $(TILE)/scan_shift/inputs.sha
 	    --expect-failure tests/cases/scan_bad/expected.txt 2>&1 | tee $(@D)/bad_case.log
 	touch $@
 
-$(TOP)/scan_shift/inputs.sha: $(TOP)/place/cdo_top.odb $(TILE)/place/cdo_tile.odb scripts/netlist_sim.py tools/sim.mk FORCE
-	$(call stamp,$(TOP_SIM_NETLIST) $(TILE_SIM_NETLIST) $(wildcard $(TOP_CHAIN_ORDER) $(TILE_CHAIN_ORDER)) \
+$(TOP)/scan_shift/inputs.sha: $(TOP)/place/cdo_top.odb $(TILE)/place/cdo_tile.odb scripts/netlist_sim.py \
+    tests/cases/scan_bad_top/make_case.py tests/cases/scan_bad_top/expected.txt tools/sim.mk FORCE
+	$(call stamp,$(TOP_SIM_NETLIST) $(TILE_SIM_NETLIST) $(wildcard $(TOP_CHAIN_ORDER) $(TOP)/place/chains.rpt $(TILE_CHAIN_ORDER)) \
 	    $(filter-out FORCE %.odb,$^),$(NETLIST_SIM_CMD))
 
 $(TOP)/scan_shift/passed: $(TOP)/scan_shift/inputs.sha
@@ -385,6 +387,11 @@ $(TOP)/scan_shift/passed: $(TOP)/scan_shift/inputs.sha
 	$(NETLIST_SIM) scan-shift --simulator '$(NETLIST_SIM_CMD)' --level cdo_top --netlist $(TOP_SIM_NETLIST) \
 	    --netlist $(TILE_SIM_NETLIST) --chains $(TOP_CHAIN_ORDER) --tile-chains $(TILE_CHAIN_ORDER) \
 	    --work $(@D)/run 2>&1 | tee $(@D)/scan_shift.log
+	@echo "== scan shift on the bad case of tests/cases/scan_bad_top (log $(@D)/bad_case.log)"
+	python3 tests/cases/scan_bad_top/make_case.py $(TOP_SIM_NETLIST) $(TOP_CHAIN_ORDER) $(@D)/bad_case
+	$(NETLIST_SIM) scan-shift --simulator '$(NETLIST_SIM_CMD)' --level cdo_top --netlist $(@D)/bad_case/cdo_top.v \
+	    --netlist $(TILE_SIM_NETLIST) --chains $(TOP_CHAIN_ORDER) --tile-chains $(TILE_CHAIN_ORDER) --work $(@D)/bad_run \
+	    --expect-failure tests/cases/scan_bad_top/expected.txt 2>&1 | tee $(@D)/bad_case.log
 	touch $@
 
 $(TILE)/four_state/inputs.sha: $(TILE)/synth/synth.v $(TILE)/place/cdo_tile.odb rtl/cdo_pkg.sv tests/four_state/cdo_tile_tb.sv \

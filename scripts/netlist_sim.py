@@ -21,11 +21,6 @@ REFERENCE_VT = "R"
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_\w+$")
 CELL_NAME = re.compile(r"^(\w+)_ASAP7_75t_(\w+)$")
 
-# Top chains 0 to 7 run through the tile columns, south to north
-TILE_INSTANCE = "g_tile[{}].u_tile"
-COLUMN_TILES = 8
-TILE_CHAINS = 4
-
 SNAPSHOTS = 8
 SHIFT_MARGIN = 24
 
@@ -370,8 +365,22 @@ class Design:
                 parity ^= kind == "inverter"
                 net = instance.pins[("A", None)]
                 continue
+            if self.shift_input(frames, instance) is not None:
+                net = self.shift_input(frames, instance)
+                continue
             return {"kind": "cell", "instance": instance, "pin": pin[0], "path": frames, "parity": parity}
         raise RuntimeError(f"net {net} loops through buffers")
+
+    def shift_input(self, frames, instance):
+        """The input that a scan path select passes while scan_en is high, or None for any other cell."""
+        match = CELL_NAME.match(instance.cell)
+        if not match or not match.group(1).startswith("AO22x"):
+            return None
+        for pin, parity in (("A2", 0), ("B2", 1)):
+            source = self.trace(frames, instance.pins.get((pin, None), ("1'bz", None)))
+            if source["kind"] != "port" or source["net"][0] != "scan_en" or source["parity"] != parity:
+                return None
+        return instance.pins.get(("A1", None))
 
 
 def verilog_path(names):
@@ -381,57 +390,79 @@ def verilog_path(names):
 # Chain lists
 
 def read_chain_order(path):
+    """Each chain's elements from scan_in: a flop as (name, None) and a block's chain as (instance, chain)."""
     if not Path(path).is_file():
-        raise ValueError(f"no chain order list {path}; stitching must write a line a flop with chain, position and instance")
+        raise ValueError(f"no chain order list {path}; stitching must write a line an element with chain, position and "
+                         f"instance, and the block's chain for a block")
     chains = {}
     for line in Path(path).read_text().splitlines():
         words = line.split()
-        if len(words) != 3 or not words[0].isdigit():
+        if not words or not words[0].isdigit():
             continue
-        index, position, name = int(words[0]), int(words[1]), words[2].replace("\\", "")
-        chains.setdefault(index, []).append((position, name))
+        if len(words) not in (3, 4) or not words[1].isdigit() or (len(words) == 4 and not words[3].isdigit()):
+            raise ValueError(f"{path}: cannot read the line '{line}'")
+        chain = int(words[3]) if len(words) == 4 else None
+        chains.setdefault(int(words[0]), []).append((int(words[1]), (words[2].replace("\\", ""), chain)))
     order = {}
     for index, entries in chains.items():
         entries.sort()
         if [position for position, _ in entries] != list(range(len(entries))):
             raise ValueError(f"{path}: chain {index} positions are not 0 to {len(entries) - 1}")
-        order[index] = [name for _, name in entries]
+        order[index] = [element for _, element in entries]
     if not order:
         raise ValueError(f"{path} lists no flops")
     return order
 
 
 def read_chain_summary(path):
+    """Each chain's flop count and first and last element, from the five or eight columns of a chain report."""
     summary = {}
     for line in Path(path).read_text().splitlines():
         words = line.split()
-        if len(words) == 5 and words[0].isdigit():
-            summary[int(words[0])] = (int(words[2]), words[3].replace("\\", ""), words[4].replace("\\", ""))
+        if not words or not words[0].isdigit():
+            continue
+        if len(words) not in (5, 8) or not words[2].isdigit():
+            raise ValueError(f"{path}: cannot read the line '{line}'")
+        summary[int(words[0])] = (int(words[2]), words[-2].replace("\\", ""), words[-1].replace("\\", ""))
     return summary
 
 
-def expected_chains(level, order_path, tile_order_path):
+def element_name(element):
+    name, chain = element
+    return name if chain is None else f"{name}/{chain}"
+
+
+def expected_chains(order_path, tile_order_path):
     """Each chain as a list of (instance path, flop name), from scan_in to scan_out."""
+    order = read_chain_order(order_path)
+    tile_order = read_chain_order(tile_order_path) if tile_order_path else {}
     chains = {}
-    for index, names in read_chain_order(order_path).items():
-        chains[index] = [((), name) for name in names]
+    for index, elements in order.items():
+        flops = []
+        for name, chain in elements:
+            if chain is None:
+                flops.append(((), name))
+            elif chain in tile_order:
+                flops += [((name,), flop) for flop, _ in tile_order[chain]]
+            else:
+                raise ValueError(f"{order_path}: chain {index} threads chain {chain} of {name}, which "
+                                 f"{tile_order_path or 'no tile chain list'} does not list")
+        chains[index] = flops
     summary_path = Path(order_path).with_name("chains.rpt")
     if summary_path.exists():
+        agrees = True
         for index, (count, first, last) in read_chain_summary(summary_path).items():
-            listed = [name for _, name in chains.get(index, [])]
-            if not listed or (len(listed), listed[0], listed[-1]) != (count, first, last):
+            elements = order.get(index, [])
+            listed = (len(chains.get(index, [])), element_name(elements[0]), element_name(elements[-1])) if elements else None
+            if listed != (count, first, last):
+                agrees = False
                 fail("scan-shift", f"chain {index}: {order_path} disagrees with {summary_path} "
-                     f"({len(listed)} flops, the summary has {count})")
-        say(f"scan-shift: the chain order agrees with {summary_path} in length, first and last flop")
-    if level == "cdo_top":
-        tile_order = read_chain_order(tile_order_path)
-        for column in range(2):
-            for chain in range(TILE_CHAINS):
-                index = column * TILE_CHAINS + chain
-                if index in chains:
-                    raise ValueError(f"{order_path} lists chain {index}, which runs through the tiles")
-                chains[index] = [((TILE_INSTANCE.format(column * COLUMN_TILES + tile),), name)
-                                 for tile in range(COLUMN_TILES) for name in tile_order[chain]]
+                     f"({len(chains.get(index, []))} flops, the summary has {count})")
+        if agrees:
+            say(f"scan-shift: the chain order agrees with {summary_path} in length, first and last element")
+    threaded = sum(1 for elements in order.values() for _, chain in elements if chain is not None)
+    if threaded:
+        say(f"scan-shift: {threaded} tile chains threaded, expanded from {tile_order_path}")
     return dict(sorted(chains.items()))
 
 
@@ -492,7 +523,7 @@ def scan_shift(args):
     # Read the netlists and the chain lists
     say(f"{prefix}: reading {', '.join(args.netlist)}")
     design = Design(args.netlist, args.level)
-    chains = expected_chains(args.level, args.chains, args.tile_chains)
+    chains = expected_chains(args.chains, args.tile_chains)
     root = design.modules[args.level]
     scan_in_bits = root.bits("scan_in")
     scan_out_bits = root.bits("scan_out")

@@ -34,7 +34,7 @@ lib = { slow = "build/cdo_tile/views/cdo_tile_SS.lib", typical = "build/cdo_tile
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own flops are swapped for scan flops and chained after placement; the tiles' chains are stitched in the tile's layout"
+reason = "the top's own flops are swapped for scan flops and chained after placement, and the tile chains are threaded into those chains there; a tile's own chains are stitched in the tile's layout, and scan path selects give each tile its RTL inputs while scan_en is 0"
 
 # Clock gates keep their own cell
 [[mutants.keep]]

@@ -59,9 +59,9 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Scan
-# Chain index and the clock port whose flops it takes. Chains 0 to 7 run through the tiles and are wired in the RTL.
+# Chain index and the clock port whose flops it takes
 set scan_enable_port scan_en
-set scan_chains {8 clk 9 clk 10 clk 11 reg_clk}
+set scan_chains {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 clk 9 clk 10 clk 11 reg_clk}
 # Each chain runs out from its scan input and back to its scan output, both at the south strip, because the
 # scan outputs have half a cycle of budget in function mode.
 set scan_out_and_back 1
@@ -73,6 +73,35 @@ set sync_first_stages {
     u_config.u_request_sync.first_stage*
     u_reg_port.u_ack_sync.first_stage*
 }
+
+# Tile chains threaded into the chains on clk
+# A run is a column, a tile chain and its first and last tile row, counted from the south, and it takes that
+# tile chain of each of those tiles in turn. A tile chain enters at the south end of the tile's inner edge and
+# leaves at the north end, so a run climbs its column one channel at a time. Chains 0 to 7 climb from their
+# scan input through the lower rows, as the RTL wires them, and chains 8 to 10 take the rows above.
+set tile_chain_flops {777 776 776 776}
+set tile_chain_runs {
+    0  {{west 0 0 5}}
+    1  {{west 1 0 5}}
+    2  {{west 2 0 5}}
+    3  {{west 3 0 4}}
+    4  {{east 0 0 5}}
+    5  {{east 1 0 5}}
+    6  {{east 2 0 5}}
+    7  {{east 3 0 4}}
+    8  {{west 0 6 7} {west 1 6 7} {west 2 6 7}}
+    9  {{east 0 6 7} {east 1 6 7} {east 2 6 7}}
+    10 {{west 3 5 7} {east 3 5 7}}
+}
+# A tile input that the threading takes from another source than the RTL gets a scan path select, which passes
+# the RTL's source while scan_en is low. The tile ignores that input then, but the equivalence proof compares
+# every input of a block with the RTL's and can leave none out.
+set scan_select_cell AO22x1_ASAP7_75t_R
+set scan_select_inverter INVx2_ASAP7_75t_R
+# The top's flops fill every chain on clk up to one length. Each chain is first dealt flops in turn from the
+# south, which become its ends beside the pins, and then takes the rest of its share as a band from south to
+# north, so that it stitches one stretch of a strip and not every eleventh flop of the die.
+set scan_end_flops 8
 
 # Placement
 set place_density 0.60

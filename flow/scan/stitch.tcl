@@ -65,7 +65,16 @@ dict for {clock flops} $scan_flops {
 # Share each clock's flops among its chains in bands from south to north
 # A level that sets scan_out_and_back deals them out in turn from south to north instead, so that every chain
 # has flops beside its pins. A chain that lay wholly in the top's north strip drove its scan output 400 um away.
+# Every chain of a clock is made up to one length, counting the block flops threaded into it (scan_held_flops).
+# With scan_end_flops each chain is dealt only that many in turn, and takes the rest of its share as a band.
 set out_and_back [expr {[info exists scan_out_and_back] && $scan_out_and_back}]
+set held {}
+foreach index [dict keys $scan_chains] {
+    dict set held $index 0
+}
+if {[info exists scan_held_flops]} {
+    set held [dict merge $held $scan_held_flops]
+}
 set chain_flops {}
 foreach clock [lsort -unique [dict values $scan_chains]] {
     set chains [lsort -integer [dict keys [dict filter $scan_chains value $clock]]]
@@ -76,21 +85,45 @@ foreach clock [lsort -unique [dict values $scan_chains]] {
     }
     set by_place [lsort -integer -index 0 [lsort -integer -index 1 $by_place]]
     set count [llength $by_place]
-    if {$out_and_back} {
-        set position 0
-        foreach entry $by_place {
-            dict lappend chain_flops [lindex $chains [expr {$position % [llength $chains]}]] [lindex $entry 2]
-            incr position
-        }
-        continue
+
+    # Size the shares
+    set total $count
+    foreach index $chains {
+        incr total [dict get $held $index]
     }
-    set start 0
+    set shares {}
     set position 0
     foreach index $chains {
-        set share [expr {$count / [llength $chains] + ($position < $count % [llength $chains])}]
-        dict set chain_flops $index [lmap entry [lrange $by_place $start [expr {$start + $share - 1}]] {lindex $entry 2}]
-        incr start $share
+        set length [expr {$total / [llength $chains] + ($position < $total % [llength $chains])}]
+        set share [expr {$length - [dict get $held $index]}]
+        if {$share < 1} {
+            error "scan: chain $index holds [dict get $held $index] block flops, which leaves it no share of $length"
+        }
+        dict set shares $index $share
+        dict set chain_flops $index {}
         incr position
+    }
+
+    # Deal the flops in turn, then in bands
+    set dealt [expr {$out_and_back ? ([info exists scan_end_flops] ? $scan_end_flops : $count) : 0}]
+    set next 0
+    set open $chains
+    set turn 0
+    while {[llength $open]} {
+        set turn [expr {$turn % [llength $open]}]
+        set index [lindex $open $turn]
+        if {[llength [dict get $chain_flops $index]] >= min($dealt, [dict get $shares $index])} {
+            set open [lreplace $open $turn $turn]
+            continue
+        }
+        dict lappend chain_flops $index [lindex $by_place $next 2]
+        incr next
+        incr turn
+    }
+    foreach index $chains {
+        set band [expr {[dict get $shares $index] - [llength [dict get $chain_flops $index]]}]
+        dict lappend chain_flops $index {*}[lmap entry [lrange $by_place $next [expr {$next + $band - 1}]] {lindex $entry 2}]
+        incr next $band
     }
 }
 
@@ -188,6 +221,11 @@ dict for {index flops} $chain_flops {
             if {$second ne ""} {
                 lappend backward $second
             }
+        }
+        # A chain that leaves through blocks from its scan input comes back through all of its own flops
+        if {[info exists scan_through_blocks] && $index in $scan_through_blocks} {
+            set outward {}
+            set backward $flops
         }
         set order [concat [nearest_order $outward $in_port] [lreverse [nearest_order $backward $out_port]]]
     } else {

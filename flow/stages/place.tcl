@@ -14,7 +14,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density
 
 # Stitch the scan chains by location
+# A level with tile chains takes them off the RTL's wiring first, and threads them into the stitched chains.
+if {[info exists tile_chain_runs]} {
+    source flow/scan/tile_runs.tcl
+}
 source flow/scan/stitch.tcl
+if {[info exists tile_chain_runs]} {
+    source flow/scan/thread_tiles.tcl
+}
 
 # Buffer the ports and place again
 buffer_ports
