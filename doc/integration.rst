@@ -169,7 +169,9 @@ to the spine centre line and then north up the spine to the middle of the tile
 rows. It is 296.0 um long and is driven by three BUFx12f trunk buffers, at
 (3.0, 1.0), (102.2, 46.9) and (102.2, 194.9) um. The balanced tree starts at the
 last of them, at y = 194.9 um, and reaches the tile rows and both strips with
-matched north and south arms. reg_clk has a separate tree from its pin and
+matched north and south arms. The link lane registers and the drain merge
+hang on branches of their own, one buffer stage earlier than the rest
+(specification, Clocks and modes). reg_clk has a separate tree from its pin and
 clocks the 70 registers on the register-port side.
 
 The top's tree is balanced to the registers inside the tiles. It therefore

@@ -390,6 +390,18 @@ tiles' internal registers, using the clock insertion delay in the tile's timing
 views, and not to the tile clock pins. If it were balanced to the pins, the
 tile registers would capture late by the tile's own insertion delay, and the
 short lane and broadcast paths into the south tile rows would fail hold at FF.
+
+Two groups of registers are clocked one buffer stage earlier than the rest of
+the tree, from branches of their own. The lane registers capture the link lanes
+against a minimum input delay of 0 at the mean arrival, and the early and late
+derates on the two clock paths take no common-path credit, so every lane bit
+needs hold delay at FF even with its register at the mean. The early branch
+takes part of that delay. It is kept to one stage because the port clock check
+holds every port register within 30 ps of the mean arrival at each corner, and
+the SS corner binds. The drain merge registers capture from the tiles, whose
+clock pins sit near the root of the tree, and the early branch keeps most hold
+cells off the drain path, which has the least setup slack of the top at SS.
+
 reg_clk has a tree of its own from its pin and drives only the register port's
 side of the configuration block in the south strip.
 

@@ -115,6 +115,20 @@ set clock_trunk_step 150.0
 set clock_trunk_start 3.0
 set clock_tree_ports {reg_clk}
 
+# Register groups clocked from earlier up their branch: names, buffer stages skipped and the branch buffer
+# The lane registers capture link_data against a minimum input delay of 0 at the mean clock arrival. The early
+# and late derates on the two clock paths take no common-path credit, so each lane bit needs about 57 ps of
+# hold delay at FF although its registers sit at the mean. One stage less takes about 8 ps of that at FF and
+# 20 ps at SS. The port clock check holds port registers within 30 ps of the mean at every corner (sign-off
+# allows 50 ps), and SS binds, so the lanes go up one stage and no further.
+# The drain merge captures from the tiles, whose clock pins are three stages from the root, while its own
+# registers are ten stages down. Timed in the repair session, the drain path read up to 7 ps short of the
+# hold margin at FF, and the hold cells put there lay on the top's worst setup path at SS.
+set early_clock_groups {
+    u_lane_register.lane_q* 1 BUFx24_ASAP7_75t_R
+    u_drain_merge.* 1 BUFx12_ASAP7_75t_R
+}
+
 # Setup and hold are repaired at both corners in one session. The tiles count with the insertion delay of
 # their timing views, so the skew bound holds between the top's registers and those inside the tiles.
 # Sign-off read setup 11 ps and hold 5 ps worse than the flow's own extraction, hence the margins.

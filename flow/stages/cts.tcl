@@ -28,6 +28,12 @@ if {[llength $clock_tree_nets]} {
     lappend tree_options -clk_nets $clock_tree_nets
 }
 clock_tree_synthesis -max_skew $clock_max_skew {*}$tree_options
+
+# Run the level hook on the built tree
+# A level may hang register groups on branches of their own here, before the ports are budgeted.
+if {[file exists flow/$level/cts_post.tcl]} {
+    source flow/$level/cts_post.tcl
+}
 report_clock_latency -include_internal_latency > $stage_dir/latency.rpt
 
 # Budget the ports against the tree

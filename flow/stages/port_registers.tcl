@@ -85,6 +85,7 @@ proc report_port_registers {label} {
         set clock_name [get_name $clock]
         foreach corner $::repair_corners {
             set times {}
+            set units [dict create]
             set missing 0
             dict for {name entry} $registers {
                 if {[get_name [lindex $entry 1]] ne $clock_name} {
@@ -92,6 +93,8 @@ proc report_port_registers {label} {
                 }
                 if {[dict exists $arrivals $name $corner]} {
                     lappend times [dict get $arrivals $name $corner]
+                    regexp {^[^.\\\[]+} $name unit
+                    dict lappend units $unit [dict get $arrivals $name $corner]
                 } else {
                     incr missing
                 }
@@ -103,6 +106,16 @@ proc report_port_registers {label} {
             set line [format "%s: %s at %s: %d port registers of %s, arrival %.1f to %.1f ps, mean %.1f ps, spread %.1f ps, %d without a path" \
                 $::stage $label $corner [llength $times] $clock_name [tcl::mathfunc::min {*}$times] \
                 [tcl::mathfunc::max {*}$times] $mean [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $missing]
+            puts $line
+            puts $report $line
+
+            # Sum up each unit
+            set unit_lines {}
+            dict for {unit values} $units {
+                lappend unit_lines [format "%s %.1f (%.1f to %.1f)" $unit [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+                    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+            }
+            set line "$::stage: $label at $corner: mean arrival of the $clock_name port registers by unit, ps: [join $unit_lines {, }]"
             puts $line
             puts $report $line
         }
