@@ -19,6 +19,8 @@ foreach corner $repair_corners {
 }
 
 # Run the router's own settings for the stage
+# They may add options to every timing repair of the stage.
+set repair_options {}
 proc run_router_hook {} {
     if {![info exists ::env(ROUTER_HOOKS)]} {
         return

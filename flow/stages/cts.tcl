@@ -52,7 +52,7 @@ if {[info exists hold_cells]} {
     unset_dont_use [get_lib_cells $hold_cells]
 }
 unset_case_analysis [get_ports $scan_enable_port]
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_options
 set_case_analysis 0 [get_ports $scan_enable_port]
 buffer_bare_ports
 

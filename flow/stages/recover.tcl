@@ -352,7 +352,7 @@ if {$hold_short} {
     }
     unset_case_analysis [get_ports $scan_enable_port]
     global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$repair_options
     repair_design
     set_case_analysis 0 [get_ports $scan_enable_port]
 

@@ -71,7 +71,7 @@ if {[info exists hold_cells]} {
 unset_case_analysis [get_ports $scan_enable_port]
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_options
 
 # Repair slew again after the timing repair
 # Timing repair can leave a small driver on a long net: an INVx1 on the scan enable tree drove a BUFx8 30 um
