@@ -3,3 +3,8 @@
 # Turn off crosstalk buffering
 # No limit asks for it, and on a crowded layout its buffers overflow global routing.
 set_signoff_parts -noise_cures 0
+
+# Repair hold only at the ends that miss it
+# By default laypnr also pads ends that already meet the hold margin. On the top's route stage it put 1,375
+# cells on 55 failing ends, and with -hold_missed_only 55, for the same hold at FF (15.0 against 15.1 ps).
+lappend repair_options -hold_missed_only
