@@ -399,49 +399,100 @@ Scan chains
 ===========
 
 The top has 12 chains and one scan_en pin, which also holds all clock gates
-open in shift. Chains 0 to 7 thread the tile chains column by column, and
-chains 8 to 11 hold the flops of the top. The lengths are those of the final
-netlists. The four chains of each tile hold 777, 776, 776 and 776 flops.
+open in shift. The 11 chains on clk each thread tile chains and flops of the
+top and are 4,884 flops long, so a load takes 4,884 shift cycles. Chain 11
+holds the 70 reg_clk flops of the register port alone. The four chains of each
+tile hold 777, 776, 776 and 776 flops and keep their order inside the tile.
+Tiles 0 to 7 form the left column and tiles 8 to 15 the right column, each
+numbered from south to north. The lengths are those of the final netlists.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 58 20
+   :widths: 8 10 52 14 16
 
    * - Chain
      - Clock
-     - Path from scan_in[j] to scan_out[j]
+     - Tile chains threaded, in order from scan_in[j]
+     - Flops of the top
      - Flops
    * - 0
      - clk
-     - tile chain 0 of tiles 0 to 7 in turn (left column, south to north)
-     - 6,216
-   * - 1 to 3
+     - tile chain 0 of tiles 0 to 5
+     - 222
+     - 4,884
+   * - 1
      - clk
-     - tile chain j of tiles 0 to 7 in turn
-     - 6,208 each
+     - tile chain 1 of tiles 0 to 5
+     - 228
+     - 4,884
+   * - 2
+     - clk
+     - tile chain 2 of tiles 0 to 5
+     - 228
+     - 4,884
+   * - 3
+     - clk
+     - tile chain 3 of tiles 0 to 4
+     - 1,004
+     - 4,884
    * - 4
      - clk
-     - tile chain 0 of tiles 8 to 15 in turn (right column, south to north)
-     - 6,216
-   * - 5 to 7
+     - tile chain 0 of tiles 8 to 13
+     - 222
+     - 4,884
+   * - 5
      - clk
-     - tile chain j - 4 of tiles 8 to 15 in turn
-     - 6,208 each
-   * - 8 to 10
+     - tile chain 1 of tiles 8 to 13
+     - 228
+     - 4,884
+   * - 6
      - clk
-     - the clk flops of the top, dealt to the three chains in turn from
-       south to north
-     - 1,348 each
+     - tile chain 2 of tiles 8 to 13
+     - 228
+     - 4,884
+   * - 7
+     - clk
+     - tile chain 3 of tiles 8 to 12
+     - 1,004
+     - 4,884
+   * - 8
+     - clk
+     - tile chains 0, 1 and 2 in turn, each of tiles 6 and 7
+     - 226
+     - 4,884
+   * - 9
+     - clk
+     - tile chains 0, 1 and 2 in turn, each of tiles 14 and 15
+     - 226
+     - 4,884
+   * - 10
+     - clk
+     - tile chain 3 of tiles 13 to 15, then of tiles 5 to 7
+     - 228
+     - 4,884
    * - 11
      - reg_clk
-     - the reg_clk flops of the top
+     - none
+     - 70
      - 70
 
-Chains 8 to 11 run out from their scan_in pin through every other flop and come
-back through the rest, so that each ends beside its scan_out pin on the west
-edge. The engine holds 53,794 scan flops. Chains 0 and 4 set the shift time, at
-6,216 shift cycles a load. The chains are stitched in the layout flow, and in
-an RTL simulation all scan_out bits stay at 0.
+Chains 0 to 7 enter their first tile directly from their scan_in pin, climb
+the column through the tiles and come back through their flops of the top, so
+that each ends on a flop of the south strip beside its scan_out pin. Chains 8
+to 10 start and end on flops of the south strip and the lowest part of the
+spine, and take the tile rows above chains 0 to 7 and the flops of the north
+strip. Within a run of tiles the scan_out pin of one tile drives the scan_in
+pin of the tile above it across the channel. The engine holds 53,794 scan
+flops.
+
+The chains are stitched in the layout flow, which also replaces the column by
+column joining of the tile chains that the RTL describes. Eight tile inputs
+that the threading feeds from elsewhere, scan_in[0] to scan_in[2] of tiles 6
+and 14 and scan_in[3] of tiles 5 and 13, pass through a scan path select
+(AO22x1). While scan_en is low the select gives the tile the scan_out of the
+tile below, as the RTL does, and while scan_en is high it gives the threaded
+chain. The chain order is that of the netlist, and in an RTL simulation all
+scan_out bits stay at 0.
 
 
 Power

@@ -415,8 +415,11 @@ chains are stitched by location after the first global placement, never in RTL.
 A chain stays inside one clock domain and never ends on a synchronizer's first
 stage. In a tile chain the flops behind one clock gate follow each other,
 because a link between two branches of the clock tree needs a hold buffer at FF.
-The tile has 4 chains and the top 12, and the integration notes, Scan
-chains, list them. Clock gates are ASAP7 ICG cells behind the
+The tile has 4 chains and the top 12. The top threads the 64 tile chains and
+its own flops into 11 chains of one length on clk, which sets the shift time at
+4,884 cycles a load, and the 8 tile scan inputs that the threading takes from
+another source than the RTL pass through a scan path select that gives the RTL's
+source while scan_en is low. The integration notes, Scan chains, list them. Clock gates are ASAP7 ICG cells behind the
 ``cdo_clock_gate`` wrapper, with their test enable on scan_en.
 
 
@@ -624,8 +627,8 @@ row. It carries 846 signals at L = 3:
 * 264 drain bits, one bus because the drain merge ORs each row's two tiles
   before it chains up the spine (synthesis keeps the chain, which it otherwise
   rebalanced into a tree across rows),
-* 16 scan bits, because each column's four chains pass up the spine and come
-  back.
+* 16 scan bits, an allowance for the top's chains, which climb the tile
+  columns and come back down the spine.
 
 The vertical layers M3, M5 and M7 (pitches 36, 48 and 64 nm) give 27.8, 20.8
 and 15.6 tracks per micron of spine. M3 is counted at 60%, because the spine's
