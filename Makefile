@@ -75,7 +75,7 @@ cdo_top_GDS_DEPS := $(TILE)/final/cdo_tile.gds
 ROUTER_HOOKS ?= tools/hooks
 PYTHON_EXE ?= python3
 export ROUTER_HOOKS
-FLOW_CORNERS := flow/platform.tcl flow/stages/level.tcl flow/stages/corners.tcl flow/stages/port_registers.tcl flow/stages/port_buffers.tcl $(wildcard $(ROUTER_HOOKS)/*.tcl)
+FLOW_CORNERS := flow/platform.tcl flow/stages/level.tcl flow/stages/corners.tcl flow/stages/ports.tcl flow/stages/port_registers.tcl flow/stages/port_buffers.tcl $(wildcard $(ROUTER_HOOKS)/*.tcl)
 
 define layout_level
 $(1)-floorplan: $(BUILD)/$(1)/floorplan/$(1).odb
@@ -150,7 +150,7 @@ $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/inputs.sha
 # setup and its late arrival at hold, with common-path credit. Sign-off's timer takes the late arrival at setup
 # and the early one at hold. On release 1.0's layouts, with the same wires, the router read output ports 15 to
 # 35 ps worse than sign-off's timer.
-$(BUILD)/$(1)/final/port_slack_%.rpt: $(BUILD)/$(1)/final/$(1).odb scripts/port_slack.tcl
+$(BUILD)/$(1)/final/port_slack_%.rpt: $(BUILD)/$(1)/final/$(1).odb scripts/port_slack.tcl flow/stages/ports.tcl
 	@echo "== port slack of $(1) at $$* (log $$(@D)/port_slack_$$*.log)"
 	LEVEL=$(1) CORNER=$$* $$(OPENROAD_CMD) scripts/port_slack.tcl 2>&1 | tee $$(@D)/port_slack_$$*.log
 

@@ -5,6 +5,7 @@ set level $::env(LEVEL)
 source flow/platform.tcl
 set block_lefs {}
 source flow/$level/settings.tcl
+source flow/stages/ports.tcl
 set corner $::env(CORNER)
 set def_file build/$level/final/$level.def
 set spef_file build/$level/final/$level.spef
@@ -49,17 +50,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # Find the ports whose paths count
-set clock_ports {}
-foreach clock [all_clocks] {
-    lappend clock_ports {*}[get_full_name [get_property $clock sources]]
-}
-set inputs {}
-foreach port [all_inputs] {
-    set name [get_full_name $port]
-    if {$name ni $clock_ports && $name ne $scan_enable_port} {
-        lappend inputs $port
-    }
-}
+set inputs [data_inputs]
 
 # Find the worst path of each class
 set classes [list input setup [list -from $inputs -path_delay max] input hold [list -from $inputs -path_delay min] \

@@ -2,6 +2,7 @@
 
 # Read the level, folders and settings
 source flow/stages/level.tcl
+source flow/stages/ports.tcl
 puts "$stage: $level at corners $repair_corners"
 
 # Read Liberty at each repair corner
@@ -83,17 +84,7 @@ proc read_constraints {} {
 # reference register is listed with its offset from the mean arrival at each corner, by which these figures
 # stand apart from a session of that corner alone.
 proc report_port_slack {label} {
-    set clock_ports {}
-    foreach clock [all_clocks] {
-        lappend clock_ports {*}[get_full_name [get_property $clock sources]]
-    }
-    set inputs {}
-    foreach port [all_inputs] {
-        set name [get_full_name $port]
-        if {$name ni $clock_ports && $name ne $::scan_enable_port} {
-            lappend inputs $port
-        }
-    }
+    set inputs [data_inputs]
     set classes [list input setup [list -from $inputs -path_delay max] input hold [list -from $inputs -path_delay min] \
         output setup [list -to [all_outputs] -path_delay max] output hold [list -to [all_outputs] -path_delay min]]
     set report [open $::stage_dir/port_slack_$label.rpt w]

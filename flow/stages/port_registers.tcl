@@ -17,17 +17,7 @@ proc lines_naming {text marker} {
 # capture edge of a hold path into it. Both are the late arrival, with derates. Paths are kept within
 # the register's own clock, because a bound between clocks is timed without clock latency.
 proc report_port_registers {label} {
-    set clock_ports {}
-    foreach clock [all_clocks] {
-        lappend clock_ports {*}[get_full_name [get_property $clock sources]]
-    }
-    set inputs {}
-    foreach port [all_inputs] {
-        set name [get_full_name $port]
-        if {$name ni $clock_ports && $name ne $::scan_enable_port} {
-            lappend inputs $port
-        }
-    }
+    set inputs [data_inputs]
     set cells [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
         [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
 
