@@ -51,7 +51,9 @@ set repair_corners {SS FF}
 set clock_wire_layer M5
 set clock_max_skew 25
 set setup_margin 10
-set hold_margin 10
+# Hold repair leaves each end it mends at the margin and no further, and sign-off's extraction read the
+# worst scan link 1.4 ps under the flow's own, so the margin keeps 2 ps over the 10 ps aimed for.
+set hold_margin 12
 
 # Routing
 # Detailed routing starts only if setup at global route is within the floor.
