@@ -131,12 +131,14 @@ set early_clock_groups {
 
 # Setup and hold are repaired at both corners in one session. The tiles count with the insertion delay of
 # their timing views, so the skew bound holds between the top's registers and those inside the tiles.
-# Sign-off read setup 11 ps and hold 5 ps worse than the flow's own extraction, hence the margins.
+# Sign-off read setup 11 ps worse than the flow's own extraction, hence the setup margin. Once hold repair
+# stopped padding the ends that meet its margin, sign-off read the link inputs 7.5 ps under the flow at FF
+# (+7.6 ps at a 15 ps margin), so the hold margin keeps release 1.0's +14.7 ps.
 set repair_corners {SS FF}
 set clock_wire_layer M7
 set clock_max_skew 25
 set setup_margin 20
-set hold_margin 15
+set hold_margin 22
 
 # Hold repair may use the kit's hold buffers, which the platform keeps out of mapping. Each link and vector
 # input needs about 80 ps of hold at SS, because the port delays count from the mean arrival of a 600 ps tree
