@@ -47,3 +47,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
+
+# Release 1.1 aims: cells and power recovered from release 1.0
+# Release 1.0 had 2,645 um2 of cells and 8.41 mW on the workload. The first rebuild with the chains stitched
+# by clock branch and hold repaired only where it misses had about 2,505 um2 and 8.38 mW.
+[[goal]]
+figure = "cell_area_um2"
+max = 2520
+
+[[goal]]
+figure = "power_mw"
+max = 8.40

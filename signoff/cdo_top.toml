@@ -83,3 +83,15 @@ reason = "read data is held by the core from its acknowledge until the request f
 [[rebuilt]]
 committed = "signoff/cdo_top_sources.toml"
 built = "build/cdo_top/floorplan/power_sources.toml"
+
+# Release 1.1 aims: cells and power recovered from release 1.0
+# Release 1.0 had 3,371 um2 of the top's own cells and 147.0 mW on the workload with the tiles. The first
+# rebuild at a 15 ps hold margin had about 3,270 um2 and 146.8 mW (12.7 mW of its own, whose clock power rose
+# by 0.23 mW with the early branches); the 22 ps margin adds hold cells on the link lanes.
+[[goal]]
+figure = "cell_area_um2"
+max = 3370
+
+[[goal]]
+figure = "power_mw"
+max = 147.5
