@@ -376,11 +376,17 @@ class Design:
         match = CELL_NAME.match(instance.cell)
         if not match or not match.group(1).startswith("AO22x"):
             return None
-        for pin, parity in (("A2", 0), ("B2", 1)):
-            source = self.trace(frames, instance.pins.get((pin, None), ("1'bz", None)))
-            if source["kind"] != "port" or source["net"][0] != "scan_en" or source["parity"] != parity:
-                return None
-        return instance.pins.get(("A1", None))
+        # Either input of either AND pair may take scan_en, because the router may swap them
+        found = {}
+        for pair in "AB":
+            for pin, other in ((pair + "2", pair + "1"), (pair + "1", pair + "2")):
+                source = self.trace(frames, instance.pins.get((pin, None), ("1'bz", None)))
+                if source["kind"] == "port" and source["net"][0] == "scan_en":
+                    found[pair] = (source["parity"], other)
+                    break
+        if sorted(parity for parity, _ in found.values()) != [0, 1]:
+            return None
+        return next(instance.pins.get((other, None)) for parity, other in found.values() if parity == 0)
 
 
 def verilog_path(names):
