@@ -41,6 +41,14 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 29   both       own checks        n/a     n/a       n/a     n/a       n/a   n/a        release run: outline, scan, four-state, Vt, port clocks (009)
 30   both       make signoff      -90.5   n/a       n/a     n/a       n/a   n/a        clean run of 3abed4b; top stopped at global route on placed-tile views (008)
 31   cdo_top    sign-off, ir      n/a     n/a       n/a     n/a       n/a   n/a        three other bump arrays, VSS 2.14 to 2.19%, all FAIL (008)
+32   cdo_tile   sign-off, slack   +17.6   0         +10.9   n/a       n/a   n/a        chains by clock branch, 53 hold cells, 4 threads (010)
+33   cdo_tile   sign-off, slack   +18.5   0         +9.5    n/a       n/a   n/a        port reference after extraction alone, 4 threads (010)
+34   cdo_top    sign-off, partial +22.9   0         +14.9   n/a       n/a   n/a        early lane and drain branches on 1.0 tile views (010)
+35   cdo_top    sign-off, partial +4.2    0         +14.9   665       0     n/a        threaded chains on 1.0 tile views; equiv and rtl pass (010)
+36   cdo_tile   sign-off, slack   +19.3   0         +8.8    n/a       n/a   n/a        all changes, hold repaired where missed, margin 10 (010)
+37   cdo_tile   sign-off, slack   +16.6   0         +11.8   n/a       n/a   n/a        hold margin 12; power 8.38 mW (010)
+38   cdo_top    sign-off, partial +18.8   0         +7.6    911       0     n/a        all changes, hold margin 15; 1,165 hold cells (010)
+39   cdo_top    recover           -65.9   -88.5     +15.1   n/a       n/a   n/a        hold uncertainty 15 ps at the lane registers; stopped (010)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records
@@ -55,5 +63,6 @@ Records
 - 007_top_outline.rst: the top at a 1:2 outline, the north strip and the kept drain chain
 - 008_recovery_signoff.rst: threshold recovery of both levels and their sign-off at the new outline
 - 009_release.rst: release 1.0, one make signoff run from a clean checkout
+- 010_hold_cells_chains.rst: hold cells by cause, balanced top chains and the flow's port slack
 
 Pictures (release run, runs/009): cdo_tile_placed.png, cdo_tile_final.png, cdo_top_placed.png, cdo_top_final.png.
