@@ -11,9 +11,9 @@ edge, and results leave on the north edge. The behaviour at the ports is given
 in the interface specification.
 
 The figures below are taken from the final layouts that the whole sign-off runs
-judged in the release run of ``make signoff``, run 24 for ``cdo_tile`` and run
-26 for ``cdo_top`` in the run table (runs/index.rst), and from the
-port-register clock check on those layouts (run 29).
+judged in the release 1.1 run of ``make signoff``, run 41 for ``cdo_tile`` and
+run 43 for ``cdo_top`` in the run table (runs/index.rst), and from the
+port-register clock check on those layouts (run 46).
 
 
 Outline
@@ -176,8 +176,8 @@ clocks the 70 registers on the register-port side.
 
 The top's tree is balanced to the registers inside the tiles. It therefore
 reaches the 16 tile clock pins early by about the insertion delay of the tile,
-at 303.1 to 334.9 ps at SS and 180.8 to 195.9 ps at FF (port-register clock
-check, run 29).
+at 334.8 to 352.0 ps at SS and 199.3 to 215.4 ps at FF (port-register clock
+check, run 46).
 
 Insertion delay
 ---------------
@@ -202,42 +202,42 @@ driver of the constraints at the clock pin.
    * - cdo_top
      - clk
      - SS
-     - 568.7
-     - 574.0 (557.2 to 582.1)
-     - 614.1 (596.0 to 621.1)
+     - 573.5
+     - 572.6 (548.3 to 603.6)
+     - 612.3 (585.7 to 645.7)
    * - cdo_top
      - clk
      - FF
-     - 324.2
-     - 324.3 (316.4 to 332.8)
-     - 346.3 (338.0 to 355.8)
+     - 336.5
+     - 337.9 (325.0 to 352.9)
+     - 360.5 (346.4 to 376.4)
    * - cdo_top
      - reg_clk
      - SS
-     - 332.2
-     - 332.3 (327.9 to 343.4)
-     - 356.6 (351.6 to 367.7)
+     - 351.0
+     - 351.2 (347.4 to 353.3)
+     - 377.3 (375.0 to 379.3)
    * - cdo_top
      - reg_clk
      - FF
-     - 194.7
-     - 195.0 (185.2 to 200.3)
-     - 208.6 (198.1 to 214.1)
+     - 201.8
+     - 201.4 (198.4 to 209.7)
+     - 217.1 (213.2 to 227.3)
    * - cdo_tile
      - clk
      - SS
-     - 258.5
-     - 257.8 (254.8 to 262.7)
-     - 277.8 (274.3 to 283.1)
+     - 240.7
+     - 239.4 (234.5 to 245.7)
+     - 258.2 (252.7 to 264.8)
    * - cdo_tile
      - clk
      - FF
-     - 135.0
-     - 133.5 (130.5 to 137.8)
-     - 143.3 (140.2 to 147.9)
+     - 129.9
+     - 128.5 (122.9 to 134.8)
+     - 138.0 (131.9 to 144.8)
 
 The first two figure columns come from the project's port-register clock check
-(``make port-clocks-LEVEL``, run 29), which reads the final DEF and SPEF into
+(``make port-clocks-LEVEL``, run 46), which reads the final DEF and SPEF into
 the OpenROAD timer. The last column comes from the report that the router
 writes at the end of the final stage (``final.log`` of each level). The router
 reads 6 to 8% higher, and there are two likely reasons. The check takes the
@@ -247,6 +247,10 @@ line of a path report, which is the late arrival with the 5% derate. The two
 also find the port registers differently, through timed paths and through the
 fanout in the netlist, and count 922 and 924 port registers on clk and 66 and
 68 on reg_clk. Use the first figures when you compare with the port budgets.
+At SS, 103 port registers of the vector FIFO arrive 27 to 30 ps after the mean
+of the top's clk registers. That is within sign-off's port skew bound of 5% of
+the period but over the project's own 30 ps bar by 0.2 ps, and it is listed as
+open in signoff/pending.
 
 
 Resets and start-up
@@ -557,22 +561,22 @@ The static drop limit of 3% per rail is shared out as 1.0% inside the tile and
      - Run
    * - cdo_tile
      - 1.0%
-     - 0.396% (2.77 mV)
-     - 0.375% (2.63 mV)
-     - sign-off, run 24
+     - 0.369% (2.58 mV)
+     - 0.366% (2.56 mV)
+     - sign-off, run 41
 
    * - cdo_top
      - 2.0%
-     - 0.672% (4.70 mV)
-     - 0.960% (6.72 mV)
-     - sign-off, run 26
+     - 0.767% (5.37 mV)
+     - 0.874% (6.12 mV)
+     - sign-off, run 43
 
-The top's worst points on both rails lie at the south end of the spine, at the
-clock buffers there. In the strips and the spine, each net's M7 straps stand
+The top's worst points lie at clock leaf buffers, on VDD at the north edge and
+on VSS at the south end of the spine. In the strips and the spine, each net's M7 straps stand
 every 5.4 um, which halved the top's drop there (runs/008).
 
-The tile drew 8.41 mW and the whole engine 147.0 mW at TT on the workload run
-of the testbench (runs 24 and 26).
+The tile drew 8.38 mW and the whole engine 146.9 mW at TT on the workload run
+of the testbench (runs 41 and 43).
 
 
 Hand-off views

@@ -34,50 +34,56 @@ extracted layout.
      - Hold FF
    * - cdo_tile
      - first closed
-     - 15,952
-     - 65.0%
-     - 26.7%
-     - 8.3%
-     - 15.28 uW
-     - +45.1 ps
-     - +6.7 ps
+     - 14,374
+     - 63.1%
+     - 29.5%
+     - 7.5%
+     - 13.04 uW
+     - +41.8 ps
+     - +11.0 ps
    * - cdo_tile
      - signed off
-     - 16,150
-     - 82.2%
-     - 15.3%
-     - 2.5%
+     - 14,375
+     - 77.8%
+     - 19.5%
+     - 2.7%
      - 6.75 uW
-     - +16.3 ps
-     - +10.1 ps
+     - +16.6 ps
+     - +11.8 ps
    * - cdo_top
      - first closed
-     - 24,413
-     - 83.6%
-     - 10.6%
-     - 5.8%
-     - 25.30 uW own, 269.71 uW with the tiles
-     - +26.7 ps
-     - +13.2 ps
+     - 23,617
+     - 82.1%
+     - 7.2%
+     - 10.7%
+     - 48.70 uW own, 257.31 uW with the tiles
+     - +38.2 ps
+     - +7.4 ps
    * - cdo_top
      - signed off
-     - 24,912
-     - 89.8%
-     - 10.0%
-     - 0.2%
-     - 7.10 uW own, 115.06 uW with the tiles
-     - +11.2 ps
-     - +14.7 ps
+     - 23,736
+     - 90.1%
+     - 9.8%
+     - 0.1%
+     - 7.22 uW own, 115.28 uW with the tiles
+     - +6.7 ps
+     - +17.6 ps
 
-The figures come from the release run of ``make signoff`` (runs/009): the
+The figures come from the release 1.1 run of ``make signoff`` (runs/011): the
 shares and leakage from the project's threshold check (``make
-vt-leakage-cdo_tile vt-leakage-cdo_top``, row 29 of runs/index.rst), the signed-off
-databases' slack from the whole sign-off runs (rows 24 and 26), and the first
-closed databases' slack from sign-off runs with ``--only slack`` on the route
-stage's layout (rows 25 and 27). Recovery cut the engine's typical leakage by
-57%. An SLVT cell leaks about nine times as much as an LVT one in the tile's
-first database (7.8 against 0.83 nW at TT), so most of the saving comes from
-the SLVT cells that moved to LVT.
+vt-leakage-cdo_tile vt-leakage-cdo_top``, row 46 of runs/index.rst), the
+signed-off databases' slack from the whole sign-off runs (rows 41 and 43), and
+the first closed databases' slack from sign-off runs with ``--only slack`` on
+the route stage's layout (rows 42 and 44). Recovery cut the engine's typical
+leakage by 55%. An SLVT cell leaks about nine times as much as an LVT one, so
+most of the saving comes from the SLVT cells that moved to LVT.
+
+In release 1.0 (runs/009) the signed-off tile had 16,150 cells at 82.2% RVT,
+15.3% LVT and 2.5% SLVT and leaked 6.75 uW, and the signed-off top had 24,912
+cells at 89.8%, 10.0% and 0.2% and leaked 115.06 uW with its tiles. The 1,893
+hold buffers that left the tile were RVT, so its RVT share fell while its
+leakage stayed the same. The top's first closed database has more SLVT cells
+than in release 1.0 (10.7% against 5.8%), which the recovery moves up.
 
 How the recovery works
 ======================
@@ -111,6 +117,6 @@ keeps its flavour, because the top times those paths through the tile's views:
 when the tile's scan output paths were recovered, the top lost 16 ps of setup
 on them (runs/008).
 
-The SLVT cells that remain (396 in the tile and 45 in the top) are those whose
+The SLVT cells that remain (385 in the tile and 28 in the top) are those whose
 moves came back in every batch, because the paths through them had no setup
 slack above the margin to give.
