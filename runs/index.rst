@@ -49,6 +49,13 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 37   cdo_tile   sign-off, slack   +16.6   0         +11.8   n/a       n/a   n/a        hold margin 12; power 8.38 mW (010)
 38   cdo_top    sign-off, partial +18.8   0         +7.6    911       0     n/a        all changes, hold margin 15; 1,165 hold cells (010)
 39   cdo_top    recover           -65.9   -88.5     +15.1   n/a       n/a   n/a        hold uncertainty 15 ps at the lane registers; stopped (010)
+40   both       make signoff      +6.7    0         +17.6   928       0     3,332      clean run of c09bd95; both SIGNOFF PASS, scan shift check stopped on a remapped select (011)
+41   cdo_tile   sign-off, whole   +16.6   0         +11.8   0         0     2,505      release 1.1 run, SIGNOFF PASS, recorded, lock passed (011)
+42   cdo_tile   sign-off, slack   +41.8   0         +11.0   n/a       n/a   n/a        release 1.1 run, first closed database (011)
+43   cdo_top    sign-off, whole   +6.7    0         +17.6   928       0     3,332      release 1.1 run, SIGNOFF PASS, recorded, lock passed (011)
+44   cdo_top    sign-off, slack   +38.2   0         +7.4    n/a       n/a   n/a        release 1.1 run, first closed database (011)
+45   engine     flat timing       +12.4   0         +12.1   n/a       n/a   n/a        release 1.1 run, every mode and corner; shift SS +64.5 (011)
+46   both       own checks        n/a     n/a       n/a     n/a       n/a   n/a        release 1.1 run: all pass but port clocks at the top, 30.2 ps (011)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records
@@ -64,5 +71,6 @@ Records
 - 008_recovery_signoff.rst: threshold recovery of both levels and their sign-off at the new outline
 - 009_release.rst: release 1.0, one make signoff run from a clean checkout
 - 010_hold_cells_chains.rst: hold cells by cause, balanced top chains and the flow's port slack
+- 011_release_1_1.rst: release 1.1, one make signoff run from a clean checkout
 
-Pictures (release run, runs/009): cdo_tile_placed.png, cdo_tile_final.png, cdo_top_placed.png, cdo_top_final.png.
+Pictures (release 1.1 run, runs/011): cdo_tile_placed.png, cdo_tile_final.png, cdo_top_placed.png, cdo_top_final.png.
