@@ -365,8 +365,9 @@ class Design:
                 parity ^= kind == "inverter"
                 net = instance.pins[("A", None)]
                 continue
-            if self.shift_input(frames, instance) is not None:
-                net = self.shift_input(frames, instance)
+            passed = self.shift_input(frames, instance)
+            if passed is not None:
+                net = passed
                 continue
             return {"kind": "cell", "instance": instance, "pin": pin[0], "path": frames, "parity": parity}
         raise RuntimeError(f"net {net} loops through buffers")

@@ -17,7 +17,8 @@ Release 1.1 is commit 7cfc78c. Every figure below comes from one `make signoff`
 run of that commit from a fresh clone into an empty build folder, with the
 locked files beside it and `THREADS=8` (runs/011, rows 41 to 46 of
 [runs/index.rst](runs/index.rst)). The commits after it change only documents,
-records and the pending list. Limits are the specification's. Release 1.0 figures are in
+records, the pending list and, without changing its verdict, the scan shift
+check's tracing of a scan path select. Limits are the specification's. Release 1.0 figures are in
 brackets.
 
 | target | limit | cdo_tile | cdo_top | source |
