@@ -75,6 +75,10 @@ cdo_top_GDS_DEPS := $(TILE)/final/cdo_tile.gds
 ROUTER_HOOKS ?= tools/hooks
 PYTHON_EXE ?= python3
 export ROUTER_HOOKS
+
+# The routed stages read wires that OpenROAD extracts from their DEF, as sign-off does (flow/stages/extract.tcl).
+EXTRACT_CMD := openroad -exit -no_splash -no_init -threads 1
+export EXTRACT_CMD
 FLOW_CORNERS := flow/platform.tcl flow/stages/level.tcl flow/stages/corners.tcl flow/stages/ports.tcl flow/stages/port_registers.tcl flow/stages/port_buffers.tcl $(wildcard $(ROUTER_HOOKS)/*.tcl)
 
 define layout_level
@@ -129,17 +133,17 @@ $(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha
 
 # The route stays the first closed database. Recovery reads it, moves cells with setup slack to a higher
 # threshold and saves a database of its own, which the final layout starts from.
-$(BUILD)/$(1)/recover/inputs.sha: $(BUILD)/$(1)/route/$(1).odb flow/stages/recover.tcl $(FLOW_CORNERS) \
+$(BUILD)/$(1)/recover/inputs.sha: $(BUILD)/$(1)/route/$(1).odb flow/stages/recover.tcl flow/stages/extract.tcl $(FLOW_CORNERS) \
     $(wildcard flow/$(1)/*) $(wildcard constraints/$(1)/*.sdc) $$($(1)_LAYOUT_DEPS) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^),$(ROUTER_CMD))
+	$$(call stamp,$$(filter-out FORCE,$$^),$(ROUTER_CMD) $(EXTRACT_CMD))
 
 $(BUILD)/$(1)/recover/$(1).odb: $(BUILD)/$(1)/recover/inputs.sha
 	@echo "== threshold recovery of $(1) (log $$(@D)/recover.log)"
 	LEVEL=$(1) $(ROUTER_CMD) flow/stages/recover.tcl 2>&1 | tee $$(@D)/recover.log
 
-$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/recover/$(1).odb flow/stages/finish.tcl $(FLOW_CORNERS) \
+$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/recover/$(1).odb flow/stages/finish.tcl flow/stages/extract.tcl $(FLOW_CORNERS) \
     $(wildcard flow/$(1)/*) $(wildcard constraints/$(1)/*.sdc) $$($(1)_LAYOUT_DEPS) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^),$(ROUTER_CMD))
+	$$(call stamp,$$(filter-out FORCE,$$^),$(ROUTER_CMD) $(EXTRACT_CMD))
 
 $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/inputs.sha
 	@echo "== final layout of $(1) (log $$(@D)/final.log)"

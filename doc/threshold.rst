@@ -91,7 +91,8 @@ How the recovery works
 The recovery stage (``flow/stages/recover.tcl``) runs on the routed database
 of each level, the tile first because its views feed the top.
 
-#. It extracts the routed wires and times the first database at SS and FF.
+#. It extracts the routed wires, with OpenROAD from the route stage's DEF as
+   sign-off does, and times the first database at SS and FF.
 #. It ranks the LVT and SLVT logic cells by the worst setup slack through
    them at SS, with scan enable free so that shift paths count too.
 #. It moves the cells with the most slack one flavour up, SLVT to LVT first

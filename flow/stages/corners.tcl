@@ -33,6 +33,24 @@ proc run_router_hook {} {
     }
 }
 
+# Extract the wires of a DEF that the stage has written, and read them
+# The extraction runs in a session of its own (flow/stages/extract.tcl), by the command that the Makefile gives
+# in EXTRACT_CMD. A failed extraction or a missing SPEF stops the stage.
+proc extract_layout {def_file spef_file} {
+    set ::env(EXTRACT_DEF) $def_file
+    set ::env(EXTRACT_SPEF) $spef_file
+    set log [file rootname $spef_file]_extract.log
+    if {[catch {exec {*}$::env(EXTRACT_CMD) flow/stages/extract.tcl >& $log} message]} {
+        puts "$::stage: extraction of $def_file failed ($message), see $log"
+        exit 1
+    }
+    if {![file exists $spef_file]} {
+        puts "$::stage: extraction of $def_file wrote no $spef_file, see $log"
+        exit 1
+    }
+    read_spef $spef_file
+}
+
 # Report timing at each corner and write the path reports
 proc report_stage_timing {label} {
     set stage_dir $::stage_dir

@@ -15,15 +15,13 @@ check_placement
 global_connect
 
 # Save the final layout
-# The DEF is written before extraction, because extraction drops the router's patches.
+# The DEF is written first, since the extraction reads it.
 write_db $stage_dir/$level.odb
 write_def $stage_dir/$level.def
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $stage_dir/$level.v
 
 # Extract the wires
-extract_parasitics -ext_model_file $rc_rules
-write_spef $stage_dir/$level.spef
-read_spef $stage_dir/$level.spef
+extract_layout $stage_dir/$level.def $stage_dir/$level.spef
 read_constraints
 
 # Report timing on the extracted wires

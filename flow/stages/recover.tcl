@@ -19,11 +19,9 @@ set flavour_of {R RVT L LVT SL SLVT}
 set slower {SL L L R}
 set twins [dict create]
 
-# Extract the wires and read them back, then the constraints on them
-proc extract_wires {label} {
-    extract_parasitics -ext_model_file $::rc_rules
-    write_spef $::stage_dir/${::level}_$label.spef
-    read_spef $::stage_dir/${::level}_$label.spef
+# Extract the wires of a saved DEF and read them, then the constraints on them
+proc extract_wires {label def_file} {
+    extract_layout $def_file $::stage_dir/${::level}_$label.spef
     read_constraints
 }
 
@@ -118,7 +116,7 @@ proc cell_slack {inst} {
 }
 
 # Time the first closed database
-extract_wires first
+extract_wires first $level_dir/route/$level.def
 report_stage_timing first
 report_port_slack first
 set first [stage_figures]
@@ -410,12 +408,12 @@ if {$hold_short} {
 }
 
 # Save the recovered route
-# The DEF is written before extraction, because extraction drops the router's patches.
+# The DEF is written first, since the extraction reads it.
 write_db $stage_dir/$level.odb
 write_def $stage_dir/$level.def
 
 # Time the recovered database
-extract_wires recovered
+extract_wires recovered $stage_dir/$level.def
 report_stage_timing recovered
 report_port_slack recovered
 set recovered [stage_figures]
