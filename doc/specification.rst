@@ -402,6 +402,14 @@ the SS corner binds. The drain merge registers capture from the tiles, whose
 clock pins sit near the root of the tree, and the early branch keeps most hold
 cells off the drain path, which has the least setup slack of the top at SS.
 
+A branch buffer loads the tree buffer that feeds it, so the other branches
+under that buffer would arrive later. That buffer is sized up until its other
+loads see the clock no later than before, where a size does so. The flow then
+times the tree at SS and sizes, one step a round, the buffers above any port
+register that lies more than 22 ps from the mean late arrival: a branch buffer
+down where its registers come early, a leaf buffer up where they come late
+(``flow/cdo_top/cts_post.tcl``).
+
 reg_clk has a tree of its own from its pin and drives only the register port's
 side of the configuration block in the south strip.
 

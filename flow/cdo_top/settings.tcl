@@ -128,17 +128,22 @@ set early_clock_groups {
     u_lane_register.lane_q* 1 BUFx24_ASAP7_75t_R
     u_drain_merge.* 1 BUFx12_ASAP7_75t_R
 }
+# After the branches, port registers more than this many ps from the mean arrival at SS, late arrival on the
+# estimated wires, have the buffers above them sized until they are within it. The port clock check's bar is
+# 30 ps on the extracted wires, taken midway between early and late arrival.
+set port_clock_bound 22.0
 
 # Setup and hold are repaired at both corners in one session. The tiles count with the insertion delay of
 # their timing views, so the skew bound holds between the top's registers and those inside the tiles.
-# Sign-off read setup 11 ps worse than the flow's own extraction, hence the setup margin. Once hold repair
-# stopped padding the ends that meet its margin, sign-off read the link inputs 7.5 ps under the flow at FF
-# (+7.6 ps at a 15 ps margin), so the hold margin keeps release 1.0's +14.7 ps.
+# The routed stages time the wires as sign-off extracts them (flow/stages/extract.tcl), so the margins are
+# what sign-off should read: 20 ps of setup, above release 1.0's +11.2 ps, and 15 ps of hold, as release 1.0's
+# +14.7 ps. The first build of release 1.1 (commit 7cfc78c) had a hold margin of 22 ps, which made up for the
+# router's own extraction reading the link inputs 7.5 ps over sign-off at FF.
 set repair_corners {SS FF}
 set clock_wire_layer M7
 set clock_max_skew 25
 set setup_margin 20
-set hold_margin 22
+set hold_margin 15
 
 # Hold repair may use the kit's hold buffers, which the platform keeps out of mapping. Each link and vector
 # input needs about 80 ps of hold at SS, because the port delays count from the mean arrival of a 600 ps tree
