@@ -50,6 +50,28 @@ set scan_twin {
     DFFHQNx3 SDFHx3
 }
 
+# Read the kit's and the blocks' abstracts, then a layout's DEF
+# The blocks' abstracts are those in block_lefs, which a level's settings give.
+proc read_layout {def_file} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::block_lefs] {
+        read_lef $lef
+    }
+    read_def $def_file
+}
+
+# Read the kit's Liberty at a corner, then each block's view at it
+proc read_corner_liberty {corner} {
+    foreach lib $::liberty_files($corner) {
+        read_liberty $lib
+    }
+    if {[info exists ::block_liberty($corner)]} {
+        foreach lib $::block_liberty($corner) {
+            read_liberty $lib
+        }
+    }
+}
+
 # Use the kit scripts in place
 set tracks_tcl $platform_dir/openRoad/make_tracks.tcl
 set rc_tcl $platform_dir/setRC.tcl

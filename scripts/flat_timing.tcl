@@ -42,14 +42,8 @@ if {[setting FLAT_STEP time] eq "estimate"} {
         exit 2
     }
     suppress_message STA 1212
-    read_lef $tech_lef
-    foreach lef [concat $cell_lefs $block_lefs] {
-        read_lef $lef
-    }
-    read_def $def_file
-    foreach lib [concat $liberty_files(SS) $block_liberty(SS)] {
-        read_liberty $lib
-    }
+    read_layout $def_file
+    read_corner_liberty SS
     source $rc_tcl
     estimate_parasitics -placement -spef_file $estimate_spef
     puts "flat_timing: wires of $def_file estimated into $estimate_spef"

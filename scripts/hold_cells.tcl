@@ -30,11 +30,7 @@ foreach file [concat [list $def_file] $block_lefs] {
         exit 2
     }
 }
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $block_lefs] {
-    read_lef $lef
-}
-if {[catch {read_def $def_file} message]} {
+if {[catch {read_layout $def_file} message]} {
     puts "hold_cells: FAIL $def_file could not be read ($message)"
     exit 2
 }

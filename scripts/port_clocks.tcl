@@ -43,21 +43,10 @@ if {$stage ne "final" || ![file exists $spef_file]} {
 puts "port_clocks: $level at $corner from the $stage database $def_file"
 
 # Read the kit, the block abstracts and the layout
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $block_lefs] {
-    read_lef $lef
-}
-read_def $def_file
+read_layout $def_file
 
 # Read Liberty at the corner
-foreach lib $liberty_files($corner) {
-    read_liberty $lib
-}
-if {[info exists block_liberty($corner)]} {
-    foreach lib $block_liberty($corner) {
-        read_liberty $lib
-    }
-}
+read_corner_liberty $corner
 
 # Read the function-mode constraints on the built tree
 set ::clock_tree_built 1

@@ -26,21 +26,10 @@ suppress_message STA 1212
 puts "port_slack: $level at $corner from $def_file and $spef_file"
 
 # Read the kit, the block abstracts and the layout
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $block_lefs] {
-    read_lef $lef
-}
-read_def $def_file
+read_layout $def_file
 
 # Read Liberty at the corner
-foreach lib $liberty_files($corner) {
-    read_liberty $lib
-}
-if {[info exists block_liberty($corner)]} {
-    foreach lib $block_liberty($corner) {
-        read_liberty $lib
-    }
-}
+read_corner_liberty $corner
 
 # Read the wires, then the constraints
 # The reference register of the port budgets is picked as the constraints are read, so the wires come first.

@@ -22,11 +22,7 @@ if {[info exists ::env(VT_COUNT_DEF)]} {
     suppress_message STA 1212
 
     # Read the kit, the block abstracts and the layout
-    read_lef $tech_lef
-    foreach lef [concat $cell_lefs $block_lefs] {
-        read_lef $lef
-    }
-    read_def $def_file
+    read_layout $def_file
 
     # Read Liberty at the typical corner, with each block's typical view
     foreach lib $liberty_files(TT) {

@@ -9,11 +9,4 @@ set corner SS
 if {[info exists ::env(CORNER)]} {
     set corner $::env(CORNER)
 }
-foreach lib $liberty_files($corner) {
-    read_liberty $lib
-}
-if {[info exists block_liberty($corner)]} {
-    foreach lib $block_liberty($corner) {
-        read_liberty $lib
-    }
-}
+read_corner_liberty $corner

@@ -17,17 +17,11 @@ if {![file exists $def_file]} {
 file delete $spef_file
 
 # Read the layout
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $block_lefs] {
-    read_lef $lef
-}
-read_def $def_file
+read_layout $def_file
 
 # Set the layers' resistance from the platform's RC script
 # Its units are those of the Liberty, so one corner's files are read first.
-foreach lib $liberty_files(SS) {
-    read_liberty $lib
-}
+read_corner_liberty SS
 source $rc_tcl
 
 # Extract at the rules' first process corner
