@@ -294,14 +294,19 @@ dict for {index flops} $chain_flops {
     }
 }
 
-# Write the chain report
-set report_file [open $stage_dir/chains.rpt w]
-puts $report_file [format "%-5s %-10s %6s  %s  %s" chain clock flops first last]
-puts $report_file [join $report "\n"]
-close $report_file
-
-# Write the order of every chain, a flop a line from scan_in
-set order_file [open $stage_dir/chain_order.rpt w]
-puts $order_file "chain position instance"
-puts $order_file [join $order_lines "\n"]
-close $order_file
+# Write the chain report and the order of every chain, a flop a line from scan_in
+# A level that threads tile chains writes both once its chains are threaded (flow/scan/thread_tiles.tcl).
+proc write_chain_reports {header lines order_header order_lines} {
+    set report_file [open $::stage_dir/chains.rpt w]
+    puts $report_file $header
+    puts $report_file [join $lines "\n"]
+    close $report_file
+    set order_file [open $::stage_dir/chain_order.rpt w]
+    puts $order_file $order_header
+    puts $order_file [join $order_lines "\n"]
+    close $order_file
+}
+if {![info exists tile_chain_runs]} {
+    write_chain_reports [format "%-5s %-10s %6s  %s  %s" chain clock flops first last] $report \
+        "chain position instance" $order_lines
+}

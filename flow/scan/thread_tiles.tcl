@@ -216,12 +216,5 @@ dict for {clock counts} $lengths {
     puts "scan: chains on $clock hold [lindex $counts 0] to [lindex $counts end] flops"
 }
 
-set report_file [open $stage_dir/chains.rpt w]
-puts $report_file [format "%-5s %-10s %6s %6s %6s %9s  %s  %s" chain clock flops own tiles link_um first last]
-puts $report_file [join $report "\n"]
-close $report_file
-
-set order_file [open $stage_dir/chain_order.rpt w]
-puts $order_file "chain position instance tile_chain"
-puts $order_file [join $order_lines "\n"]
-close $order_file
+write_chain_reports [format "%-5s %-10s %6s %6s %6s %9s  %s  %s" chain clock flops own tiles link_um first last] \
+    $report "chain position instance tile_chain" $order_lines
