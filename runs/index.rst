@@ -56,6 +56,19 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 44   cdo_top    sign-off, slack   +38.2   0         +7.4    n/a       n/a   n/a        release 1.1 run, first closed database (011)
 45   engine     flat timing       +12.4   0         +12.1   n/a       n/a   n/a        release 1.1 run, every mode and corner; shift SS +64.5 (011)
 46   both       own checks        n/a     n/a       n/a     n/a       n/a   n/a        release 1.1 run: all pass but port clocks at the top, 30.2 ps (011)
+47   cdo_tile   route, final      +12.1   0         +12.1   0         0     n/a        wires extracted as sign-off does; first +41.8 (012)
+48   cdo_top    route, final      +22.3   0         +14.5   n/a       n/a   n/a        hold margin 15, taps sized; port clocks fail, lanes -41.9 ps (012)
+49   cdo_top    route, final      +22.0   0         +15.0   n/a       n/a   n/a        branches sized in rounds; port clocks fail, lanes -48.6 ps (012)
+50   cdo_top    clock tree        n/a     n/a       n/a     n/a       n/a   n/a        three attempts at sizing by arrival; stopped or inactive (012)
+51   cdo_top    route, final      +22.0   0         +15.1   311       0     n/a        branches sized by arrival; port clocks pass; 1,103 hold cells (012)
+52   cdo_top    sign-off, slack   +22.0   0         +14.8   n/a       n/a   n/a        row 51's layout; slack and electrical pass (012)
+53   cdo_tile   sign-off, slack   +12.2   0         +12.0   n/a       n/a   n/a        row 47's layout (012)
+54   cdo_tile   sign-off, whole   +12.2   0         +12.0   0         0     2,505      release 1.1 run, SIGNOFF PASS, recorded, lock passed (012)
+55   cdo_tile   sign-off, slack   +41.8   0         +11.0   n/a       n/a   n/a        release 1.1 run, first closed database (012)
+56   cdo_top    sign-off, whole   +22.0   0         +14.8   311       0     3,227      release 1.1 run, SIGNOFF PASS, recorded, lock passed (012)
+57   cdo_top    sign-off, slack   +59.3   0         +6.5    n/a       n/a   n/a        release 1.1 run, first closed database (012)
+58   engine     flat timing       +12.2   0         +12.0   n/a       n/a   n/a        release 1.1 run, every mode and corner; shift SS +51.2 (012)
+59   both       own checks        n/a     n/a       n/a     n/a       n/a   n/a        release 1.1 run: all pass; port clocks 22.9 ps SS (012)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records
@@ -72,5 +85,6 @@ Records
 - 009_release.rst: release 1.0, one make signoff run from a clean checkout
 - 010_hold_cells_chains.rst: hold cells by cause, balanced top chains and the flow's port slack
 - 011_release_1_1.rst: release 1.1, one make signoff run from a clean checkout
+- 012_extraction_port_clocks.rst: sign-off's extraction in the flow, port registers near the mean, release 1.1 rebuilt
 
-Pictures (release 1.1 run, runs/011): cdo_tile_placed.png, cdo_tile_final.png, cdo_top_placed.png, cdo_top_final.png.
+Pictures (release 1.1 run, runs/012): cdo_tile_placed.png, cdo_tile_final.png, cdo_top_placed.png, cdo_top_final.png.
