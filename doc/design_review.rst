@@ -125,7 +125,10 @@ another still planned. Results are recorded in runs/, not here.
        with matched north and south arms feeds the tile rows and both strips.
      - clock arrival report at port registers after the top's clock tree:
        928 registers on clk within 16.5 ps at SS and 9.0 ps at FF, the south
-       strip's and the result FIFO's within 9 ps of each other (runs/005)
+       strip's and the result FIFO's within 9 ps of each other (runs/005);
+       on release 1.1's final layout the port clock check put every port
+       register within 22.9 ps of the mean at SS and 12.9 ps at FF, and
+       sign-off's clocks check passed (runs/012)
      - run
    * - DR-09
      - At L = 3 the vector path could not keep up. A two-beat vector FIFO

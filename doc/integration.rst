@@ -11,9 +11,9 @@ edge, and results leave on the north edge. The behaviour at the ports is given
 in the interface specification.
 
 The figures below are taken from the final layouts that the whole sign-off runs
-judged in the release 1.1 run of ``make signoff``, run 41 for ``cdo_tile`` and
-run 43 for ``cdo_top`` in the run table (runs/index.rst), and from the
-port-register clock check on those layouts (run 46).
+judged in the release 1.1 run of ``make signoff``, run 54 for ``cdo_tile`` and
+run 56 for ``cdo_top`` in the run table (runs/index.rst), and from the
+port-register clock check on those layouts (run 59).
 
 
 Outline
@@ -169,15 +169,17 @@ to the spine centre line and then north up the spine to the middle of the tile
 rows. It is 296.0 um long and is driven by three BUFx12f trunk buffers, at
 (3.0, 1.0), (102.2, 46.9) and (102.2, 194.9) um. The balanced tree starts at the
 last of them, at y = 194.9 um, and reaches the tile rows and both strips with
-matched north and south arms. The link lane registers and the drain merge
-hang on branches of their own, one buffer stage earlier than the rest
-(specification, Clocks and modes). reg_clk has a separate tree from its pin and
-clocks the 70 registers on the register-port side.
+matched north and south arms. Most link lane registers and the drain merge
+hang on branches of their own, fed one buffer stage further up than the rest.
+The lanes' branch buffers are sized down so that their registers come no more
+than about 22 ps before the mean arrival (specification, Clocks and modes).
+reg_clk has a separate tree from its pin and clocks the 70 registers on the
+register-port side.
 
 The top's tree is balanced to the registers inside the tiles. It therefore
 reaches the 16 tile clock pins early by about the insertion delay of the tile,
-at 334.8 to 352.0 ps at SS and 199.3 to 215.4 ps at FF (port-register clock
-check, run 46).
+at 327.1 to 337.5 ps at SS and 195.6 to 206.5 ps at FF (port-register clock
+check, run 59).
 
 Insertion delay
 ---------------
@@ -202,55 +204,53 @@ driver of the constraints at the clock pin.
    * - cdo_top
      - clk
      - SS
-     - 573.5
-     - 572.6 (548.3 to 603.6)
-     - 612.3 (585.7 to 645.7)
+     - 571.2
+     - 571.2 (550.8 to 594.1)
+     - 612.0 (591.0 to 633.3)
    * - cdo_top
      - clk
      - FF
-     - 336.5
-     - 337.9 (325.0 to 352.9)
-     - 360.5 (346.4 to 376.4)
+     - 330.2
+     - 330.5 (317.2 to 340.0)
+     - 353.2 (338.1 to 361.9)
    * - cdo_top
      - reg_clk
      - SS
-     - 351.0
-     - 351.2 (347.4 to 353.3)
-     - 377.3 (375.0 to 379.3)
+     - 326.2
+     - 326.5 (319.2 to 330.8)
+     - 347.4 (339.4 to 351.8)
    * - cdo_top
      - reg_clk
      - FF
-     - 201.8
-     - 201.4 (198.4 to 209.7)
-     - 217.1 (213.2 to 227.3)
+     - 194.0
+     - 194.3 (188.5 to 203.3)
+     - 206.6 (200.1 to 216.5)
    * - cdo_tile
      - clk
      - SS
-     - 240.7
-     - 239.4 (234.5 to 245.7)
-     - 258.2 (252.7 to 264.8)
+     - 240.8
+     - 240.0 (236.5 to 244.9)
+     - 258.9 (254.8 to 263.9)
    * - cdo_tile
      - clk
      - FF
-     - 129.9
-     - 128.5 (122.9 to 134.8)
-     - 138.0 (131.9 to 144.8)
+     - 130.3
+     - 129.0 (124.1 to 135.4)
+     - 138.7 (133.1 to 145.5)
 
 The first two figure columns come from the project's port-register clock check
-(``make port-clocks-LEVEL``, run 46), which reads the final DEF and SPEF into
+(``make port-clocks-LEVEL``, run 59), which reads the final DEF and SPEF into
 the OpenROAD timer. The last column comes from the report that the router
-writes at the end of the final stage (``final.log`` of each level). The router
-reads 6 to 8% higher, and there are two likely reasons. The check takes the
-arrival at each register midway between the early and the late arrival, which
-is how the port budgets count. The router reads each arrival from the clock
-line of a path report, which is the late arrival with the 5% derate. The two
-also find the port registers differently, through timed paths and through the
-fanout in the netlist, and count 922 and 924 port registers on clk and 66 and
-68 on reg_clk. Use the first figures when you compare with the port budgets.
-At SS, 103 port registers of the vector FIFO arrive 27 to 30 ps after the mean
-of the top's clk registers. That is within sign-off's port skew bound of 5% of
-the period but over the project's own 30 ps bar by 0.2 ps, and it is listed as
-open in signoff/pending.
+writes at the end of the final stage (``final.log`` of each level), on the same
+SPEF. The router reads 7 to 8% higher, and there are two likely reasons. The
+check takes the arrival at each register midway between the early and the late
+arrival, which is how the port budgets count. The router reads each arrival
+from the clock line of a path report, which is the late arrival with the 5%
+derate. The two also find the port registers differently, through timed paths
+and through the fanout in the netlist, and count 924 and 926 port registers on
+clk and 66 and 68 on reg_clk. Use the first figures when you compare with the
+port budgets. Every port register lies within 22.9 ps of the mean arrival of
+its clock's registers at SS and 12.9 ps at FF.
 
 
 Resets and start-up
@@ -563,20 +563,21 @@ The static drop limit of 3% per rail is shared out as 1.0% inside the tile and
      - 1.0%
      - 0.369% (2.58 mV)
      - 0.366% (2.56 mV)
-     - sign-off, run 41
+     - sign-off, run 54
 
    * - cdo_top
      - 2.0%
-     - 0.767% (5.37 mV)
-     - 0.874% (6.12 mV)
-     - sign-off, run 43
+     - 0.741% (5.18 mV)
+     - 1.112% (7.78 mV)
+     - sign-off, run 56
 
-The top's worst points lie at clock leaf buffers, on VDD at the north edge and
-on VSS at the south end of the spine. In the strips and the spine, each net's M7 straps stand
+The top's worst points lie at clock buffers, on VDD at a leaf buffer at the
+north edge and on VSS at a lane branch buffer in the south strip beside the
+spine. In the strips and the spine, each net's M7 straps stand
 every 5.4 um, which halved the top's drop there (runs/008).
 
-The tile drew 8.38 mW and the whole engine 146.9 mW at TT on the workload run
-of the testbench (runs 41 and 43).
+The tile drew 8.37 mW and the whole engine 146.5 mW at TT on the workload run
+of the testbench (runs 54 and 56).
 
 
 Hand-off views

@@ -681,7 +681,7 @@ removes the crowding at a single point and lowers it further. The routed
 tile's first sign-off run (runs/003) reported 0.41% of drop inside the tile, well
 within its share, and 8.63 mW, which is about 2.2 W/mm2 over the tile and above
 the range that this estimate assumes. The sign-off drop runs on the routed
-layouts decide, and runs/011 gives their figures.
+layouts decide, and runs/012 gives their figures.
 
 
 Timing closure and Vt

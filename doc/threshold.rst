@@ -43,47 +43,53 @@ extracted layout.
      - +11.0 ps
    * - cdo_tile
      - signed off
-     - 14,375
-     - 77.8%
-     - 19.5%
-     - 2.7%
-     - 6.75 uW
-     - +16.6 ps
-     - +11.8 ps
+     - 14,378
+     - 78.9%
+     - 18.8%
+     - 2.3%
+     - 6.25 uW
+     - +12.2 ps
+     - +12.0 ps
    * - cdo_top
      - first closed
-     - 23,617
-     - 82.1%
-     - 7.2%
-     - 10.7%
-     - 48.70 uW own, 257.31 uW with the tiles
-     - +38.2 ps
-     - +7.4 ps
+     - 22,362
+     - 81.8%
+     - 8.6%
+     - 9.6%
+     - 43.36 uW own, 251.97 uW with the tiles
+     - +59.3 ps
+     - +6.5 ps
    * - cdo_top
      - signed off
-     - 23,736
-     - 90.1%
-     - 9.8%
-     - 0.1%
-     - 7.22 uW own, 115.28 uW with the tiles
-     - +6.7 ps
-     - +17.6 ps
+     - 22,472
+     - 90.5%
+     - 9.3%
+     - 0.2%
+     - 6.73 uW own, 106.80 uW with the tiles
+     - +22.0 ps
+     - +14.8 ps
 
-The figures come from the release 1.1 run of ``make signoff`` (runs/011): the
+The figures come from the release 1.1 run of ``make signoff`` (runs/012): the
 shares and leakage from the project's threshold check (``make
-vt-leakage-cdo_tile vt-leakage-cdo_top``, row 46 of runs/index.rst), the
-signed-off databases' slack from the whole sign-off runs (rows 41 and 43), and
+vt-leakage-cdo_tile vt-leakage-cdo_top``, row 59 of runs/index.rst), the
+signed-off databases' slack from the whole sign-off runs (rows 54 and 56), and
 the first closed databases' slack from sign-off runs with ``--only slack`` on
-the route stage's layout (rows 42 and 44). Recovery cut the engine's typical
-leakage by 55%. An SLVT cell leaks about nine times as much as an LVT one, so
+the route stage's layout (rows 55 and 57). Recovery cut the engine's typical
+leakage by 58%. An SLVT cell leaks about nine times as much as an LVT one, so
 most of the saving comes from the SLVT cells that moved to LVT.
+
+The routed stages now time the wires as sign-off extracts them (runs/012). The
+tile's recovery therefore stops at the setup that sign-off reads, +12.2 ps
+against its 10 ps margin, where the first build of release 1.1 (commit 7cfc78c,
+runs/011) stopped at +16.6 ps and leaked 6.75 uW. The top's recovery keeps its
+20 ps margin as sign-off reads it, +22.0 ps against the first build's +6.7 ps.
 
 In release 1.0 (runs/009) the signed-off tile had 16,150 cells at 82.2% RVT,
 15.3% LVT and 2.5% SLVT and leaked 6.75 uW, and the signed-off top had 24,912
 cells at 89.8%, 10.0% and 0.2% and leaked 115.06 uW with its tiles. The 1,893
-hold buffers that left the tile were RVT, so its RVT share fell while its
-leakage stayed the same. The top's first closed database has more SLVT cells
-than in release 1.0 (10.7% against 5.8%), which the recovery moves up.
+hold buffers that left the tile were RVT, so its RVT share fell. The top's
+first closed database has more SLVT cells than in release 1.0 (9.6% against
+5.8%), which the recovery moves up.
 
 How the recovery works
 ======================
