@@ -143,6 +143,11 @@ with an empty HOME, run beside the release run at low priority.
     SIGNOFF PASS cdo_top: 30 passed; not applicable: frozen, antenna, faults, record
     figures: ... cell_area_um2=3226.7 ... power_mw=146.52 period_ns=1 setup_slack_ns=0.022043 hold_slack_ns=0.014808
 
+After the run, ``signoff run --release`` judged the same layouts in the same
+clone, each with its own ``--out``: SIGNOFF PASS for cdo_tile (28 passed, the
+recorded figures compared, about 560 s, row 60) and for cdo_top (31 passed,
+about 1,810 s, row 61).
+
 The port-register clock check passed on both levels. At the top every port
 register on clk lies within 22.9 ps of the mean arrival at SS
 (``u_sequencer.term_q[1]``, after it) and 12.9 ps at FF; sign-off's port skew

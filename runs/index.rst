@@ -69,6 +69,8 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 57   cdo_top    sign-off, slack   +59.3   0         +6.5    n/a       n/a   n/a        release 1.1 run, first closed database (012)
 58   engine     flat timing       +12.2   0         +12.0   n/a       n/a   n/a        release 1.1 run, every mode and corner; shift SS +51.2 (012)
 59   both       own checks        n/a     n/a       n/a     n/a       n/a   n/a        release 1.1 run: all pass; port clocks 22.9 ps SS (012)
+60   cdo_tile   sign-off, release +12.2   0         +12.0   0         0     2,505      release bars on row 54's layout, SIGNOFF PASS, 28 passed (012)
+61   cdo_top    sign-off, release +22.0   0         +14.8   311       0     3,227      release bars on row 56's layout, SIGNOFF PASS, 31 passed (012)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records

@@ -100,7 +100,8 @@ array and pins of both levels, scan shift through every chain (4 in the tile,
 databases, the port-register clock arrival (every port register within 22.9 ps
 of the mean at SS and 12.9 ps at FF, against the project's 30 ps), the hold
 cell count, and flat timing of the whole engine with full parasitics.
-[signoff/pending](signoff/pending) lists nothing. CI (`.ci/run`) passed from a
+`signoff run --release` on the same layouts gave SIGNOFF PASS on both levels
+(rows 60 and 61). [signoff/pending](signoff/pending) lists nothing. CI (`.ci/run`) passed from a
 clean clone of the release commit with an empty HOME (10 steps, 941 s, run
 beside the release run at low priority).
 
