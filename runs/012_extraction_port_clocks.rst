@@ -65,11 +65,16 @@ buffers. A branch buffer's input loads its tap, so every other branch under
 that tap arrives later.
 
 The first fix sized each tap's driver up until its former loads saw the clock
-no later than before the branches (row 48). The late side then held, but the
-top netlist of the new tile views gave a deeper tree (eight and nine buffer
-levels against seven), in which the lanes' branches skipped a slower stage,
-and the lanes came 41.9 ps before the mean at SS. Sizing in rounds (row 49)
-did not bring them in. Three further attempts (row 50) stopped or did
+no later than before the branches (row 48). The top netlist of the new tile
+views gave a deeper tree (eight and nine buffer levels against seven), in which
+the lanes' branches skipped a slower stage: the lanes came 41.9 ps before the
+mean at SS, and the sequencer 34.3 ps after it. One tap's driver had been taken
+to the largest size, which made its former loads 10.4 ps later, not earlier,
+by loading the buffer above it; whether that tap fed the sequencer was not
+traced. The sizing now keeps the size that comes closest where none restores
+the arrival.
+Sizing the branches in rounds (row 49) held the late side within 22 ps on the
+estimated wires but did not bring the lanes in (48.6 ps early at SS). Three further attempts (row 50) stopped or did
 nothing: the script compared odb names, which escape brackets, with the
 timer's names, skipped clock pins as not being signal inputs, and then tried
 to size the split leaves as well as the branch buffers.
