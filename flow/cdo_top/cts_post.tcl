@@ -211,15 +211,9 @@ proc earliest_offset {pins mean} {
     }
     return $low
 }
-set port_cells [concat [get_fanout -from [data_inputs] -endpoints_only -only_cells] \
-    [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
 set port_pins [dict create]
-foreach cell $port_cells {
-    if {[get_property $cell is_sequential] && ![get_property $cell is_macro]} {
-        foreach pin [get_pins -of_objects $cell -filter "is_register_clock"] {
-            dict set port_pins [get_full_name $pin] $pin
-        }
-    }
+foreach pin [dict values [port_register_clock_pins]] {
+    dict set port_pins [get_full_name $pin] $pin
 }
 set clk_sinks [clock_sinks $clock_trunk_port]
 puts "cts: [llength $clk_sinks] registers on $clock_trunk_port, [dict size $port_pins] port registers"

@@ -11,28 +11,36 @@ proc lines_naming {text marker} {
     return $found
 }
 
+# Find the clock pin of every register on a port path, by its register's name
+# A port register captures from a data input or launches to an output. Hardened blocks are left out.
+proc port_register_clock_pins {} {
+    set cells [concat [get_fanout -from [data_inputs] -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+    set pins [dict create]
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        if {$name eq "" || [dict exists $pins $name] || ![get_property $cell is_sequential]
+            || [get_property $cell is_macro]} {
+            continue
+        }
+        set pin [lindex [get_pins -of_objects $cell -filter "is_register_clock"] 0]
+        if {$pin ne ""} {
+            dict set pins $name $pin
+        }
+    }
+    return $pins
+}
+
 # Report the clock arrival at every register on a port path, corner by corner
 # The timer gives a pin's arrival over all corners at once, so each arrival is read from the clock
 # line of a path report at one corner: the launch edge of a path from the register, or else the
 # capture edge of a hold path into it. Both are the late arrival, with derates. Paths are kept within
 # the register's own clock, because a bound between clocks is timed without clock latency.
 proc report_port_registers {label} {
-    set inputs [data_inputs]
-    set cells [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
-        [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
-
     # Find each register's clock pin and place
     set registers [dict create]
-    foreach cell $cells {
-        set name [get_full_name $cell]
-        if {$name eq "" || [dict exists $registers $name] || ![get_property $cell is_sequential]
-            || [get_property $cell is_macro]} {
-            continue
-        }
-        set pin [lindex [get_pins -of_objects $cell -filter "is_register_clock"] 0]
-        if {$pin eq ""} {
-            continue
-        }
+    dict for {name pin} [port_register_clock_pins] {
+        set cell [$pin instance]
         set box [[sta::sta_to_db_inst $cell] getBBox]
         dict set registers $name [list $pin [lindex [get_property $pin clocks] 0] \
             [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] $cell]
