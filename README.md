@@ -17,7 +17,9 @@ Release 1.1 is commit 1ed9b2a. Every figure below comes from one `make signoff`
 run of that commit from a fresh clone into an empty build folder, with the
 locked files beside it and `THREADS=8` (runs/012, rows 54 to 59 of
 [runs/index.rst](runs/index.rst)). The commits after it change only documents,
-records and the pending list. Limits are the specification's. Release 1.0
+records and the pending list, and one that moves the port register search of
+the clock tree stage into a shared procedure; rebuilt after it, both levels
+came out with the same DEFs and SPEF as in the release run. Limits are the specification's. Release 1.0
 figures are in brackets.
 
 A first build of release 1.1, commit 7cfc78c (runs/011), passed both whole
