@@ -11,6 +11,7 @@
     "rtl/cdo_reg_port.sv",
     "rtl/cdo_reset_sync.sv",
     "rtl/cdo_result_fifo.sv",
+    "rtl/cdo_revision_bit.sv",
     "rtl/cdo_sequencer.sv",
     "rtl/cdo_sync.sv",
     "rtl/cdo_tile.sv",

@@ -311,11 +311,18 @@ rst_n resets them and reg_rst_n does not.
      - 1 lets link beats enter the engine
    * - 0
      - CTRL
-     - 31:1
+     - 23:1
      - reserved
      - RO
      - 0
      - writes ignored
+   * - 0
+     - CTRL
+     - 31:24
+     - revision
+     - RO
+     - 0x12
+     - revision of the engine, writes ignored
    * - 1
      - SIZE
      - 6:0
@@ -381,8 +388,13 @@ rst_n resets them and reg_rst_n does not.
      - 0
      - writes ignored
 
-The reset values of the whole words are 0x00000000 for CTRL, 0x00000040 for
+The reset values of the whole words are 0x12000000 for CTRL, 0x00000040 for
 SIZE, 0x00000000 for SCALE and 0x00010000 for STATUS.
+
+CTRL.revision is 0x12 in release 1.2. It is not a register and needs no reset,
+because each bit is held by a cell of its own. A metal-only change of either
+level sets a new value in the top, so software reads from it which layout it
+runs on. Release 1.1 and earlier read 0 in these bits.
 
 The legality rules are these:
 
