@@ -99,7 +99,7 @@ $(BUILD)/$(1)/floorplan/$(1).odb: $(BUILD)/$(1)/floorplan/inputs.sha
 	fi
 	LEVEL=$(1) $(ROUTER_CMD) flow/stages/floorplan.tcl 2>&1 | tee $$(@D)/floorplan.log
 
-$(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).odb flow/stages/place.tcl $(FLOW_COMMON) \
+$(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).odb flow/stages/place.tcl flow/stages/spares.tcl $(FLOW_COMMON) \
     $(wildcard flow/$(1)/*) $(wildcard constraints/$(1)/*.sdc) $$($(1)_LAYOUT_DEPS) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$(ROUTER_CMD))
 

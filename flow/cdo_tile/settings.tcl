@@ -41,6 +41,14 @@ set scan_enable_port scan_en
 set scan_chains {0 clk 1 clk 2 clk 3 clk}
 set sync_first_stages {}
 
+# Spare cells
+# One group of eleven cells for each 550 logic cells at placement makes the spares 2% of the cells.
+set spare_logic_cells_per_group 550
+# Groups keep out of bins of this size, in um, whose cells are denser than the placement density
+set spare_bin_size 5.0
+# More groups are added until every logic cell has one within this distance, in um
+set spare_max_distance 30.0
+
 # Placement
 set place_density 0.70
 

@@ -3,6 +3,10 @@
 # Constraints
 set sdc_file constraints/cdo_top/func.sdc
 
+# Revision cells
+# Each bit of the engine revision is held by cells of its own, which repair and recovery leave alone.
+set kept_cells {u_config.g_revision*}
+
 # Tile views
 set block_lefs {build/cdo_tile/views/cdo_tile.lef}
 foreach corner {SS FF} {
@@ -103,6 +107,14 @@ set scan_select_inverter INVx2_ASAP7_75t_R
 # north, so that it stitches one stretch of a strip and not every eleventh flop of the die.
 set scan_end_flops 8
 
+# Spare cells
+# One group of eleven cells for each 550 logic cells at placement makes the spares 2% of the cells.
+set spare_logic_cells_per_group 550
+# Groups keep out of bins of this size, in um, whose cells are denser than the placement density
+set spare_bin_size 5.0
+# More groups are added until every logic cell has one within this distance, in um
+set spare_max_distance 30.0
+
 # Placement
 set place_density 0.60
 
@@ -155,6 +167,10 @@ set hold_cells {*/HB*_ASAP7_75t_*}
 # layout read 16 to 23 ps better than the global routes, so a small miss there still ends with slack.
 set route_adjustment 0.25
 set route_slack_floor -15
+
+# Revision cells
+# Each bit of the engine revision is held by cells of its own, which repair and recovery leave alone.
+set kept_cells {u_config.g_revision*}
 
 # Tile views for the hand-off views
 # The typical view is read only where the top's own typical timing view is written.

@@ -13,6 +13,28 @@ link_design $level
 read_sdc $sdc_file
 source $rc_tcl
 
+# Keep the cells that a metal-only change reconnects, and their tie nets
+if {[info exists kept_cells]} {
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $kept_cells [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isInputSignal]} {
+                $net setDoNotTouch 1
+            }
+        }
+        $inst setDoNotTouch 1
+        incr kept
+    }
+    if {$kept == 0} {
+        error "floorplan: no cell matches $kept_cells"
+    }
+    puts "floorplan: $kept cells of $kept_cells kept"
+}
+
 # Make the outline, rows, tracks and pins
 source $floorplan_tcl
 

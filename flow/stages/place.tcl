@@ -35,9 +35,19 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 
+# Add the spare cells
+# They are added once the cells are placed, so that the groups follow the logic's density, and fixed once
+# legal, so that the clock tree, repair and recovery work around them.
+source flow/stages/spares.tcl
+
 # Legalize
 detailed_placement
 check_placement
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 
 # Run the level hook
 if {[file exists flow/$level/place_post.tcl]} {
