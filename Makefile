@@ -252,10 +252,12 @@ HANDOFF := $(BUILD)/handoff
 handoff: $(HANDOFF)/cdo_tile/MANIFEST.txt $(HANDOFF)/cdo_top/MANIFEST.txt
 .PHONY: handoff
 
-$(HANDOFF)/cdo_tile/MANIFEST.txt: $(TILE_HANDOFF) $(TILE)/final/cdo_tile.gds $(TILE)/vt_leakage/passed scripts/handoff.py
+$(HANDOFF)/cdo_tile/MANIFEST.txt: $(TILE_HANDOFF) $(TILE)/final/cdo_tile.gds $(TILE)/vt_leakage/passed \
+    $(TILE)/spare_cells/spare_cells.rpt scripts/handoff.py
 	python3 scripts/handoff.py --level cdo_tile --build $(BUILD) --out $(@D)
 
-$(HANDOFF)/cdo_top/MANIFEST.txt: $(TOP_HANDOFF) $(TOP)/final/cdo_top.gds $(TOP)/vt_leakage/passed scripts/handoff.py
+$(HANDOFF)/cdo_top/MANIFEST.txt: $(TOP_HANDOFF) $(TOP)/final/cdo_top.gds $(TOP)/vt_leakage/passed \
+    $(TOP)/spare_cells/spare_cells.rpt scripts/handoff.py
 	python3 scripts/handoff.py --level cdo_top --build $(BUILD) --out $(@D)
 
 # Equivalence of the tile's netlists with its RTL
@@ -595,6 +597,65 @@ $(BUILD)/$(1)/hold_cells/hold_cells.rpt: $(BUILD)/$(1)/hold_cells/inputs.sha $(T
 	{ cat $$(@D)/route.rpt; echo; cat $$(@D)/final.rpt; } > $$@
 endef
 $(foreach level,cdo_tile cdo_top,$(eval $(call hold_cells_level,$(level))))
+
+# Spare cells by kind and region
+# Each level's final layout is read from its DEF. The cases of tests/cases/spare_cells_bad run first: the good
+# tile and top must print every line of their expected files, each bad tile must fail with the lines of its own,
+# and the cut-off DEF must fail with status 2.
+SPARE_CASE := tests/cases/spare_cells_bad
+SPARE_BAD_CASES := missing_kind unknown_kind wrong_master not_fixed output_net foreign_tie wrong_polarity tie_output \
+    tie_load scan_flop no_spares
+cdo_top_SPARE_FILES := $(TILE)/views/cdo_tile.lef $(TILE)/views/cdo_tile_TT.lib
+.PHONY: spare-cells-cases spare-cells-cdo_tile spare-cells-cdo_top
+spare-cells-cases: $(TILE)/spare_cells/cases.passed
+
+$(TILE)/spare_cells/cases.sha: scripts/spare_cells.tcl flow/platform.tcl flow/cdo_tile/settings.tcl flow/cdo_top/settings.tcl \
+    $(wildcard $(SPARE_CASE)/*) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TILE)/spare_cells/cases.passed: $(TILE)/spare_cells/cases.sha
+	@echo "== spare cell check on the cases of $(SPARE_CASE)"
+	rm -rf $@ $(@D)/case
+	python3 $(SPARE_CASE)/make_case.py $(@D)/case
+	for level in cdo_tile cdo_top; do \
+	    name=good_$${level#cdo_}; \
+	    echo "== spare cell check on the good case $$name"; \
+	    LEVEL=$$level SPARE_BUILD=$(@D)/case/build SPARE_DEF=$(@D)/case/$$name/$${level#cdo_}.def \
+	        SPARE_REPORT=$(@D)/case/$$name.rpt $(OPENROAD_CMD) scripts/spare_cells.tcl > $(@D)/case/$$name.log 2>&1 \
+	        || { cat $(@D)/case/$$name.log; exit 1; }; \
+	    while read -r line; do grep -qF -- "$$line" $(@D)/case/$$name.rpt $(@D)/case/$$name.csv || { \
+	        cat $(@D)/case/$$name.rpt; echo "the good case $$name did not print: $$line"; exit 1; }; \
+	    done < $(SPARE_CASE)/expected_$$name.txt; \
+	    echo "the good case $$name passed"; \
+	done
+	for case in $(SPARE_BAD_CASES); do \
+	    echo "== spare cell check on the bad case $$case"; \
+	    $(call expect_failure,LEVEL=cdo_tile SPARE_DEF=$(@D)/case/$$case/tile.def SPARE_REPORT=$(@D)/case/$$case.rpt \
+	        $(OPENROAD_CMD) scripts/spare_cells.tcl,$(@D)/case/$$case.log,$(SPARE_CASE)/expected_$$case.txt); \
+	done
+	@echo "== spare cell check on a cut-off DEF, which must fail with status 2"
+	if LEVEL=cdo_tile SPARE_DEF=$(@D)/case/truncated/tile.def SPARE_REPORT=$(@D)/case/truncated.rpt \
+	    $(OPENROAD_CMD) scripts/spare_cells.tcl > $(@D)/case/truncated.log 2>&1; then \
+	    cat $(@D)/case/truncated.log; echo "the cut-off DEF passed"; exit 1; else status=$$?; fi; \
+	cat $(@D)/case/truncated.log; \
+	if [ $$status -ne 2 ]; then echo "the cut-off DEF ended with status $$status"; exit 1; fi; \
+	while read -r line; do grep -qF -- "$$line" $(@D)/case/truncated.log || { echo "the cut-off DEF did not print: $$line"; exit 1; }; \
+	done < $(SPARE_CASE)/expected_truncated.txt; \
+	echo "the cut-off DEF failed as expected"
+	touch $@
+
+define spare_cells_level
+spare-cells-$(1): $(BUILD)/$(1)/spare_cells/spare_cells.rpt
+
+$(BUILD)/$(1)/spare_cells/inputs.sha: scripts/spare_cells.tcl flow/platform.tcl flow/$(1)/settings.tcl FORCE
+	$$(call stamp,$$(wildcard $(BUILD)/$(1)/final/$(1).def $$($(1)_SPARE_FILES)) $$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/spare_cells/spare_cells.rpt $(BUILD)/$(1)/spare_cells/spare_cells.csv &: $(BUILD)/$(1)/spare_cells/inputs.sha \
+    $(TILE)/spare_cells/cases.passed
+	@echo "== spare cells of the final layout of $(1) (log $$(@D)/spare_cells.log)"
+	LEVEL=$(1) SPARE_BUILD=$(BUILD) $(OPENROAD_CMD) scripts/spare_cells.tcl 2>&1 | tee $$(@D)/spare_cells.log
+endef
+$(foreach level,cdo_tile cdo_top,$(eval $(call spare_cells_level,$(level))))
 
 # Flat timing of the engine, one mode and corner a session
 # The top's routed netlist and parasitics are timed with every tile's own. A top that is only placed is timed

@@ -15,6 +15,7 @@ step "bench, coverage and mutants of cdo_top" signoff_step build/ci/top_function
 step "synthesis, placement and checks of cdo_tile" make ci-flow THREADS="$THREADS"
 
 step "hold cell report on its cases" make hold-cells-cases THREADS="$THREADS"
+step "spare cell check on its cases" make spare-cells-cases THREADS="$THREADS"
 
 step "scan shift and four-state runs of cdo_tile" make scan-shift-cdo_tile four-state-cdo_tile THREADS="$THREADS"
 

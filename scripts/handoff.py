@@ -10,6 +10,7 @@ import subprocess
 import sys
 
 CORNERS = ("SS", "TT", "FF")
+SPARE_HEADER = "instance,cell,x_um,y_um,orientation,group,region"
 
 
 def views(level, build):
@@ -31,6 +32,8 @@ def views(level, build):
                      mode, f"hand-off, handoff/{log}"))
     rows.append((os.path.join(build, level, "vt_leakage", "vt_leakage.log"), f"{level}_vt_leakage.rpt",
                  "threshold mix and TT leakage", "TT", "vt-leakage check, vt_leakage/vt_leakage.log"))
+    rows.append((os.path.join(build, level, "spare_cells", "spare_cells.csv"), f"{level}_spare_cells.csv",
+                 "spare-cell list", "all", "spare-cells check, spare_cells/spare_cells.rpt"))
     return rows
 
 
@@ -44,6 +47,14 @@ def write_threshold_report(log_path, target):
         sys.exit(f"handoff: FAIL {log_path} has no passing threshold table")
     with open(target, "w") as out:
         out.write("\n".join(heads + [""] + lines[starts[0]:ends[0] + 1]) + "\n")
+
+
+def copy_spare_list(list_path, target):
+    # Take the list only with its header and at least one cell
+    lines = open(list_path).read().splitlines()
+    if len(lines) < 2 or lines[0] != SPARE_HEADER:
+        sys.exit(f"handoff: FAIL {list_path} has no spare cells under the header {SPARE_HEADER}")
+    shutil.copyfile(list_path, target)
 
 
 def commit():
@@ -80,6 +91,8 @@ def main():
         target = os.path.join(args.out, name)
         if name.endswith("_vt_leakage.rpt"):
             write_threshold_report(source, target)
+        elif name.endswith("_spare_cells.csv"):
+            copy_spare_list(source, target)
         else:
             shutil.copyfile(source, target)
         digest = hashlib.sha256(open(target, "rb").read()).hexdigest()[:12]

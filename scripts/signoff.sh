@@ -26,7 +26,12 @@ step "scan shift and four-state runs" make scan-shift four-state THREADS="$THREA
 step "threshold mix and leakage" make vt-leakage-cdo_tile vt-leakage-cdo_top THREADS="$THREADS"
 step "clock arrival at the port registers" make port-clocks-cdo_tile port-clocks-cdo_top THREADS="$THREADS"
 step "hold cells by what they fix" make hold-cells-cdo_tile hold-cells-cdo_top THREADS="$THREADS"
+step "spare cells by kind and region" make spare-cells-cdo_tile spare-cells-cdo_top THREADS="$THREADS"
 step "flat timing of the engine" make flat-timing THREADS="$THREADS"
+
+# Record the digests of the final layouts, which a metal-only change starts from
+step "digests of the final layouts" bash -c \
+    'sha256sum build/cdo_tile/final/cdo_tile.def build/cdo_top/final/cdo_top.def | tee build/signoff/final_layouts.sha256'
 
 # Collect the hand-off views of both levels
 step "hand-off folders" make handoff THREADS="$THREADS"

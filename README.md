@@ -150,13 +150,14 @@ Make `build/` a link to a folder outside the checkout (for example under
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench, coverage and mutants of cdo_top, the tile's flow through placement with its checks and equivalence proof, the tile's scan shift and four-state runs, the top's floorplan with its feed points, and the early sign-off of both levels |
+| `make ci` | the test command: model tests, bench, coverage and mutants of cdo_top, the tile's flow through placement with its checks and equivalence proof, the hold-cell and spare-cell checks on their cases, the tile's scan shift and four-state runs, the top's floorplan with its feed points, and the early sign-off of both levels |
 | `make cdo_tile-final tile-handoff` | the tile from RTL to GDS through threshold recovery, and its hand-off views |
 | `make cdo_top-final top-handoff` | the top from RTL to GDS on the routed tile's views, and its hand-off views |
 | `make LEVEL-route` | a level's first closed database, before threshold recovery |
 | `make handoff` | the hand-off folder of each level in build/handoff, with a manifest |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level, the project's own checks and the hand-off folders (about 100 minutes at `THREADS=8`) |
 | `make hold-cells-LEVEL` | counts the hold cells of a level's first closed and final layouts by what they fix |
+| `make spare-cells-LEVEL` | checks a level's spare cells and tables them by kind and region, with the hand-off list |
 | `make power-sources` | copies the bump feed points that the top's floorplan wrote into signoff/ |
 | `python3 model/gen_cases.py` | regenerates the test cases in tests/cases from the reference model |
 
