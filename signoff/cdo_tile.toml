@@ -48,13 +48,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
 
-# Release 1.1 aims: cells and power recovered from release 1.0
-# Release 1.0 had 2,645 um2 of cells and 8.41 mW on the workload. The first rebuild with the chains stitched
-# by clock branch and hold repaired only where it misses had about 2,505 um2 and 8.38 mW.
+# Release 1.2 goals: release 1.1's figures plus the spare cells
+# Release 1.1 had 2,505.2 um2 of cells and 8.37 mW on the workload. The 26 spare groups add 33.0 um2
+# (1.268 um2 a group) and 0.02 uW of leakage, and nothing switches in them. The revision field is in the top.
 [[goal]]
 figure = "cell_area_um2"
-max = 2520
+max = 2539
 
 [[goal]]
 figure = "power_mw"
-max = 8.40
+max = 8.38

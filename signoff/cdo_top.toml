@@ -41,14 +41,6 @@ reason = "the top's own flops are swapped for scan flops and chained after place
 module = "cdo_clock_gate"
 reason = "the wrapper is the kit's integrated clock gate cell; a gated clock flattened into plain logic races the data in a zero-delay simulation"
 
-# Reserved read-data bits
-# STATUS uses bits 18:0 and SCALE bits 23:0 at RHS_LANES = 3, so bits 31:24 of every read are 0.
-[[allow]]
-what = "constant_output"
-names = ["reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]",
-         "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
-reason = "reserved bits of the register read data, which read 0 in every register at RHS_LANES = 3"
-
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"
@@ -84,14 +76,16 @@ reason = "read data is held by the core from its acknowledge until the request f
 committed = "signoff/cdo_top_sources.toml"
 built = "build/cdo_top/floorplan/power_sources.toml"
 
-# Release 1.1 aims: cells and power recovered from release 1.0
-# Release 1.0 had 3,371 um2 of the top's own cells and 147.0 mW on the workload with the tiles. The first
-# rebuild at a 15 ps hold margin had about 3,270 um2 and 146.8 mW (12.7 mW of its own, whose clock power rose
-# by 0.23 mW with the early branches); the 22 ps margin adds hold cells on the link lanes.
+# Release 1.2 goals: release 1.1's figures plus the spare cells and the revision field
+# Release 1.1 had 3,226.7 um2 of the top's own cells and 146.5 mW on the workload with the tiles. The 48 spare
+# groups add 60.9 um2 (1.268 um2 a group), and the revision cells, the 16 read registers of bits 31:24 and
+# their read logic 9.0 um2. On the trial build of release 1.2 the logic that the spares displaced took 66.8 um2
+# more of setup repair buffers and 13.6 um2 more of hold cells, so the goal is their sum, 3,377 um2. The spares only leak
+# (0.04 uW) and the read registers add about 0.03 mW of clock and data power, so power stays at 146.6 mW.
 [[goal]]
 figure = "cell_area_um2"
-max = 3370
+max = 3377
 
 [[goal]]
 figure = "power_mw"
-max = 147.5
+max = 146.6
