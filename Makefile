@@ -453,6 +453,16 @@ define expect_failure
 	echo "the bad case failed as expected"
 endef
 
+# A check given a cut-off DEF must fail with status 2, the status of a check that cannot run
+define expect_cutoff
+	@echo "== $(4) on a cut-off DEF, which must fail with status 2"
+	if $(1) > $(2) 2>&1; then cat $(2); echo "the cut-off DEF passed"; exit 1; else status=$$?; fi; \
+	cat $(2); \
+	if [ $$status -ne 2 ]; then echo "the cut-off DEF ended with status $$status"; exit 1; fi; \
+	while read -r line; do grep -qF -- "$$line" $(2) || { echo "the cut-off DEF did not print: $$line"; exit 1; }; done < $(3); \
+	echo "the cut-off DEF failed as expected"
+endef
+
 # Vt mix and typical leakage
 # A routed level is counted twice: its first closed database (the route) and the recovered one (the final
 # layout). The top adds its tiles' leakage from the tile's own result, so the tile runs first.
@@ -555,7 +565,7 @@ cdo_top_HOLD_FILES := $(TILE)/views/cdo_tile.lef
 .PHONY: hold-cells-cases hold-cells-cdo_tile hold-cells-cdo_top
 hold-cells-cases: $(TILE)/hold_cells/cases.passed
 
-$(TILE)/hold_cells/cases.sha: scripts/hold_cells.tcl flow/platform.tcl flow/cdo_tile/settings.tcl $(HOLD_CASE)/make_case.py \
+$(TILE)/hold_cells/cases.sha: scripts/hold_cells.tcl scripts/check_layout.tcl flow/platform.tcl flow/cdo_tile/settings.tcl $(HOLD_CASE)/make_case.py \
     $(HOLD_CASE)/expected.txt $(HOLD_CASE)/expected_good.txt $(HOLD_CASE)/expected_truncated.txt FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
@@ -569,21 +579,14 @@ $(TILE)/hold_cells/cases.passed: $(TILE)/hold_cells/cases.sha
 	    echo "the good case did not print: $$line"; exit 1; }; done < $(HOLD_CASE)/expected_good.txt
 	$(call expect_failure,LEVEL=cdo_tile HOLD_DEF=$(@D)/case/bad/tile.def HOLD_REPORT=$(@D)/case/bad.rpt \
 	    $(OPENROAD_CMD) scripts/hold_cells.tcl,$(@D)/case/bad.log,$(HOLD_CASE)/expected.txt)
-	@echo "== hold cell report on a cut-off DEF, which must fail with status 2"
-	if LEVEL=cdo_tile HOLD_DEF=$(@D)/case/truncated/tile.def HOLD_REPORT=$(@D)/case/truncated.rpt \
-	    $(OPENROAD_CMD) scripts/hold_cells.tcl > $(@D)/case/truncated.log 2>&1; then \
-	    cat $(@D)/case/truncated.log; echo "the cut-off DEF passed"; exit 1; else status=$$?; fi; \
-	cat $(@D)/case/truncated.log; \
-	if [ $$status -ne 2 ]; then echo "the cut-off DEF ended with status $$status"; exit 1; fi; \
-	while read -r line; do grep -qF -- "$$line" $(@D)/case/truncated.log || { echo "the cut-off DEF did not print: $$line"; exit 1; }; \
-	done < $(HOLD_CASE)/expected_truncated.txt; \
-	echo "the cut-off DEF failed as expected"
+	$(call expect_cutoff,LEVEL=cdo_tile HOLD_DEF=$(@D)/case/truncated/tile.def HOLD_REPORT=$(@D)/case/truncated.rpt \
+	    $(OPENROAD_CMD) scripts/hold_cells.tcl,$(@D)/case/truncated.log,$(HOLD_CASE)/expected_truncated.txt,hold cell report)
 	touch $@
 
 define hold_cells_level
 hold-cells-$(1): $(BUILD)/$(1)/hold_cells/hold_cells.rpt
 
-$(BUILD)/$(1)/hold_cells/inputs.sha: scripts/hold_cells.tcl flow/platform.tcl flow/$(1)/settings.tcl FORCE
+$(BUILD)/$(1)/hold_cells/inputs.sha: scripts/hold_cells.tcl scripts/check_layout.tcl flow/platform.tcl flow/$(1)/settings.tcl FORCE
 	$$(call stamp,$$(wildcard $$(foreach stage,$(HOLD_STAGES),$(BUILD)/$(1)/$$(stage)/$(1).def) $$($(1)_HOLD_FILES)) \
 	    $$(filter-out FORCE,$$^))
 
@@ -609,7 +612,7 @@ cdo_top_SPARE_FILES := $(TILE)/views/cdo_tile.lef $(TILE)/views/cdo_tile_TT.lib
 .PHONY: spare-cells-cases spare-cells-cdo_tile spare-cells-cdo_top
 spare-cells-cases: $(TILE)/spare_cells/cases.passed
 
-$(TILE)/spare_cells/cases.sha: scripts/spare_cells.tcl flow/platform.tcl flow/cdo_tile/settings.tcl flow/cdo_top/settings.tcl \
+$(TILE)/spare_cells/cases.sha: scripts/spare_cells.tcl scripts/check_layout.tcl flow/platform.tcl flow/cdo_tile/settings.tcl flow/cdo_top/settings.tcl \
     $(wildcard $(SPARE_CASE)/*) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
@@ -633,21 +636,14 @@ $(TILE)/spare_cells/cases.passed: $(TILE)/spare_cells/cases.sha
 	    $(call expect_failure,LEVEL=cdo_tile SPARE_DEF=$(@D)/case/$$case/tile.def SPARE_REPORT=$(@D)/case/$$case.rpt \
 	        $(OPENROAD_CMD) scripts/spare_cells.tcl,$(@D)/case/$$case.log,$(SPARE_CASE)/expected_$$case.txt); \
 	done
-	@echo "== spare cell check on a cut-off DEF, which must fail with status 2"
-	if LEVEL=cdo_tile SPARE_DEF=$(@D)/case/truncated/tile.def SPARE_REPORT=$(@D)/case/truncated.rpt \
-	    $(OPENROAD_CMD) scripts/spare_cells.tcl > $(@D)/case/truncated.log 2>&1; then \
-	    cat $(@D)/case/truncated.log; echo "the cut-off DEF passed"; exit 1; else status=$$?; fi; \
-	cat $(@D)/case/truncated.log; \
-	if [ $$status -ne 2 ]; then echo "the cut-off DEF ended with status $$status"; exit 1; fi; \
-	while read -r line; do grep -qF -- "$$line" $(@D)/case/truncated.log || { echo "the cut-off DEF did not print: $$line"; exit 1; }; \
-	done < $(SPARE_CASE)/expected_truncated.txt; \
-	echo "the cut-off DEF failed as expected"
+	$(call expect_cutoff,LEVEL=cdo_tile SPARE_DEF=$(@D)/case/truncated/tile.def SPARE_REPORT=$(@D)/case/truncated.rpt \
+	    $(OPENROAD_CMD) scripts/spare_cells.tcl,$(@D)/case/truncated.log,$(SPARE_CASE)/expected_truncated.txt,spare cell check)
 	touch $@
 
 define spare_cells_level
 spare-cells-$(1): $(BUILD)/$(1)/spare_cells/spare_cells.rpt
 
-$(BUILD)/$(1)/spare_cells/inputs.sha: scripts/spare_cells.tcl flow/platform.tcl flow/$(1)/settings.tcl FORCE
+$(BUILD)/$(1)/spare_cells/inputs.sha: scripts/spare_cells.tcl scripts/check_layout.tcl flow/platform.tcl flow/$(1)/settings.tcl FORCE
 	$$(call stamp,$$(wildcard $(BUILD)/$(1)/final/$(1).def $$($(1)_SPARE_FILES)) $$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/spare_cells/spare_cells.rpt $(BUILD)/$(1)/spare_cells/spare_cells.csv &: $(BUILD)/$(1)/spare_cells/inputs.sha \

@@ -1,14 +1,9 @@
 # Hold cells by what they fix
 
 # Read the level and its settings
-proc setting {name default} {
-    if {[info exists ::env($name)]} {
-        return $::env($name)
-    }
-    return $default
-}
 set level $::env(LEVEL)
 source flow/platform.tcl
+source scripts/check_layout.tcl
 set block_lefs {}
 source flow/$level/settings.tcl
 set build [setting HOLD_BUILD build]
@@ -19,26 +14,7 @@ file mkdir [file dirname $report_file]
 file delete $report_file
 
 # Read the kit, the block abstracts and the layout
-# The router's own database cannot be read here, so the layout is read from the DEF written beside it.
-if {[file extension $def_file] eq ".odb"} {
-    puts "hold_cells: FAIL $def_file is the router's database, which OpenROAD cannot read; give the DEF beside it"
-    exit 2
-}
-foreach file [concat [list $def_file] $block_lefs] {
-    if {![file exists $file]} {
-        puts "hold_cells: FAIL $file is missing"
-        exit 2
-    }
-}
-if {[catch {read_layout $def_file} message]} {
-    puts "hold_cells: FAIL $def_file could not be read ($message)"
-    exit 2
-}
-set block [ord::get_db_block]
-if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
-    puts "hold_cells: FAIL $def_file holds no cells"
-    exit 2
-}
+set block [read_check_layout hold_cells $def_file]
 puts "hold_cells: $level from $def_file"
 set failures {}
 
@@ -331,19 +307,10 @@ foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
         dict incr counts unplaced
     }
-    if {[$master isBlock]} {
-        dict incr counts blocks
+    set left_out [left_out_kind $master]
+    if {$left_out ne ""} {
+        dict incr counts $left_out
         continue
-    }
-    switch [$master getType] {
-        CORE_WELLTAP {
-            dict incr counts taps
-            continue
-        }
-        CORE_SPACER {
-            dict incr counts [expr {[string match DECAP* [$master getName]] ? "decap" : "fill"}]
-            continue
-        }
     }
     if {[$inst isPlaced]} {
         dict incr counts placed
@@ -386,12 +353,7 @@ if {![llength $scan_flops]} {
 if {![dict size $hold_cells]} {
     lappend failures "no hold cells (no buffer named hold followed by a number)"
 }
-if {[llength $failures]} {
-    foreach failure $failures {
-        puts "hold_cells: FAIL $failure"
-    }
-    exit 1
-}
+report_failures hold_cells $failures [llength $failures]
 
 # Group the registers by clock gate and leaf
 # A register that heads a group is a clock gate, and is left out of the groups.
@@ -486,15 +448,7 @@ foreach {name inst} $hold_cells {
     }
     dict set final_pins $name $pins
 }
-if {[llength $failures]} {
-    foreach failure [lrange $failures 0 9] {
-        puts "hold_cells: FAIL $failure"
-    }
-    if {[llength $failures] > 10} {
-        puts "hold_cells: FAIL and [expr {[llength $failures] - 10}] more"
-    }
-    exit 1
-}
+report_failures hold_cells $failures 10
 
 # Class each hold cell
 # Start points are found back through any logic. End points are found forward through buffers to the first

@@ -1,14 +1,9 @@
 # Spare cells by kind and region
 
 # Read the level and its settings
-proc setting {name default} {
-    if {[info exists ::env($name)]} {
-        return $::env($name)
-    }
-    return $default
-}
 set level $::env(LEVEL)
 source flow/platform.tcl
+source scripts/check_layout.tcl
 set block_lefs {}
 source flow/$level/settings.tcl
 set build [setting SPARE_BUILD build]
@@ -43,26 +38,7 @@ set high_kinds {nor2 aoi22 oai22}
 set tie_nets {tielo low tiehi high}
 
 # Read the kit, the block abstracts and the layout
-# The router's own database cannot be read here, so the layout is read from the DEF written beside it.
-if {[file extension $def_file] eq ".odb"} {
-    puts "spare_cells: FAIL $def_file is the router's database, which OpenROAD cannot read; give the DEF beside it"
-    exit 2
-}
-foreach file [concat [list $def_file] $block_lefs] {
-    if {![file readable $file]} {
-        puts "spare_cells: FAIL $file is missing or unreadable"
-        exit 2
-    }
-}
-if {[catch {read_layout $def_file} message]} {
-    puts "spare_cells: FAIL $def_file could not be read ($message)"
-    exit 2
-}
-set block [ord::get_db_block]
-if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
-    puts "spare_cells: FAIL $def_file holds no cells"
-    exit 2
-}
+set block [read_check_layout spare_cells $def_file]
 puts "spare_cells: $level from $def_file"
 
 # Convert database units to microns
@@ -86,20 +62,13 @@ set spares {}
 set tiles {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
-        dict incr counts blocks
-        lappend tiles $inst
+    set left_out [left_out_kind $master]
+    if {$left_out ne ""} {
+        dict incr counts $left_out
+        if {$left_out eq "blocks"} {
+            lappend tiles $inst
+        }
         continue
-    }
-    switch [$master getType] {
-        CORE_WELLTAP {
-            dict incr counts taps
-            continue
-        }
-        CORE_SPACER {
-            dict incr counts [expr {[string match DECAP* [$master getName]] ? "decap" : "fill"}]
-            continue
-        }
     }
     set spare [string match spare_* [$inst getName]]
     if {$spare} {
@@ -231,15 +200,7 @@ foreach group [lsort [dict keys $groups]] {
 }
 
 # Report the failures
-if {[llength $failures]} {
-    foreach failure [lrange $failures 0 19] {
-        puts "spare_cells: FAIL $failure"
-    }
-    if {[llength $failures] > 20} {
-        puts "spare_cells: FAIL and [expr {[llength $failures] - 20}] more"
-    }
-    exit 1
-}
+report_failures spare_cells $failures 20
 puts "spare_cells: every spare is FIXED, with its inputs on its own group's ties and its outputs open"
 
 # Set up the regions
