@@ -46,6 +46,20 @@ check_setup -verbose -unconstrained_endpoints -no_clock > $setup_report
 set report_file [open $setup_report]
 set findings [string trim [read $report_file]]
 close $report_file
+
+# Take out the spare flops, and nothing else
+# A spare flop has its clock tied low until a metal-only change moves it to a clock, so it is unclocked by
+# design. Only a report whose unclocked pins are all spare flop clocks, with a count equal to theirs, passes.
+set spare_clocks [regexp -all -line -inline {^\s+spare_\d+_flop/CLK$} $findings]
+if {[llength $spare_clocks]} {
+    set count [llength $spare_clocks]
+    set rest [string trim [regsub -all -line {^\s+spare_\d+_flop/CLK\n?} $findings ""]]
+    if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.\s*(.*)$} $rest -> listed rest]
+        && $listed == $count} {
+        set findings [string trim $rest]
+        puts "checks: $count spare flops have their clock tied low, as the spare cells are built"
+    }
+}
 if {$findings ne ""} {
     lappend failures "unconstrained endpoints or unclocked registers, see $setup_report"
 }
