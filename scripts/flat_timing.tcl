@@ -524,9 +524,15 @@ dict for {name kind} $unannotated {
         lappend failures "$name of the annotation report is not in the design"
         continue
     }
-    set loads [lindex [net_pins $pin] 2]
+    lassign [net_pins $pin] net others loads
     set cell [expr {[$pin is_top_level_port] ? "port" : [get_property [$pin instance] ref_name]}]
     set full [get_full_name $pin]
+    # An output pin on no net has no wire in the layout and no load in the timer, which is what it is
+    # A cell can still time another output from it (FAx1 times SN from CON), so it is noted, not judged.
+    if {$net eq "NULL" && [$pin is_leaf] && [$pin is_driver]} {
+        puts "flat_timing: note $full ($cell) is on no net, so it has no wire and no load"
+        continue
+    }
     dict set described $full "$full ($cell) has $kind"
     if {$loads && [sta::is_clock $pin]} {
         lappend failures "[dict get $described $full] and drives [count_of $loads load] in the clock network"
