@@ -10,8 +10,11 @@ budgets were recomputed. Only faults that could be shown with a failing case
 were kept. The first check found DR-01 to DR-12. A second check of the revised
 plan found SR-1 to SR-5, which changed the resets, the register port and the
 descriptor storage. SR-6 was found later, in the four-state run of the
-synthesized top, and added the power-up rule. The specification and the
-interface specification describe the design with all fixes in place.
+synthesized top, and added the power-up rule. MC-1 to MC-3 were found in
+release 1.1 and prepare the layouts for metal-only changes in release 1.2.
+MC-2 changes the register map, and its CTRL revision field is the only RTL
+change of that release. The specification and the interface specification
+describe the design with all fixes in place.
 
 A test marked *exists* is part of the repository. A run marked *run* has been
 made and is recorded in runs/. A run marked *planned* belongs to a layout stage
@@ -250,3 +253,34 @@ another still planned. Results are recorded in runs/, not here.
      - four-state run of the top's netlist (``scripts/netlist_sim.py
        four-state``), and the bench's power-up, which its monitor checks
      - exists
+   * - MC-1
+     - A late fix to the tile's row select, the vector FIFO or the
+       configuration registers needed new base layers, for the tile in all 16
+       instances, because neither level had spare cells.
+     - serious
+     - Groups of spare cells in both levels, one group for each 550 logic
+       cells, placed where the logic is and fixed after legalization
+       (specification, Spare cells and revision). The hand-off folders list
+       them.
+     - spare-cell check (``make spare-cells-LEVEL``) and sign-off of both
+       levels, release 1.2 run
+     - run
+   * - MC-2
+     - Software could not tell a metal-revised engine from its base, because
+       CTRL bits 31:24 read 0.
+     - moderate
+     - CTRL bits 31:24 read the engine revision, 0x12 in release 1.2. Each
+       bit is held by a kept AND-OR cell with a tie-high and a tie-low cell of
+       its own, so moving one input by metal sets the bit.
+     - bench run registers (revision after reset and after writes), on the
+       RTL and on both netlists in sign-off
+     - exists
+   * - MC-3
+     - The top's cell-area and power goals (3,370 um2, 147.5 mW) asked
+       nothing, because 147.5 mW lay above release 1.0's 147.0 mW.
+     - minor
+     - Each level's goals are release 1.1's figures plus what the spare cells
+       and the revision field add, derived beside them in the sign-off
+       configuration.
+     - goals check of both levels' sign-off, release 1.2 run
+     - run

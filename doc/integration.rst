@@ -612,6 +612,9 @@ from.
        reference registers of the budgets written out
    * - Threshold report
      - the Vt mix and TT leakage of the first closed and the final database
+   * - Spare-cell list
+     - every spare cell with its cell, location, orientation, group and
+       region (see Changes after tape-out)
 
 Every view is written from the final layout that the level's sign-off run
 judged. The LEF and timing views of the top already contain the tiles. You need
@@ -637,3 +640,96 @@ What the views leave out or estimate
 * Power is taken at TT on the workload run of the testbench. Its activity
   comes from a simulation without cell delays, which leaves out glitch power.
 * The kit has no antenna rules, and neither level was checked for antennas.
+
+
+Changes after tape-out
+======================
+
+A late fix in either level can be made by changing metal alone. Both levels
+carry groups of spare cells spread over their logic, and the top holds a
+revision field that the change sets, so that software can tell the revised
+engine from its base.
+
+Spare groups
+------------
+
+Each group holds one each of INVx1, BUFx2, NAND2x1, NOR2x1, AOI22x1, OAI22x1,
+XOR2x1, AO22x1 (which serves as a 2:1 mux), DFFHQNx1, TIELOx1 and TIEHIx1, all
+RVT. The flop has no reset pin, as the design's registers reset through their
+data input. The cells are named spare_NN_KIND, and the hand-off folder of each
+level lists them in ``LEVEL_spare_cells.csv`` with their locations. The
+specification, Spare cells and revision, gives the rule that places them.
+
+The groups by region in release 1.2 (the spare-cell check, runs/013) are
+these. The tile's regions are thirds of its width and halves of its height in
+the tile's own coordinates, with its pins on the east edge. In the right
+column the tiles are mirrored, so there the east third faces the spine too.
+One tile group straddles the line between the halves and is counted in the
+half of most of its cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - Level
+     - Region
+     - Groups
+     - Cells
+   * - cdo_tile
+     - south-west, south-middle, south-east
+     - 4, 5, 3
+     - 133
+   * - cdo_tile
+     - north-west, north-middle, north-east
+     - 5, 5, 4
+     - 153
+   * - cdo_top
+     - south strip
+     - 7
+     - 77
+   * - cdo_top
+     - spine
+     - 19
+     - 209
+   * - cdo_top
+     - north strip
+     - 22
+     - 242
+
+Every spare input is on its group's tie net, spare_NN_low or spare_NN_high,
+and every output is open. To use a spare cell, you cut the wire of the tie net
+at the input that you need and route the signal to it, and route the cell's
+output to its load. The tie nets are short and local to the group, so a cut
+leaves the rest of the group tied. Within a tile, a change applies to all 16
+instances, because the top places one tile layout. The spare flop's clock is
+tied low, so a flop that you use needs a route from a clock net nearby.
+
+Revision
+--------
+
+CTRL bits 31:24 read 0x12 in release 1.2. Bit k of the field (CTRL bit 24 + k)
+is the output of ``u_config.g_revision[k].u_bit.u_hold``, an AO21 cell with A1
+on its own TIEHIx1 (``u_high``) and B on its own TIELOx1 (``u_low``), so that
+its output follows A2. To set a bit to 1, you move A2 from the net of
+``u_low`` to the net of ``u_high``, and to set it to 0 you move it back. Each
+change of value is one short wire between cells that stand side by side. A
+metal-only change of either level sets a new value, counting up from 0x12.
+
+Stages and sign-off of a change
+-------------------------------
+
+A metal-only change starts from the release's final layouts, which
+``make signoff`` rebuilds exactly from the release commit. The run record of
+the release gives the digests of both levels' final DEFs, and a rebuilt DEF
+must match them before you start. The change is a script on that database, with
+any RTL or test change as a patch that make applies to a copy, and it reruns
+only the stages after placement. The changed nets are routed again (global
+route, detailed route), the layout is extracted and timed again, and the GDS,
+the views and the hand-off folder are written again. Placement, the clock tree
+and the filler cells stay as they are.
+
+The change is judged by a sign-off configuration of its own. It includes the
+same locked limits as the level's release configuration, and a [frozen] table
+whose start is the release's final DEF and which keeps the base layers, the
+pins and the outline. A change of the tile also needs the top's sign-off again,
+on the new tile views.

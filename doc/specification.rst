@@ -684,6 +684,147 @@ the range that this estimate assumes. The sign-off drop runs on the routed
 layouts decide, and runs/012 gives their figures.
 
 
+Spare cells and revision
+========================
+
+Both levels carry spare cells, so that a late fix can be made by changing
+metal alone, and the top holds a revision field that such a change sets.
+
+Spare cells
+-----------
+
+Spare cells come in groups of eleven, one of each kind in the table. The kit
+has no 2:1 mux, so an AO22 serves as one. The flop has no reset pin, because
+the design's registers take their reset through the data input. All are RVT.
+Every input is tied, and every output is left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Kind
+     - Cell
+     - Inputs
+   * - inv
+     - INVx1_ASAP7_75t_R
+     - low
+   * - buf
+     - BUFx2_ASAP7_75t_R
+     - low
+   * - nand2
+     - NAND2x1_ASAP7_75t_R
+     - low
+   * - nor2
+     - NOR2x1_ASAP7_75t_R
+     - high
+   * - aoi22
+     - AOI22x1_ASAP7_75t_R
+     - high
+   * - oai22
+     - OAI22x1_ASAP7_75t_R
+     - high
+   * - xor2
+     - XOR2x1_ASAP7_75t_R
+     - low
+   * - mux
+     - AO22x1_ASAP7_75t_R
+     - low
+   * - flop
+     - DFFHQNx1_ASAP7_75t_R
+     - low, the clock too
+   * - tielo
+     - TIELOx1_ASAP7_75t_R
+     - drives the group's low net
+   * - tiehi
+     - TIEHIx1_ASAP7_75t_R
+     - drives the group's high net
+
+A level gets one group for each 550 logic cells at placement, rounded to the
+nearest whole group, which makes spare cells about 2% of its placed cells. The
+groups are spread in proportion to the logic's density. In the top, the cells
+of the south strip, the spine and the north strip are counted apart, so that
+each gets groups for its own cells. Within each, the placed cells are cut in
+two, across the longer side of their bounding box, into parts whose counts
+stand in the ratio of the groups that each part gets, and the parts are cut
+again until each holds one group. A group is placed at the logic cell nearest
+the mean of its part that lies in a 5 um bin no denser than the placement
+density, so that no group adds to the most crowded spots. Where sparse logic
+then lies more than 30 um from every group, one more group is placed among the
+cells around the farthest one, until every logic cell has a group within
+30 um. No group stands in an empty corner. The groups lie along one row or two.
+
+The groups are added after the first global placement and the scan stitching,
+and before legalization, because only then is the logic's density known. They
+are fixed once legal, so the clock tree, repair and threshold recovery work
+around them. The cells are named spare_NN_KIND (for example spare_07_nand2) and
+their tie nets spare_NN_low and spare_NN_high. They are marked do-not-touch,
+so repair, resizing and recovery pass them by, and they are never scan flops,
+so no chain takes them. Filler cells only fill the gaps between them.
+
+In release 1.2 the tile has 26 groups, 286 cells or 1.96% of its 14,629
+placed cells, and the top has 48 groups, 528 cells or 2.23% of its 23,723, six
+of them added for distance. The table gives the largest distance, centre to
+centre, from any logic cell to the nearest spare of each kind in the release
+run's final layouts (``make spare-cells-LEVEL``, runs/013). The top's figures
+lie just over 30 um because legalization moved cells after the groups were
+placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Kind
+     - cdo_tile, um
+     - cdo_top, um
+   * - inv
+     - 11.2
+     - 30.5
+   * - buf
+     - 10.9
+     - 30.5
+   * - nand2
+     - 11.0
+     - 30.5
+   * - nor2
+     - 11.1
+     - 30.4
+   * - aoi22
+     - 10.5
+     - 30.3
+   * - oai22
+     - 11.1
+     - 30.1
+   * - xor2
+     - 11.6
+     - 29.8
+   * - mux
+     - 11.9
+     - 29.5
+   * - flop
+     - 12.9
+     - 29.2
+   * - tielo
+     - 13.6
+     - 29.2
+   * - tiehi
+     - 13.7
+     - 28.9
+
+Revision
+--------
+
+CTRL bits 31:24 read the revision of the engine, 0x12 in release 1.2. Each bit
+is held in ``cdo_revision_bit`` by an AO21 cell whose A1 input is tied high and
+whose B input is tied low, so that its output follows A2. A2 is on the tie of
+the bit's value. Each bit has its own TIEHIx1 and TIELOx1 cell beside it, so
+that both values are within reach of A2. The cells carry a do-not-touch
+attribute in the RTL, which synthesis keeps, and the flow marks them
+do-not-touch too. The read path carries all eight bits to reg_rdata through
+their own registers, so that a bit that reads 0 today can read 1 after a
+metal-only change. The integration notes, Changes after tape-out, say how the
+value is set.
+
+
 Timing closure and Vt
 =====================
 

@@ -71,6 +71,25 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 59   both       own checks        n/a     n/a       n/a     n/a       n/a   n/a        release 1.1 run: all pass; port clocks 22.9 ps SS (012)
 60   cdo_tile   sign-off, release +12.2   0         +12.0   0         0     2,505      release bars on row 54's layout, SIGNOFF PASS, 28 passed (012)
 61   cdo_top    sign-off, release +22.0   0         +14.8   311       0     3,227      release bars on row 56's layout, SIGNOFF PASS, 31 passed (012)
+62   cdo_tile   route, final      +12.0   0         +12.2   0         0     n/a        first spare groups, 26; tie cells named like their nets (013)
+63   cdo_top    route, final      n/a     n/a       n/a     1,211     n/a   n/a        spares split over the whole level; reg_clk spread 39.6 ps (013)
+64   cdo_top    sign-off, partial n/a     n/a       n/a     n/a       n/a   n/a        row 63; structure fails on stale allow names (013)
+65   cdo_tile   sign-off, whole   n/a     n/a       n/a     0         0     2,547      ties renamed; all pass but goals, 8.43 mW (013)
+66   cdo_top    route, final      n/a     n/a       n/a     678       n/a   n/a        bands and dense bins; reg_clk 7.9 ps, 1,254 hold cells (013)
+67   cdo_top    placement         n/a     n/a       n/a     n/a       n/a   n/a        cover rule counted off-row cells, 26 extra groups; stopped (013)
+68   cdo_tile   sign-off, whole   +12.2   0         +12.2   0         0     2,536      release rule; all pass but the 1.1 goals, 8.327 mW (013)
+69   cdo_top    route, final      +21.5   0         +15.0   594       0     n/a        release rule, 48 groups (013)
+70   cdo_top    sign-off, whole   n/a     n/a       n/a     594       n/a   n/a        row 69; all pass up to drc; stopped in drc (013)
+71   cdo_tile   sign-off, whole   +12.2   0         +12.2   0         0     2,536      first 1.2 run, dcb60ec; SIGNOFF PASS, recorded (013)
+72   cdo_top    sign-off, whole   +21.5   0         +15.0   594       0     3,375      first 1.2 run; SIGNOFF PASS, recorded (013)
+73   both       own checks        n/a     n/a       n/a     n/a       n/a   n/a        first 1.2 run: scan shift bad case fails on a stale length (013)
+74   engine     flat timing       n/a     n/a       n/a     n/a       n/a   n/a        first 1.2 run; stopped before it ended (013)
+75   cdo_tile   sign-off, whole   +12.2   0         +12.2   0         0     2,536      1.2 run of a8ded7b; SIGNOFF PASS, recorded, lock passed (013)
+76   cdo_tile   sign-off, slack   +44.5   0         +10.8   n/a       n/a   n/a        1.2 run of a8ded7b, first closed database (013)
+77   cdo_top    sign-off, whole   +21.5   0         +15.0   594       0     3,375      1.2 run of a8ded7b; SIGNOFF PASS, recorded, lock passed (013)
+78   cdo_top    sign-off, slack   +68.1   0         +2.5    n/a       n/a   n/a        1.2 run of a8ded7b, first closed database (013)
+79   both       own checks        n/a     n/a       n/a     n/a       n/a   n/a        1.2 run of a8ded7b: top four-state bench expects the old CTRL reset (013)
+80   engine     flat timing       +12.2   0         +31.3   n/a       n/a   n/a        1.2 run of a8ded7b, func SS; FAIL on FAx1 CON pins on no net (013)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records
@@ -88,5 +107,7 @@ Records
 - 010_hold_cells_chains.rst: hold cells by cause, balanced top chains and the flow's port slack
 - 011_release_1_1.rst: release 1.1, one make signoff run from a clean checkout
 - 012_extraction_port_clocks.rst: sign-off's extraction in the flow, port registers near the mean, release 1.1 rebuilt
+- 013_spare_cells_revision.rst: spare cells in both levels, the CTRL revision field and the release 1.2 runs
 
-Pictures (release 1.1 run, runs/012): cdo_tile_placed.png, cdo_tile_final.png, cdo_top_placed.png, cdo_top_final.png.
+Pictures: cdo_tile_final.png and cdo_top_final.png from the 1.2 run of a8ded7b (runs/013), with each spare group
+framed; cdo_tile_placed.png and cdo_top_placed.png from the release 1.1 run (runs/012), without spares.

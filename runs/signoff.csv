@@ -1,30 +1,30 @@
 name,figure,value
 cdo_tile,bench_result_latency,7
 cdo_tile,bench_site_cycles,2304
-cdo_tile,cell_area_um2,2505.19
+cdo_tile,cell_area_um2,2535.93
 cdo_tile,core_area_um2,3814.49
 cdo_tile,die_area_um2,3880.89
 cdo_tile,excepted_endpoints,0
 cdo_tile,exceptions,2
-cdo_tile,hold_slack_ns,0.012047
+cdo_tile,hold_slack_ns,0.012209
 cdo_tile,period_ns,1
-cdo_tile,power_mw,8.37133
-cdo_tile,setup_slack_ns,0.012229
+cdo_tile,power_mw,8.32715
+cdo_tile,setup_slack_ns,0.01223
 cdo_tile,synth_cells,12838
 cdo_tile,timed_endpoints,12972
-cdo_tile,wire_length_um,83398.5
+cdo_tile,wire_length_um,82962.8
 cdo_top,bench_result_latency,7
 cdo_top,bench_site_cycles,2304
-cdo_top,cell_area_um2,3226.67
+cdo_top,cell_area_um2,3375.36
 cdo_top,core_area_um2,82252.7
 cdo_top,die_area_um2,83572.6
-cdo_top,excepted_endpoints,352
+cdo_top,excepted_endpoints,392
 cdo_top,exceptions,22
-cdo_top,hold_slack_ns,0.014808
+cdo_top,hold_slack_ns,0.015027
 cdo_top,max_delays_ns,1
 cdo_top,period_ns,1
-cdo_top,power_mw,146.515
-cdo_top,setup_slack_ns,0.022043
-cdo_top,synth_cells,15260
-cdo_top,timed_endpoints,21272
-cdo_top,wire_length_um,489255
+cdo_top,power_mw,145.797
+cdo_top,setup_slack_ns,0.021532
+cdo_top,synth_cells,15333
+cdo_top,timed_endpoints,21352
+cdo_top,wire_length_um,487437

@@ -11,6 +11,51 @@ the global stall, the result collector and the configuration registers.
 
 <img src="runs/cdo_top_final.png" alt="The routed cdo_top: two columns of eight tiles about the spine" width="200">
 
+## Release 1.2, candidate
+
+Release 1.2 adds spare cells to both levels and a read-only revision field,
+CTRL bits 31:24 reading 0x12, so that a late fix can be made by changing metal
+alone and software can tell such a change apart. It is not yet released: no
+single `make signoff` run has yet passed every step on it.
+
+In the `make signoff` run of commit a8ded7b from a fresh clone into an empty
+build folder (`THREADS=8`, runs/013, rows 75 to 80), both levels gave SIGNOFF
+PASS in their whole sign-off runs with `--record`, the lock check included.
+Three of the project's own checks failed, none of them on the layouts: the
+top's four-state bench still expected CTRL to reset to 0, flat timing failed
+on FAx1 CON pins that are on no net, and CI's flow checks of the placed tile
+failed on the spare flops' tied clocks. Commits eb8eb63, 70f8605 and 2c3ca4d
+fix the three checks, and a new release run of 2c3ca4d has been started; its
+result is not recorded here yet.
+
+| figure | limit or goal | cdo_tile 1.2 (1.1) | cdo_top 1.2 (1.1) | source |
+|---|---|---|---|---|
+| setup at SS, func | slack >= 0 | +12.2 ps (+12.2) | +21.5 ps (+22.0) | sign-off, whole runs (rows 75, 77) |
+| hold at FF | slack >= 0 | +12.2 ps (+12.0) | +15.0 ps (+14.8) | sign-off, whole runs |
+| placed cells | reported | 14,629 (14,378) | 23,723 (22,472) | threshold check |
+| spare cells | about 2% of placed cells | 286 in 26 groups, 1.96% | 528 in 48 groups, 2.23% | spare-cell check |
+| cell area | goal 2,539 / 3,377 um2 | 2,535.9 um2 (2,505.2) | 3,375.4 um2 (3,226.7) | sign-off goals |
+| power on the workload at TT | goal 8.38 / 146.6 mW | 8.33 mW (8.37) | 145.8 mW (146.5) | sign-off power, goals |
+| TT leakage, first closed / signed off | reported | 13.01 / 6.28 uW | 252.41 / 107.10 uW with the tiles | threshold check |
+| hold cells, final | reported | 54 (51) | 1,300 (1,103) | hold cell count |
+| port registers from the mean, clk, SS | project bound 30 ps | 4.0 ps | 25.9 ps (22.9) | port-register clock check |
+| scan shift cycles a pattern | reported | 777 | 4,884 | scan shift check |
+| flat timing of the engine | slack >= 0 | | not passed yet | flat timing |
+
+The goals are release 1.1's figures plus what the spares and the revision
+field add; the derivation stands beside them in signoff/cdo_tile.toml and
+signoff/cdo_top.toml. The specification's section Spare cells and revision
+gives the rule for the spares, and the integration notes' section Changes
+after tape-out says how a metal-only change uses them.
+
+What release 1.2 costs against 1.1, all of it from the logic that the spare
+groups displace (runs/013): top hold cells 1,300 against 1,103 (142 of them at
+the tile boundary, where there were none), tile hold cells 54 against 51, port
+registers within 25.9 ps of the mean against 22.9 ps, top setup 0.5 ps lower,
+and top global route overflow of 594 tracks against 311 (detailed routing
+ends clean). These are the figures that release 1.1 gained and this release
+was asked to keep; they stay open.
+
 ## Release 1.1
 
 Release 1.1 is commit 1ed9b2a. Every figure below comes from one `make signoff`
@@ -85,13 +130,20 @@ its top had less setup slack than release 1.0. Its figures stay in runs/011.
   on the lane registers (1,802), 8 on the vector FIFO (78), none on the drain
   merge (568) and 149 on scan links (478).
 
-### Rebuilding release 1.0
+### Rebuilding releases 1.1 and 1.0
 
-Release 1.0 is commit f3d14dc. Clone the repository, check out that commit,
-make `build/` a link to an empty folder and run `make signoff THREADS=8`. Its
-figures are in runs/009 and in the README of that commit.
+Release 1.1 is commit 1ed9b2a and release 1.0 commit f3d14dc. Clone the
+repository, check out the commit, make `build/` a link to an empty folder and
+run `make signoff THREADS=8`. Their figures are in runs/012 and runs/009 and in
+the README of each commit.
 
 ## Status
+
+Release 1.2 is a candidate, not signed off as a release: see Release 1.2 above
+for what its run passed and what is open. It also leaves one surviving mutant
+that no test can see: A1 of revision bit 3's AO21 stuck at 0, which cannot
+reach the output while the bit reads 0. The rest of this section is release
+1.1's.
 
 Release 1.1 is signed off. In the release run both levels gave SIGNOFF PASS in
 their whole sign-off runs with `--record`, the lock check included, in the
@@ -127,7 +179,8 @@ What stays thin or open:
 - Repeated code that the duplicates tool lists is of the same shape with other
   content, and one pair is left: the DEF writers of two bad cases.
 
-The RTL is frozen at commit bb19ddd. An RTL change needs a reason from a
+The RTL was frozen at commit bb19ddd and has changed once since, in commit
+0e1a766, for the revision field that the specification now asks for. An RTL change needs a reason from a
 report, a review finding or a failing test, written in its commit message and
 in runs/.
 
