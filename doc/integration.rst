@@ -11,9 +11,9 @@ edge, and results leave on the north edge. The behaviour at the ports is given
 in the interface specification.
 
 The figures below are taken from the final layouts that the whole sign-off runs
-judged in the release 1.1 run of ``make signoff``, run 54 for ``cdo_tile`` and
-run 56 for ``cdo_top`` in the run table (runs/index.rst), and from the
-port-register clock check on those layouts (run 59).
+judged in the release 1.2 candidate run of ``make signoff`` (commit a8ded7b),
+run 75 for ``cdo_tile`` and run 77 for ``cdo_top`` in the run table
+(runs/index.rst), and from the project's checks on those layouts (runs/013).
 
 
 Outline
@@ -173,13 +173,13 @@ matched north and south arms. Most link lane registers and the drain merge
 hang on branches of their own, fed one buffer stage further up than the rest.
 The lanes' branch buffers are sized down so that their registers come no more
 than about 22 ps before the mean arrival (specification, Clocks and modes).
-reg_clk has a separate tree from its pin and clocks the 70 registers on the
+reg_clk has a separate tree from its pin and clocks the 78 registers on the
 register-port side.
 
 The top's tree is balanced to the registers inside the tiles. It therefore
 reaches the 16 tile clock pins early by about the insertion delay of the tile,
-at 327.1 to 337.5 ps at SS and 195.6 to 206.5 ps at FF (port-register clock
-check, run 59).
+at 309.3 to 344.6 ps at SS and 184.2 to 212.5 ps at FF (port-register clock
+check, runs/013).
 
 Insertion delay
 ---------------
@@ -193,64 +193,54 @@ driver of the constraints at the clock pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 8 22 24 24
+   :widths: 14 12 10 30 34
 
    * - Level
      - Clock
      - Corner
      - All registers, mean (ps)
      - Port registers, mean and range (ps)
-     - Router's final stage, mean and range (ps)
    * - cdo_top
      - clk
      - SS
-     - 571.2
-     - 571.2 (550.8 to 594.1)
-     - 612.0 (591.0 to 633.3)
+     - 561.1
+     - 561.8 (545.9 to 587.0)
    * - cdo_top
      - clk
      - FF
-     - 330.2
-     - 330.5 (317.2 to 340.0)
-     - 353.2 (338.1 to 361.9)
+     - 325.3
+     - 323.2 (314.3 to 343.6)
    * - cdo_top
      - reg_clk
      - SS
-     - 326.2
-     - 326.5 (319.2 to 330.8)
-     - 347.4 (339.4 to 351.8)
+     - 341.1
+     - 341.2 (337.3 to 348.6)
    * - cdo_top
      - reg_clk
      - FF
-     - 194.0
-     - 194.3 (188.5 to 203.3)
-     - 206.6 (200.1 to 216.5)
+     - 209.3
+     - 209.5 (206.3 to 214.0)
    * - cdo_tile
      - clk
      - SS
-     - 240.8
-     - 240.0 (236.5 to 244.9)
-     - 258.9 (254.8 to 263.9)
+     - 237.9
+     - 237.9 (233.9 to 241.6)
    * - cdo_tile
      - clk
      - FF
-     - 130.3
-     - 129.0 (124.1 to 135.4)
-     - 138.7 (133.1 to 145.5)
+     - 126.5
+     - 126.4 (124.2 to 130.2)
 
-The first two figure columns come from the project's port-register clock check
-(``make port-clocks-LEVEL``, run 59), which reads the final DEF and SPEF into
-the OpenROAD timer. The last column comes from the report that the router
-writes at the end of the final stage (``final.log`` of each level), on the same
-SPEF. The router reads 7 to 8% higher, and there are two likely reasons. The
-check takes the arrival at each register midway between the early and the late
-arrival, which is how the port budgets count. The router reads each arrival
-from the clock line of a path report, which is the late arrival with the 5%
-derate. The two also find the port registers differently, through timed paths
-and through the fanout in the netlist, and count 924 and 926 port registers on
-clk and 66 and 68 on reg_clk. Use the first figures when you compare with the
-port budgets. Every port register lies within 22.9 ps of the mean arrival of
-its clock's registers at SS and 12.9 ps at FF.
+The figures come from the project's port-register clock check (``make
+port-clocks-LEVEL``, runs/013), which reads the final DEF and SPEF into the
+OpenROAD timer and takes the arrival at each register midway between the early
+and the late arrival, which is how the port budgets count. It counts 929 port
+registers on clk and 74 on reg_clk at the top, and 404 in the tile. For
+release 1.1 this section also gave the router's own figures from its final
+stage, which read 7 to 8% higher; they were not taken again for release 1.2.
+Every port register lies within 25.9 ps of the mean arrival of its clock's
+registers at SS and 18.3 ps at FF at the top (release 1.1: 22.9 and 12.9 ps),
+and within 4.0 ps in the tile.
 
 
 Resets and start-up
@@ -404,8 +394,10 @@ Scan chains
 
 The top has 12 chains and one scan_en pin, which also holds all clock gates
 open in shift. The 11 chains on clk each thread tile chains and flops of the
-top and are 4,884 flops long, so a load takes 4,884 shift cycles. Chain 11
-holds the 70 reg_clk flops of the register port alone. The four chains of each
+top. Chains 0 to 7 are 4,885 flops long and chains 8 to 10 4,884, so a load
+takes 4,885 shift cycles; the eight CTRL revision read registers on clk added
+one flop to each of chains 0 to 7 in release 1.2. Chain 11 holds the 78
+reg_clk flops of the register port alone. The four chains of each
 tile hold 777, 776, 776 and 776 flops and keep their order inside the tile.
 Tiles 0 to 7 form the left column and tiles 8 to 15 the right column, each
 numbered from south to north. The lengths are those of the final netlists.
@@ -422,43 +414,43 @@ numbered from south to north. The lengths are those of the final netlists.
    * - 0
      - clk
      - tile chain 0 of tiles 0 to 5
-     - 222
-     - 4,884
+     - 223
+     - 4,885
    * - 1
      - clk
      - tile chain 1 of tiles 0 to 5
-     - 228
-     - 4,884
+     - 229
+     - 4,885
    * - 2
      - clk
      - tile chain 2 of tiles 0 to 5
-     - 228
-     - 4,884
+     - 229
+     - 4,885
    * - 3
      - clk
      - tile chain 3 of tiles 0 to 4
-     - 1,004
-     - 4,884
+     - 1,005
+     - 4,885
    * - 4
      - clk
      - tile chain 0 of tiles 8 to 13
-     - 222
-     - 4,884
+     - 223
+     - 4,885
    * - 5
      - clk
      - tile chain 1 of tiles 8 to 13
-     - 228
-     - 4,884
+     - 229
+     - 4,885
    * - 6
      - clk
      - tile chain 2 of tiles 8 to 13
-     - 228
-     - 4,884
+     - 229
+     - 4,885
    * - 7
      - clk
      - tile chain 3 of tiles 8 to 12
-     - 1,004
-     - 4,884
+     - 1,005
+     - 4,885
    * - 8
      - clk
      - tile chains 0, 1 and 2 in turn, each of tiles 6 and 7
@@ -477,8 +469,8 @@ numbered from south to north. The lengths are those of the final netlists.
    * - 11
      - reg_clk
      - none
-     - 70
-     - 70
+     - 78
+     - 78
 
 Chains 0 to 7 enter their first tile directly from their scan_in pin, climb
 the column through the tiles and come back through their flops of the top, so
@@ -561,23 +553,23 @@ The static drop limit of 3% per rail is shared out as 1.0% inside the tile and
      - Run
    * - cdo_tile
      - 1.0%
-     - 0.369% (2.58 mV)
-     - 0.366% (2.56 mV)
-     - sign-off, run 54
+     - 0.384% (2.69 mV)
+     - 0.411% (2.88 mV)
+     - sign-off, run 75
 
    * - cdo_top
      - 2.0%
-     - 0.741% (5.18 mV)
-     - 1.112% (7.78 mV)
-     - sign-off, run 56
+     - 0.807% (5.65 mV)
+     - 1.279% (8.95 mV)
+     - sign-off, run 77
 
-The top's worst points lie at clock buffers, on VDD at a leaf buffer at the
-north edge and on VSS at a lane branch buffer in the south strip beside the
-spine. In the strips and the spine, each net's M7 straps stand
+The top's worst points lie at clock leaf buffers in the north strip, on VDD
+at the north edge and on VSS at (91.7, 379.1) um beside the spine. Release
+1.1's VSS drop was 1.112%, at a lane branch buffer in the south strip. In the strips and the spine, each net's M7 straps stand
 every 5.4 um, which halved the top's drop there (runs/008).
 
-The tile drew 8.37 mW and the whole engine 146.5 mW at TT on the workload run
-of the testbench (runs 54 and 56).
+The tile drew 8.33 mW and the whole engine 145.8 mW at TT on the workload run
+of the testbench (runs 75 and 77).
 
 
 Hand-off views

@@ -34,62 +34,70 @@ extracted layout.
      - Hold FF
    * - cdo_tile
      - first closed
-     - 14,374
-     - 63.1%
-     - 29.5%
-     - 7.5%
-     - 13.04 uW
-     - +41.8 ps
-     - +11.0 ps
+     - 14,623
+     - 63.9%
+     - 28.7%
+     - 7.3%
+     - 13.01 uW
+     - +44.5 ps
+     - +10.8 ps
    * - cdo_tile
      - signed off
-     - 14,378
-     - 78.9%
-     - 18.8%
+     - 14,629
+     - 80.6%
+     - 17.2%
      - 2.3%
-     - 6.25 uW
+     - 6.28 uW
      - +12.2 ps
-     - +12.0 ps
+     - +12.2 ps
    * - cdo_top
      - first closed
-     - 22,362
-     - 81.8%
-     - 8.6%
-     - 9.6%
-     - 43.36 uW own, 251.97 uW with the tiles
-     - +59.3 ps
-     - +6.5 ps
+     - 23,596
+     - 81.0%
+     - 8.9%
+     - 10.1%
+     - 44.21 uW own, 252.41 uW with the tiles
+     - +68.1 ps
+     - +2.5 ps
    * - cdo_top
      - signed off
-     - 22,472
-     - 90.5%
-     - 9.3%
-     - 0.2%
-     - 6.73 uW own, 106.80 uW with the tiles
-     - +22.0 ps
-     - +14.8 ps
+     - 23,723
+     - 90.9%
+     - 9.0%
+     - 0.1%
+     - 6.59 uW own, 107.10 uW with the tiles
+     - +21.5 ps
+     - +15.0 ps
 
-The figures come from the release 1.1 run of ``make signoff`` (runs/012): the
-shares and leakage from the project's threshold check (``make
-vt-leakage-cdo_tile vt-leakage-cdo_top``, row 59 of runs/index.rst), the
-signed-off databases' slack from the whole sign-off runs (rows 54 and 56), and
-the first closed databases' slack from sign-off runs with ``--only slack`` on
-the route stage's layout (rows 55 and 57). Recovery cut the engine's typical
-leakage by 58%. An SLVT cell leaks about nine times as much as an LVT one, so
-most of the saving comes from the SLVT cells that moved to LVT.
+The figures come from the release 1.2 candidate run of ``make signoff``
+(commit a8ded7b, runs/013): the shares and leakage from the project's threshold
+check (``make vt-leakage-cdo_tile vt-leakage-cdo_top``), the signed-off
+databases' slack from the whole sign-off runs (rows 75 and 77), and the first
+closed databases' slack from sign-off runs with ``--only slack`` on the route
+stage's layout (rows 76 and 78). The cells include the spare cells, all RVT:
+286 in the tile and 528 at the top. Without them the tile's signed-off mix is
+80.18% RVT, 17.49% LVT and 2.33% SLVT. The spares leak 0.024 uW in the tile,
+0.39% of its signed-off leakage. Recovery cut the engine's typical leakage by
+58%. An SLVT cell leaks about nine times as much as an LVT one, so most of the
+saving comes from the SLVT cells that moved to LVT.
+
+Release 1.1 (runs/012) had 14,378 signed-off tile cells at 78.9% RVT, 18.8%
+LVT and 2.3% SLVT leaking 6.25 uW, and 22,472 signed-off top cells at 90.5%,
+9.3% and 0.2% leaking 106.80 uW with the tiles.
 
 The routed stages now time the wires as sign-off extracts them (runs/012). The
 tile's recovery therefore stops at the setup that sign-off reads, +12.2 ps
 against its 10 ps margin, where the first build of release 1.1 (commit 7cfc78c,
 runs/011) stopped at +16.6 ps and leaked 6.75 uW. The top's recovery keeps its
-20 ps margin as sign-off reads it, +22.0 ps against the first build's +6.7 ps.
+20 ps margin as sign-off reads it: +21.5 ps in release 1.2 and +22.0 ps in
+release 1.1, against the first build's +6.7 ps.
 
 In release 1.0 (runs/009) the signed-off tile had 16,150 cells at 82.2% RVT,
 15.3% LVT and 2.5% SLVT and leaked 6.75 uW, and the signed-off top had 24,912
 cells at 89.8%, 10.0% and 0.2% and leaked 115.06 uW with its tiles. The 1,893
 hold buffers that left the tile were RVT, so its RVT share fell. The top's
-first closed database has more SLVT cells than in release 1.0 (9.6% against
-5.8%), which the recovery moves up.
+first closed database has more SLVT cells than in release 1.0 (10.1% in
+release 1.2 and 9.6% in 1.1, against 5.8%), which the recovery moves up.
 
 How the recovery works
 ======================
@@ -124,6 +132,6 @@ keeps its flavour, because the top times those paths through the tile's views:
 when the tile's scan output paths were recovered, the top lost 16 ps of setup
 on them (runs/008).
 
-The SLVT cells that remain (385 in the tile and 28 in the top) are those whose
+The SLVT cells that remain (334 in the tile and 23 in the top) are those whose
 moves came back in every batch, because the paths through them had no setup
 slack above the margin to give.

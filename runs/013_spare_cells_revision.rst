@@ -221,15 +221,16 @@ setup, func (SS)                    +12.2        +12.2        +22.0        +21.5
 hold (FF)                           +12.0        +12.2        +14.8        +15.0
 first closed, setup / hold          +41.8/+11.0  +44.5/+10.8  +59.3/+6.5   +68.1/+2.5
 flat timing, func setup / hold      n/a          n/a          +12.2/+12.0  not passed
-shift cycles a pattern              777          777          4,884        4,884
+shift cycles a pattern              777          777          4,884        4,885
 port-register skew, clk, SS         6.2          4.0          22.9         25.9
 =================================== ============ ============ ============ ============
 
 The top's leakage and power include its 16 tiles. The threshold mix of the
 tile's signed-off database is 80.57% RVT, 17.15% LVT and 2.28% SLVT with the
 spares (80.18%, 17.49%, 2.33% without), and the top's 90.89%, 9.02% and 0.10%.
-IR drop passed on both levels (sign-off ir); its figures from this run are not
-copied here.
+Static IR drop (sign-off ir) is 0.384% on VDD and 0.411% on VSS in the tile
+(1.1: 0.37% and 0.37%) and 0.807% and 1.279% at the top (0.74% and 1.11%), whose
+worst VSS point is now a clock leaf buffer in the north strip.
 
 Hold cells of the top's final layout by class (``make hold-cells-cdo_top``):
 tile boundary 142 (1.1: 0), port input 970 (946), functional path 1 (8), scan
@@ -257,3 +258,7 @@ tried away in this release.
   recovery's hold repair brings it to +15.0 ps.
 - Global route overflow at the top after repair is 594 tracks, against 311;
   detailed routing ends with no violation.
+- The top's VSS drop rose from 1.11% to 1.28%, within its 2.0% share.
+- The revision field's eight CTRL read registers on clk join the top's chains
+  0 to 7, one each, so a pattern shifts 4,885 cycles against 4,884. The reg_clk
+  chain grew from 70 to 78 flops.

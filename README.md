@@ -39,7 +39,8 @@ result is not recorded here yet.
 | TT leakage, first closed / signed off | reported | 13.01 / 6.28 uW | 252.41 / 107.10 uW with the tiles | threshold check |
 | hold cells, final | reported | 54 (51) | 1,300 (1,103) | hold cell count |
 | port registers from the mean, clk, SS | project bound 30 ps | 4.0 ps | 25.9 ps (22.9) | port-register clock check |
-| scan shift cycles a pattern | reported | 777 | 4,884 | scan shift check |
+| scan shift cycles a pattern | reported | 777 (777) | 4,885 (4,884) | scan shift check |
+| static IR drop, VDD / VSS | tile 1.0%, top 2.0% | 0.38% / 0.41% (0.37% / 0.37%) | 0.81% / 1.28% (0.74% / 1.11%) | sign-off ir |
 | flat timing of the engine | slack >= 0 | | not passed yet | flat timing |
 
 The goals are release 1.1's figures plus what the spares and the revision
@@ -52,8 +53,10 @@ What release 1.2 costs against 1.1, all of it from the logic that the spare
 groups displace (runs/013): top hold cells 1,300 against 1,103 (142 of them at
 the tile boundary, where there were none), tile hold cells 54 against 51, port
 registers within 25.9 ps of the mean against 22.9 ps, top setup 0.5 ps lower,
-and top global route overflow of 594 tracks against 311 (detailed routing
-ends clean). These are the figures that release 1.1 gained and this release
+top global route overflow of 594 tracks against 311 (detailed routing
+ends clean), and a top VSS drop of 1.28% against 1.11%. The revision field
+adds one CTRL read register on clk to each of the top's chains 0 to 7, so a
+pattern shifts 4,885 cycles against 4,884. These are the figures that release 1.1 gained and this release
 was asked to keep; they stay open.
 
 ## Release 1.1
