@@ -194,7 +194,13 @@ layouts:
   passed with 26 spare flops noted. The other 10 CI steps passed in 621 s.
 
 A new release run of commit 2c3ca4d, from a fresh clone into an empty build
-folder, was started after these fixes. Its result is not in this record.
+folder with the locked files beside it (``make signoff THREADS=8``), was
+started after these fixes. Up to flat timing it passed every step:
+SIGNOFF PASS with ``--record`` on cdo_tile (27 passed, 654 s, row 81)
+and cdo_top (30 passed, 2,055 s, row 82), with the same figures as above, both
+first closed slacks, and every own check of the project, the top's four-state
+run included. Its final DEFs have the digests given above, byte for byte. Flat
+timing was still running when this was written.
 
 Release 1.1 against release 1.2 candidate
 -----------------------------------------

@@ -90,6 +90,9 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 78   cdo_top    sign-off, slack   +68.1   0         +2.5    n/a       n/a   n/a        1.2 run of a8ded7b, first closed database (013)
 79   both       own checks        n/a     n/a       n/a     n/a       n/a   n/a        1.2 run of a8ded7b: top four-state bench expects the old CTRL reset (013)
 80   engine     flat timing       +12.2   0         +31.3   n/a       n/a   n/a        1.2 run of a8ded7b, func SS; FAIL on FAx1 CON pins on no net (013)
+81   cdo_tile   sign-off, whole   +12.2   0         +12.2   0         0     2,536      release run of 2c3ca4d; SIGNOFF PASS, recorded, lock passed (013)
+82   cdo_top    sign-off, whole   +21.5   0         +15.0   594       0     3,375      release run of 2c3ca4d; SIGNOFF PASS, recorded, lock passed (013)
+83   both       own checks        n/a     n/a       n/a     n/a       n/a   n/a        release run of 2c3ca4d: all pass; port clocks 25.9 ps SS (013)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records

@@ -25,8 +25,10 @@ Three of the project's own checks failed, none of them on the layouts: the
 top's four-state bench still expected CTRL to reset to 0, flat timing failed
 on FAx1 CON pins that are on no net, and CI's flow checks of the placed tile
 failed on the spare flops' tied clocks. Commits eb8eb63, 70f8605 and 2c3ca4d
-fix the three checks, and a new release run of 2c3ca4d has been started; its
-result is not recorded here yet. CI (`.ci/run`) passed from a clean
+fix the three checks. The release run of 2c3ca4d, from a fresh clone,
+gave SIGNOFF PASS with `--record` on both levels and passed every own check
+of the project, with final DEFs identical to those of a8ded7b (runs/013, rows
+81 to 83); its flat timing step was still running when this was written. CI (`.ci/run`) passed from a clean
 clone of commit 4dffa98 with an empty HOME: 11 steps in 674 s.
 
 | figure | limit or goal | cdo_tile 1.2 (1.1) | cdo_top 1.2 (1.1) | source |
