@@ -69,7 +69,7 @@ extracted layout.
      - +21.5 ps
      - +15.0 ps
 
-The figures come from the release 1.2 candidate run of ``make signoff``
+The figures come from the release 1.2 run of ``make signoff``
 (commit a8ded7b, runs/013): the shares and leakage from the project's threshold
 check (``make vt-leakage-cdo_tile vt-leakage-cdo_top``), the signed-off
 databases' slack from the whole sign-off runs (rows 75 and 77), and the first

@@ -5,7 +5,8 @@ Release 1.2 prepares both levels for metal-only changes. Each level carries
 groups of spare cells spread over its logic, and CTRL bits 31:24 read a
 revision of the engine that such a change sets. This record covers the trial
 builds (rows 62 to 70), a first run of commit dcb60ec (rows 71 to 74), the
-release run of commit a8ded7b (rows 75 to 80) and what release 1.2 costs
+release runs of commits a8ded7b (rows 75 to 80) and 2c3ca4d (rows 81 to
+84), and what release 1.2 costs
 against release 1.1.
 
 The revision field
@@ -193,17 +194,60 @@ layouts:
   when the report's count equals theirs; on the placed tile the check then
   passed with 26 spare flops noted. The other 10 CI steps passed in 621 s.
 
-A new release run of commit 2c3ca4d, from a fresh clone into an empty build
-folder with the locked files beside it (``make signoff THREADS=8``), was
-started after these fixes. Up to flat timing it passed every step:
-SIGNOFF PASS with ``--record`` on cdo_tile (27 passed, 654 s, row 81)
-and cdo_top (30 passed, 2,055 s, row 82), with the same figures as above, both
-first closed slacks, and every own check of the project, the top's four-state
-run included. Its final DEFs have the digests given above, byte for byte. Flat
-timing was still running when this was written.
+The release run of commit 2c3ca4d followed.
 
-Release 1.1 against release 1.2 candidate
------------------------------------------
+Release run of 2c3ca4d
+----------------------
+
+Commit 2c3ca4d, which adds the three check fixes to a8ded7b, was cloned into
+a new folder, with the locked files beside it and ``build/`` a link to an
+empty folder, and ``make signoff THREADS=8`` ran once, end to end (rows 81 to
+84). Its layouts are byte for byte those of the a8ded7b run, so every
+figure above holds for it; its runs/signoff.csv is the one committed.
+
+========================================== =========== =============================================
+Step                                       Time        Result
+========================================== =========== =============================================
+cdo_tile to GDS and its views              251 s       passed
+sign-off of cdo_tile (whole, --record)     654 s       SIGNOFF PASS, 27 passed (row 81)
+slack of the first closed cdo_tile         87 s        passed
+cdo_top to GDS and its views               483 s       passed
+sign-off of cdo_top (whole, --record)      2,055 s     SIGNOFF PASS, 30 passed (row 82)
+slack of the first closed cdo_top          140 s       passed
+floorplan and scan targets                 9 s         passed
+scan shift and four-state runs             50 s        passed
+threshold mix and leakage                  162 s       passed
+clock arrival at the port registers        191 s       passed
+hold cells by what they fix                22 s        passed
+spare cells by kind and region             109 s       passed
+flat timing of the engine                  1,616 s     passed, four sessions (row 84)
+digests of the final layouts               1 s         passed
+hand-off folders                           7 s         passed
+========================================== =========== =============================================
+
+The run ended with ``signoff: 15 passed, 0 failed``.
+
+Flat timing, one session a mode and corner::
+
+    func_SS: flat_timing: setup WNS 12.2 ps, TNS 0.0 ps, hold WNS 31.3 ps, after 292 s
+    func_FF: flat_timing: setup WNS 226.3 ps, TNS 0.0 ps, hold WNS 12.2 ps, after 327 s
+    shift_SS: flat_timing: setup WNS 141.2 ps, TNS 0.0 ps, hold WNS 31.3 ps, after 285 s
+    shift_FF: flat_timing: setup WNS 499.4 ps, TNS 0.0 ps, hold WNS 12.2 ps, after 276 s
+
+Digests of the final DEFs (``build/signoff/final_layouts.sha256``)::
+
+    5eba7649d4d73eba54595ece432bfeb4426197b32a16592cd6cb482ffcaef9ca  build/cdo_tile/final/cdo_tile.def
+    a562376f1e37fab643a8f12564d73e9359bc095c951aaa0a48744a5ec4535d4a  build/cdo_top/final/cdo_top.def
+
+
+Flat timing reads +12.2 ps setup at SS and +12.2 ps hold at FF in func mode
+(release 1.1: +12.2 and +12.0), and +141.2 and +12.2 ps in shift mode (+51.2
+and +12.0). Each session noted the two FAx1 CON pins on no net in each tile.
+
+Not run: ``signoff run --release`` on these layouts.
+
+Release 1.1 against release 1.2
+-------------------------------
 
 Release 1.1 figures are from runs/012 (commit 1ed9b2a), the 1.2 figures from
 the run of a8ded7b above. Setup is at SS and hold at FF, in ps, from the whole
@@ -226,7 +270,7 @@ power on the workload, TT, mW       8.37         8.33         146.5        145.8
 setup, func (SS)                    +12.2        +12.2        +22.0        +21.5
 hold (FF)                           +12.0        +12.2        +14.8        +15.0
 first closed, setup / hold          +41.8/+11.0  +44.5/+10.8  +59.3/+6.5   +68.1/+2.5
-flat timing, func setup / hold      n/a          n/a          +12.2/+12.0  not passed
+flat timing, func setup / hold      n/a          n/a          +12.2/+12.0  +12.2/+12.2
 shift cycles a pattern              777          777          4,884        4,885
 port-register skew, clk, SS         6.2          4.0          22.9         25.9
 =================================== ============ ============ ============ ============

@@ -93,6 +93,7 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 81   cdo_tile   sign-off, whole   +12.2   0         +12.2   0         0     2,536      release run of 2c3ca4d; SIGNOFF PASS, recorded, lock passed (013)
 82   cdo_top    sign-off, whole   +21.5   0         +15.0   594       0     3,375      release run of 2c3ca4d; SIGNOFF PASS, recorded, lock passed (013)
 83   both       own checks        n/a     n/a       n/a     n/a       n/a   n/a        release run of 2c3ca4d: all pass; port clocks 25.9 ps SS (013)
+84   engine     flat timing       +12.2   0         +12.2   n/a       n/a   n/a        release run of 2c3ca4d, every mode and corner; shift SS +141.2 (013)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records

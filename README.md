@@ -11,29 +11,30 @@ the global stall, the result collector and the configuration registers.
 
 <img src="runs/cdo_top_final.png" alt="The routed cdo_top: two columns of eight tiles about the spine" width="200">
 
-## Release 1.2, candidate
+## Release 1.2
 
-Release 1.2 adds spare cells to both levels and a read-only revision field,
-CTRL bits 31:24 reading 0x12, so that a late fix can be made by changing metal
-alone and software can tell such a change apart. It is not yet released: no
-single `make signoff` run has yet passed every step on it.
+Release 1.2 is commit 2c3ca4d. It adds spare cells to both levels and a
+read-only revision field, CTRL bits 31:24 reading 0x12, so that a late fix can
+be made by changing metal alone and software can tell such a change apart.
+Every figure below comes from one `make signoff` run of that commit from a
+fresh clone into an empty build folder, with the locked files beside it and
+`THREADS=8` (runs/013, rows 81 to 84 of [runs/index.rst](runs/index.rst)): both
+levels gave SIGNOFF PASS in their whole sign-off runs with `--record`, the lock
+check included, and every own check of the project and flat timing passed
+(`signoff: 15 passed, 0 failed`). The commits after it change only documents
+and records. Release 1.1 figures are in brackets.
 
-In the `make signoff` run of commit a8ded7b from a fresh clone into an empty
-build folder (`THREADS=8`, runs/013, rows 75 to 80), both levels gave SIGNOFF
-PASS in their whole sign-off runs with `--record`, the lock check included.
-Three of the project's own checks failed, none of them on the layouts: the
-top's four-state bench still expected CTRL to reset to 0, flat timing failed
-on FAx1 CON pins that are on no net, and CI's flow checks of the placed tile
-failed on the spare flops' tied clocks. Commits eb8eb63, 70f8605 and 2c3ca4d
-fix the three checks. The release run of 2c3ca4d, from a fresh clone,
-gave SIGNOFF PASS with `--record` on both levels and passed every own check
-of the project, with final DEFs identical to those of a8ded7b (runs/013, rows
-81 to 83); its flat timing step was still running when this was written. CI (`.ci/run`) passed from a clean
-clone of commit 4dffa98 with an empty HOME: 11 steps in 674 s.
+An earlier run of commit a8ded7b built the same layouts, byte for byte, and
+gave SIGNOFF PASS on both levels, but three own checks failed on stale
+expectations: the top's four-state bench expected CTRL to reset to 0, flat
+timing failed on FAx1 CON pins that are on no net, and CI's flow checks of the
+placed tile failed on the spare flops' tied clocks. Commits eb8eb63, 70f8605
+and 2c3ca4d fix the three checks. CI (`.ci/run`) passed from a clean clone of
+commit 4dffa98, which holds 2c3ca4d, with an empty HOME: 11 steps in 674 s.
 
 | figure | limit or goal | cdo_tile 1.2 (1.1) | cdo_top 1.2 (1.1) | source |
 |---|---|---|---|---|
-| setup at SS, func | slack >= 0 | +12.2 ps (+12.2) | +21.5 ps (+22.0) | sign-off, whole runs (rows 75, 77) |
+| setup at SS, func | slack >= 0 | +12.2 ps (+12.2) | +21.5 ps (+22.0) | sign-off, whole runs (rows 81, 82) |
 | hold at FF | slack >= 0 | +12.2 ps (+12.0) | +15.0 ps (+14.8) | sign-off, whole runs |
 | placed cells | reported | 14,629 (14,378) | 23,723 (22,472) | threshold check |
 | spare cells | about 2% of placed cells | 286 in 26 groups, 1.96% | 528 in 48 groups, 2.23% | spare-cell check |
@@ -44,7 +45,7 @@ clone of commit 4dffa98 with an empty HOME: 11 steps in 674 s.
 | port registers from the mean, clk, SS | project bound 30 ps | 4.0 ps | 25.9 ps (22.9) | port-register clock check |
 | scan shift cycles a pattern | reported | 777 (777) | 4,885 (4,884) | scan shift check |
 | static IR drop, VDD / VSS | tile 1.0%, top 2.0% | 0.38% / 0.41% (0.37% / 0.37%) | 0.81% / 1.28% (0.74% / 1.11%) | sign-off ir |
-| flat timing of the engine | slack >= 0 | | not passed yet | flat timing |
+| flat timing of the engine, func / shift | slack >= 0 | | setup +12.2 / +141.2 ps SS, hold +12.2 ps FF (+12.2 / +51.2, +12.0) | flat timing (row 84) |
 
 The goals are release 1.1's figures plus what the spares and the revision
 field add; the derivation stands beside them in signoff/cdo_tile.toml and
@@ -145,11 +146,13 @@ the README of each commit.
 
 ## Status
 
-Release 1.2 is a candidate, not signed off as a release: see Release 1.2 above
-for what its run passed and what is open. It also leaves one surviving mutant
-that no test can see: A1 of revision bit 3's AO21 stuck at 0, which cannot
-reach the output while the bit reads 0. The rest of this section is release
-1.1's.
+Release 1.2 is signed off by its `make signoff` run (see Release 1.2 above).
+`signoff run --release` has not been run on its layouts. [signoff/pending](signoff/pending)
+lists nothing. What stays open in release 1.2: the costs against release 1.1
+listed above, which the release was asked to keep and did not, and one
+surviving mutant that no test can see: A1 of revision bit 3's AO21 stuck at 0,
+which cannot reach the output while the bit reads 0. The rest of this section
+is release 1.1's.
 
 Release 1.1 is signed off. In the release run both levels gave SIGNOFF PASS in
 their whole sign-off runs with `--record`, the lock check included, in the
