@@ -11,8 +11,8 @@ edge, and results leave on the north edge. The behaviour at the ports is given
 in the interface specification.
 
 The figures below are taken from the final layouts that the whole sign-off runs
-judged in the release 1.2 run of ``make signoff`` of commit a8ded7b, whose layouts the release run of 2c3ca4d rebuilt byte for byte,
-run 75 for ``cdo_tile`` and run 77 for ``cdo_top`` in the run table
+judged in the release 1.2 run of ``make signoff`` of commit a8ded7b, whose
+layouts the release run of 2c3ca4d rebuilt byte for byte, run 75 for ``cdo_tile`` and run 77 for ``cdo_top`` in the run table
 (runs/index.rst), and from the project's checks on those layouts (runs/013).
 
 
