@@ -50,15 +50,19 @@ close $report_file
 # Take out the spare flops, and nothing else
 # A spare flop has its clock tied low until a metal-only change moves it to a clock, so it is unclocked by
 # design. Only a report whose unclocked pins are all spare flop clocks, with a count equal to theirs, passes.
-set spare_clocks [regexp -all -line -inline {^\s+spare_\d+_flop/CLK$} $findings]
-if {[llength $spare_clocks]} {
-    set count [llength $spare_clocks]
-    set rest [string trim [regsub -all -line {^\s+spare_\d+_flop/CLK\n?} $findings ""]]
-    if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.\s*(.*)$} $rest -> listed rest]
-        && $listed == $count} {
-        set findings [string trim $rest]
-        puts "checks: $count spare flops have their clock tied low, as the spare cells are built"
+set count 0
+set rest {}
+foreach line [split $findings \n] {
+    if {[regexp {^\s+spare_\d+_flop/CLK$} $line]} {
+        incr count
+    } else {
+        lappend rest $line
     }
+}
+if {$count && [regexp {^Warning: There are (\d+) unclocked register/latch pins\.\s*(.*)$} [join $rest \n] -> listed rest]
+    && $listed == $count} {
+    set findings [string trim $rest]
+    puts "checks: $count spare flops have their clock tied low, as the spare cells are built"
 }
 if {$findings ne ""} {
     lappend failures "unconstrained endpoints or unclocked registers, see $setup_report"
