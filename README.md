@@ -21,8 +21,9 @@ fresh clone into an empty build folder, with the locked files beside it and
 `THREADS=8` (runs/013, rows 81 to 84 of [runs/index.rst](runs/index.rst)): both
 levels gave SIGNOFF PASS in their whole sign-off runs with `--record`, the lock
 check included, and every own check of the project and flat timing passed
-(`signoff: 15 passed, 0 failed`). The commits after it change only documents
-and records. Release 1.1 figures are in brackets.
+(`signoff: 15 passed, 0 failed`). The commits after it change documents and
+records, and rewrite the flow checks' spare-flop filter in one pass with the
+same verdicts. Release 1.1 figures are in brackets.
 
 An earlier run of commit a8ded7b built the same layouts, byte for byte, and
 gave SIGNOFF PASS on both levels, but three own checks failed on stale
