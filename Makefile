@@ -286,16 +286,49 @@ $(TILE)/equivalence/place/passed: $(TILE)/equivalence/place/inputs.sha
 # Flow checks on the placed tile
 checks: $(TILE)/checks/flow.passed $(TILE)/checks/floorplan.passed
 
-$(TILE)/checks/flow.sha: $(TILE)/place/cdo_tile.odb flow/stages/checks.tcl $(FLOW_COMMON) $(wildcard flow/cdo_tile/*) \
-    $(wildcard constraints/cdo_tile/*.sdc) FORCE
+$(TILE)/checks/flow.sha: $(TILE)/place/cdo_tile.odb flow/stages/checks.tcl flow/stages/spare_clocks.tcl $(FLOW_COMMON) \
+    $(wildcard flow/cdo_tile/*) $(wildcard constraints/cdo_tile/*.sdc) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(ROUTER_CMD))
 
-$(TILE)/checks/flow.passed: $(TILE)/checks/flow.sha
+$(TILE)/checks/flow.passed: $(TILE)/checks/flow.sha $(TILE)/spare_clocks/cases.passed
 	rm -f $@
 	for sdc in $(wildcard constraints/cdo_tile/*.sdc); do \
 	    mode=$$(basename $$sdc .sdc); \
 	    echo "== flow checks of cdo_tile in $$mode mode (log $(@D)/flow_$$mode.log)"; \
 	    LEVEL=cdo_tile CHECK_STAGE=place CHECK_SDC=$$sdc $(ROUTER_CMD) flow/stages/checks.tcl 2>&1 | tee $(@D)/flow_$$mode.log; \
+	done
+	touch $@
+
+# Spare flop clock filter of the flow checks
+# The filter runs in plain tclsh on the saved reports of tests/cases/spare_clocks. Each line of expected.txt
+# begins with the case it belongs to. The good case must print its lines and pass, and each bad case must fail
+# with its own.
+SPARE_CLOCK_CASE := tests/cases/spare_clocks
+SPARE_CLOCK_BAD_CASES := other_register nested_name count_mismatch unconstrained_endpoint
+.PHONY: spare-clocks-cases
+spare-clocks-cases: $(TILE)/spare_clocks/cases.passed
+
+$(TILE)/spare_clocks/cases.sha: flow/stages/spare_clocks.tcl $(wildcard $(SPARE_CLOCK_CASE)/*) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TILE)/spare_clocks/cases.passed: $(TILE)/spare_clocks/cases.sha
+	@echo "== spare flop clock filter on the cases of $(SPARE_CLOCK_CASE)"
+	rm -rf $@ $(@D)/case
+	mkdir -p $(@D)/case
+	for case in good $(SPARE_CLOCK_BAD_CASES); do \
+	    sed -n "s/^$$case //p" $(SPARE_CLOCK_CASE)/expected.txt > $(@D)/case/expected_$$case.txt; \
+	    [ -s $(@D)/case/expected_$$case.txt ] || { echo "expected.txt has no line for the case $$case"; exit 1; }; \
+	done
+	@echo "== spare flop clock filter on the good case"
+	tclsh $(SPARE_CLOCK_CASE)/check_report.tcl $(SPARE_CLOCK_CASE)/good.rpt > $(@D)/case/good.log 2>&1 \
+	    || { cat $(@D)/case/good.log; exit 1; }
+	cat $(@D)/case/good.log
+	while read -r line; do grep -qxF -- "$$line" $(@D)/case/good.log || { \
+	    echo "the good case did not print: $$line"; exit 1; }; done < $(@D)/case/expected_good.txt
+	@echo "the good case passed"
+	for case in $(SPARE_CLOCK_BAD_CASES); do \
+	    echo "== spare flop clock filter on the bad case $$case"; \
+	    $(call expect_failure,tclsh $(SPARE_CLOCK_CASE)/check_report.tcl $(SPARE_CLOCK_CASE)/$$case.rpt,$(@D)/case/$$case.log,$(@D)/case/expected_$$case.txt); \
 	done
 	touch $@
 
@@ -655,7 +688,8 @@ $(foreach level,cdo_tile cdo_top,$(eval $(call spare_cells_level,$(level))))
 
 # Flat timing of the engine, one mode and corner a session
 # The top's routed netlist and parasitics are timed with every tile's own. A top that is only placed is timed
-# with FLAT_TOP_STAGE=place, on wires estimated from its placement.
+# with FLAT_TOP_STAGE=place, on wires estimated from its placement. The good case of tests/cases/flat_timing_bad
+# must also print every line of its expected_good.txt.
 FLAT_TOP_STAGE ?= final
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 FLAT := $(TOP)/flat_timing
@@ -663,7 +697,8 @@ export FLAT_TOP_STAGE
 flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session).passed)
 
 $(FLAT)/inputs.sha: scripts/flat_timing.tcl flow/platform.tcl flow/cdo_top/settings.tcl $(wildcard constraints/cdo_top/*.sdc) \
-    tests/cases/flat_timing_bad/make_case.py tests/cases/flat_timing_bad/expected.txt FORCE
+    tests/cases/flat_timing_bad/make_case.py tests/cases/flat_timing_bad/expected.txt \
+    tests/cases/flat_timing_bad/expected_good.txt FORCE
 	$(call stamp,$(wildcard $(addprefix $(TOP)/$(FLAT_TOP_STAGE)/cdo_top,.v .spef .def) \
 	    $(addprefix $(TILE)/handoff/cdo_tile,.v _SS.spef _FF.spef)) $(filter-out FORCE,$^),stage=$(FLAT_TOP_STAGE))
 
@@ -676,6 +711,9 @@ $(FLAT)/cases.passed: $(FLAT)/inputs.sha
 	python3 tests/cases/flat_timing_bad/make_case.py $(@D)/case
 	$(call flat_case,$(@D)/case/good) $(STA_CMD) scripts/flat_timing.tcl > $(@D)/case/good.log 2>&1 \
 	    || { cat $(@D)/case/good.log; exit 1; }
+	while read -r line; do grep -qF -- "$$line" $(@D)/case/good.log || { cat $(@D)/case/good.log; \
+	    echo "the good case did not print: $$line"; exit 1; }; done < tests/cases/flat_timing_bad/expected_good.txt
+	@echo "the good case passed"
 	$(call expect_failure,$(call flat_case,$(@D)/case/bad) $(STA_CMD) scripts/flat_timing.tcl,$(@D)/case/bad.log,tests/cases/flat_timing_bad/expected.txt)
 	touch $@
 

@@ -16,6 +16,7 @@ step "synthesis, placement and checks of cdo_tile" make ci-flow THREADS="$THREAD
 
 step "hold cell report on its cases" make hold-cells-cases THREADS="$THREADS"
 step "spare cell check on its cases" make spare-cells-cases THREADS="$THREADS"
+step "spare flop clock filter on its cases" make spare-clocks-cases
 
 step "scan shift and four-state runs of cdo_tile" make scan-shift-cdo_tile four-state-cdo_tile THREADS="$THREADS"
 

@@ -50,18 +50,9 @@ close $report_file
 # Take out the spare flops, and nothing else
 # A spare flop has its clock tied low until a metal-only change moves it to a clock, so it is unclocked by
 # design. Only a report whose unclocked pins are all spare flop clocks, with a count equal to theirs, passes.
-set count 0
-set rest {}
-foreach line [split $findings \n] {
-    if {[regexp {^\s+spare_\d+_flop/CLK$} $line]} {
-        incr count
-    } else {
-        lappend rest $line
-    }
-}
-if {$count && [regexp {^Warning: There are (\d+) unclocked register/latch pins\.\s*(.*)$} [join $rest \n] -> listed rest]
-    && $listed == $count} {
-    set findings [string trim $rest]
+source flow/stages/spare_clocks.tcl
+lassign [spare_clocks $findings] count findings
+if {$count} {
     puts "checks: $count spare flops have their clock tied low, as the spare cells are built"
 }
 if {$findings ne ""} {

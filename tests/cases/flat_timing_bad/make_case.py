@@ -12,12 +12,16 @@ flop = "DFFHQNx1_ASAP7_75t_R"
 clock_buffer = "BUFx4_ASAP7_75t_R"
 
 
-def tile_netlist(tree, missing):
-    # Register the lane bit through a full adder whose carry has no load, and drive the drain bit from a register,
-    # both behind the tile's own clock buffers
+def tile_netlist(tree, carry, missing):
+    # Register the lane bit through a full adder, and drive the drain bit from a register, both behind the tile's
+    # own clock buffers
+    # The adder's carry is either left on no net ("open") or registered by a flop whose own output is left open
+    # ("register").
+    carry_net = "" if carry == "open" else "lane_carry"
     lines = ["module cdo_tile (clk, lane_data, drain_data);", " input clk;", " input [1:0] lane_data;",
-             " output [1:0] drain_data;", " wire lane_buffered;", " wire lane_sum;", " wire lane_carry;",
-             " wire lane_q;"]
+             " output [1:0] drain_data;", " wire lane_buffered;", " wire lane_sum;", " wire lane_q;"]
+    if carry_net:
+        lines.append(f" wire {carry_net};")
     lines += [f" wire clock{index};" for index in range(tree + 1)]
     lines.append(" assign clock0 = clk;")
     for index in range(tree):
@@ -25,8 +29,11 @@ def tile_netlist(tree, missing):
     lines += [
         " BUFx2_ASAP7_75t_R input0 (.A(lane_data[0]), .Y(lane_buffered));",
         " FAx1_ASAP7_75t_R adder (.A(lane_buffered), .B(lane_buffered), .CI(lane_buffered), .SN(lane_sum), "
-        ".CON(lane_carry));",
-        f" {flop} lane_p1 (.CLK(clock{tree}), .D(lane_sum), .QN(lane_q));",
+        f".CON({carry_net}));",
+        f" {flop} lane_p1 (.CLK(clock{tree}), .D(lane_sum), .QN(lane_q));"]
+    if carry == "register":
+        lines.append(f" {flop} carry_q (.CLK(clock{tree}), .D({carry_net}), .QN());")
+    lines += [
         f" {flop} drain_q (.CLK(clock{tree}), .D(lane_q), .QN(drain_data[0]));",
         " TIELOx1_ASAP7_75t_R tie (.L(drain_data[1]));",
         "endmodule", ""]
@@ -35,6 +42,9 @@ def tile_netlist(tree, missing):
         source = ("P", "clk", "I") if index == 0 else ("I", f"tree{index - 1}:Y", "O")
         nets["clk" if index == 0 else f"clock{index}"] = [source, ("I", f"tree{index}:A", "I")]
     nets[f"clock{tree}"] = [("I", f"tree{tree - 1}:Y", "O"), ("I", "lane_p1:CLK", "I"), ("I", "drain_q:CLK", "I")]
+    if carry == "register":
+        nets[f"clock{tree}"].append(("I", "carry_q:CLK", "I"))
+        nets[carry_net] = [("I", "adder:CON", "O"), ("I", "carry_q:D", "I")]
     nets["lane_data[0]"] = [("P", "lane_data[0]", "I"), ("I", "input0:A", "I")]
     nets["lane_buffered"] = [("I", "input0:Y", "O")] + [("I", f"adder:{pin}", "I") for pin in ("A", "B", "CI")]
     nets["lane_sum"] = [("I", "adder:SN", "O"), ("I", "lane_p1:D", "I")]
@@ -98,10 +108,10 @@ def spef(design, nets):
     return "\n".join(lines)
 
 
-def write_case(name, tree, missing):
+def write_case(name, tree, carry, missing):
     folder = os.path.join(out_dir, name)
     os.makedirs(folder, exist_ok=True)
-    tile_verilog, tile_spef = tile_netlist(tree, missing)
+    tile_verilog, tile_spef = tile_netlist(tree, carry, missing)
     top_verilog, top_spef = top_netlist()
     for file, text in (("cdo_tile.v", tile_verilog), ("cdo_tile.spef", tile_spef), ("cdo_top.v", top_verilog),
                        ("cdo_top.spef", top_spef)):
@@ -113,11 +123,14 @@ def write_case(name, tree, missing):
                   "set_input_delay 100 -clock clk [get_ports {link_data[*]}]\n"
                   "set_output_delay 100 -clock clk [get_ports {res_data[*]}]\n")
     lost = f", tile parasitics without {', '.join(missing)}" if missing else ""
-    print(f"make_case: wrote {name}/, {tiles} tiles with {tree} clock buffers before their registers{lost}")
+    print(f"make_case: wrote {name}/, {tiles} tiles with {tree} clock buffers before their registers, adder carry "
+          f"{'left open' if carry == 'open' else 'registered'}{lost}")
 
 
 # Write the good case and the bad one
-# The bad tiles clock their input registers late behind a deep tree. Their parasitics lack the net from the input
-# register to the drain register, which a timed path in each tile crosses, and one net of the clock tree.
-write_case("good", good_tree, [])
-write_case("bad", bad_tree, ["lane_q", "clock5"])
+# The good tiles leave the adder carry on no net, as synthesis does when nothing reads it, so that pin must only
+# be noted. The bad tiles clock their input registers late behind a deep tree. Their parasitics lack the net from
+# the input register to the drain register, the registered carry and one net of the clock tree, and a timed path
+# crosses each of them.
+write_case("good", good_tree, "open", [])
+write_case("bad", bad_tree, "register", ["lane_q", "lane_carry", "clock5"])
