@@ -157,6 +157,10 @@ set clock_max_skew 25
 set setup_margin 20
 set hold_margin 15
 
+# Threshold recovery keeps 3 ps over the setup margin. With 2 ps, the hold repair after recovery took 0.6 ps of
+# it on the 1.2 top, which then read +21.5 ps, under release 1.1's +22.0 ps.
+set recovery_headroom 3.0
+
 # Hold repair may use the kit's hold buffers, which the platform keeps out of mapping. Each link and vector
 # input needs about 80 ps of hold at SS, because the port delays count from the mean arrival of a 600 ps tree
 # and the early and late derates on it take no common-path credit.

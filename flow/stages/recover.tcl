@@ -243,10 +243,13 @@ proc move_back {moves batch_size} {
 # cells go to RVT after. Each batch takes the cells with the most setup slack above the margin, moves them one
 # flavour up and times the result. A moved cell whose slack then falls under the margin is moved back, as are
 # moved cells beside any path that falls under the floor, and the batch shrinks where most came back. Moves
-# keep 2 ps over the margin, which the hold repair's wires and the second extraction can take. Scan enable is
-# left free, so that the shift paths are timed too.
+# keep some headroom over the margin (2 ps unless the level sets recovery_headroom), which the hold repair's
+# wires and the second extraction can take. Scan enable is left free, so that the shift paths are timed too.
 unset_case_analysis [get_ports $scan_enable_port]
-set keep [expr {$setup_margin + 2.0}]
+if {![info exists recovery_headroom]} {
+    set recovery_headroom 2.0
+}
+set keep [expr {$setup_margin + $recovery_headroom}]
 set floor [expr {min($keep, [worst_slack -max])}]
 set smallest_batch 25
 set frozen [dict create]
