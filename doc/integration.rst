@@ -11,9 +11,10 @@ edge, and results leave on the north edge. The behaviour at the ports is given
 in the interface specification.
 
 The figures below are taken from the final layouts that the whole sign-off runs
-judged in the release 1.2 run of ``make signoff`` of commit a8ded7b, whose
-layouts the release run of 2c3ca4d rebuilt byte for byte, run 75 for ``cdo_tile`` and run 77 for ``cdo_top`` in the run table
-(runs/index.rst), and from the project's checks on those layouts (runs/013).
+judged in the release 1.2 run of ``make signoff`` of commit 56fabbf, run 92 for
+``cdo_tile`` and run 93 for ``cdo_top`` in the run table (runs/index.rst), and
+from the project's checks on those layouts (runs/014). The tile's layout is
+byte for byte that of the earlier release runs in runs/013.
 
 
 Outline
@@ -179,7 +180,7 @@ register-port side.
 The top's tree is balanced to the registers inside the tiles. It therefore
 reaches the 16 tile clock pins early by about the insertion delay of the tile,
 at 309.3 to 344.6 ps at SS and 184.2 to 212.5 ps at FF (port-register clock
-check, runs/013).
+check, runs/014).
 
 Insertion delay
 ---------------
@@ -203,23 +204,23 @@ driver of the constraints at the clock pin.
    * - cdo_top
      - clk
      - SS
-     - 561.1
-     - 561.8 (545.9 to 587.0)
+     - 561.0
+     - 561.4 (544.9 to 587.0)
    * - cdo_top
      - clk
      - FF
      - 325.3
-     - 323.2 (314.3 to 343.6)
+     - 323.0 (314.0 to 343.6)
    * - cdo_top
      - reg_clk
      - SS
-     - 341.1
+     - 341.0
      - 341.2 (337.3 to 348.6)
    * - cdo_top
      - reg_clk
      - FF
      - 209.3
-     - 209.5 (206.3 to 214.0)
+     - 209.5 (206.4 to 214.0)
    * - cdo_tile
      - clk
      - SS
@@ -232,13 +233,13 @@ driver of the constraints at the clock pin.
      - 126.4 (124.2 to 130.2)
 
 The figures come from the project's port-register clock check (``make
-port-clocks-LEVEL``, runs/013), which reads the final DEF and SPEF into the
+port-clocks-LEVEL``, runs/014), which reads the final DEF and SPEF into the
 OpenROAD timer and takes the arrival at each register midway between the early
 and the late arrival, which is how the port budgets count. It counts 929 port
 registers on clk and 74 on reg_clk at the top, and 404 in the tile. For
 release 1.1 this section also gave the router's own figures from its final
 stage, which read 7 to 8% higher; they were not taken again for release 1.2.
-Every port register lies within 25.9 ps of the mean arrival of its clock's
+Every port register lies within 26.0 ps of the mean arrival of its clock's
 registers at SS and 18.3 ps at FF at the top (release 1.1: 22.9 and 12.9 ps),
 and within 4.0 ps in the tile.
 

@@ -62,19 +62,19 @@ extracted layout.
    * - cdo_top
      - signed off
      - 23,723
-     - 90.9%
-     - 9.0%
-     - 0.1%
-     - 6.59 uW own, 107.10 uW with the tiles
-     - +21.5 ps
+     - 90.6%
+     - 9.3%
+     - 0.2%
+     - 6.87 uW own, 107.38 uW with the tiles
+     - +23.1 ps
      - +15.0 ps
 
 The figures come from the release 1.2 run of ``make signoff``
-(commit a8ded7b, runs/013): the shares and leakage from the project's threshold
+(commit 56fabbf, runs/014): the shares and leakage from the project's threshold
 check (``make vt-leakage-cdo_tile vt-leakage-cdo_top``), the signed-off
-databases' slack from the whole sign-off runs (rows 75 and 77), and the first
+databases' slack from the whole sign-off runs (rows 92 and 93), and the first
 closed databases' slack from sign-off runs with ``--only slack`` on the route
-stage's layout (rows 76 and 78). The cells include the spare cells, all RVT:
+stage's layout (same run). The cells include the spare cells, all RVT:
 286 in the tile and 528 at the top. Without them the tile's signed-off mix is
 80.18% RVT, 17.49% LVT and 2.33% SLVT. The spares leak 0.024 uW in the tile,
 0.39% of its signed-off leakage. Recovery cut the engine's typical leakage by
@@ -88,9 +88,10 @@ LVT and 2.3% SLVT leaking 6.25 uW, and 22,472 signed-off top cells at 90.5%,
 The routed stages now time the wires as sign-off extracts them (runs/012). The
 tile's recovery therefore stops at the setup that sign-off reads, +12.2 ps
 against its 10 ps margin, where the first build of release 1.1 (commit 7cfc78c,
-runs/011) stopped at +16.6 ps and leaked 6.75 uW. The top's recovery keeps its
-20 ps margin as sign-off reads it: +21.5 ps in release 1.2 and +22.0 ps in
-release 1.1, against the first build's +6.7 ps.
+runs/011) stopped at +16.6 ps and leaked 6.75 uW. The top's recovery keeps 3 ps
+over its 20 ps margin, and sign-off reads +23.1 ps in release 1.2 and +22.0 ps
+in release 1.1, against the first build's +6.7 ps. With 2 ps, as in the tile,
+the hold repair after recovery left +21.5 ps on the 1.2 top (runs/014).
 
 In release 1.0 (runs/009) the signed-off tile had 16,150 cells at 82.2% RVT,
 15.3% LVT and 2.5% SLVT and leaked 6.75 uW, and the signed-off top had 24,912
@@ -112,8 +113,8 @@ of each level, the tile first because its views feed the top.
 #. It moves the cells with the most slack one flavour up, SLVT to LVT first
    and then LVT to RVT, in batches of a twentieth of the candidates, and times
    the result after each batch.
-#. A moved cell whose slack falls under the level's setup margin plus 2 ps
-   goes back, as do the moved cells beside a path that falls under that floor.
+#. A moved cell whose slack falls under the level's setup margin plus its
+   headroom (2 ps in the tile, 3 ps at the top) goes back, as do the moved cells beside a path that falls under that floor.
    A batch in which most cells came back is halved, and a cell that comes back
    twice stays where it is.
 #. It repairs hold at both corners with the level's hold margin, places the

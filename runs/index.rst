@@ -94,6 +94,17 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 82   cdo_top    sign-off, whole   +21.5   0         +15.0   594       0     3,375      release run of 2c3ca4d; SIGNOFF PASS, recorded, lock passed (013)
 83   both       own checks        n/a     n/a       n/a     n/a       n/a   n/a        release run of 2c3ca4d: all pass; port clocks 25.9 ps SS (013)
 84   engine     flat timing       +12.2   0         +12.2   n/a       n/a   n/a        release run of 2c3ca4d, every mode and corner; shift SS +141.2 (013)
+85   both       make signoff      +21.5   0         +15.0   594       0     3,375      02d7508 on a replaced machine: 15 passed, digests as 013 (014)
+86   cdo_tile   sign-off, release +12.2   0         +12.2   0         0     2,536      --release on the 02d7508 run's tile: SIGNOFF PASS, 28 passed (014)
+87   cdo_top    route, final      +24.1   0         +15.0   1,481     0     3,382      A: setup margin 22 ps; 1,235 hold cells, over the area goal (014)
+88   cdo_top    route, final      +24.0   0         +14.3   517       0     n/a        B: as A, drain merge 2 stages up; 1,245 hold cells (014)
+89   cdo_top    route, final      +23.6   0         +14.8   574       0     n/a        C: as A, own leaf a stage up; port clocks FAIL 63.4 ps (014)
+90   cdo_top    route, final      +23.2   0         +15.0   594       0     3,375      D: recovery keeps 3 ps; 1,300 hold cells, port skew 26.0 (014)
+91   cdo_top    route, final      +23.1   0         +13.9   1,468     0     3,384      E: as D, drain 2 stages up, BUFx4; 1,131 hold cells (014)
+92   cdo_tile   sign-off, whole   +12.2   0         +12.2   0         0     2,536      release run of 56fabbf; SIGNOFF PASS, recorded, lock passed (014)
+93   cdo_top    sign-off, whole   +23.1   0         +15.0   594       0     3,375      release run of 56fabbf; SIGNOFF PASS, recorded, lock passed (014)
+94   both       own checks        n/a     n/a       n/a     n/a       n/a   n/a        release run of 56fabbf: all pass; port clocks 26.0 ps SS (014)
+95   engine     flat timing       +12.2   0         +12.2   n/a       n/a   n/a        release run of 56fabbf, every mode and corner; shift SS +99.7 (014)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records
@@ -112,6 +123,7 @@ Records
 - 011_release_1_1.rst: release 1.1, one make signoff run from a clean checkout
 - 012_extraction_port_clocks.rst: sign-off's extraction in the flow, port registers near the mean, release 1.1 rebuilt
 - 013_spare_cells_revision.rst: spare cells in both levels, the CTRL revision field and the release 1.2 runs
+- 014_release_1_2_gains.rst: attempts at release 1.1's gains, and the release 1.2 run of 56fabbf
 
 Pictures: cdo_tile_final.png and cdo_top_final.png from the 1.2 run of a8ded7b (runs/013), with each spare group
 framed; cdo_tile_placed.png and cdo_top_placed.png from the release 1.1 run (runs/012), without spares.

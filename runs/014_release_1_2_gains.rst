@@ -1,0 +1,185 @@
+Release 1.2 against the gains of release 1.1
+============================================
+
+Release 1.2 as first run (commit 2c3ca4d, runs/013) lost some of the figures
+that release 1.1 had gained: top setup +21.5 ps against +22.0 ps, 1,300 top hold
+cells against 1,103, 54 tile hold cells against 51, port registers within
+25.9 ps of the mean against 22.9 ps, and 4,885 shift cycles a pattern against
+4,884. This record covers a repeat of that release run on a replaced machine
+(rows 85 and 86), the attempts to win the figures back (rows 87 to 91), the
+release run of commit 56fabbf that now stands as release 1.2 (rows 92 to 95),
+and what stays open in signoff/pending.
+
+Every build here ran the top from placement to its final layout at
+``THREADS=8`` on the tile of the release, whose layout none of them changed.
+Hold cells are counted by ``make hold-cells-cdo_top`` and port-register skew by
+``make port-clocks-cdo_top``, both on the final layout. Setup and hold are the
+flow's figures after recovery, on extracted wires.
+
+The release run of 02d7508
+--------------------------
+
+The machine had been replaced, so commit 02d7508 (the last of release 1.2's
+records, with the layouts of 2c3ca4d) was cloned into a new folder and
+``make signoff THREADS=8`` ran once (row 85). It ended with ``signoff: 15
+passed, 0 failed`` in 37 minutes, and both final DEFs had the digests recorded
+in runs/013. ``signoff run --release`` then judged its tile: SIGNOFF PASS, 28
+passed, with the recorded figures compared (row 86). Its top was not judged
+with ``--release``, because the top changed below.
+
+Top setup
+---------
+
+Recovery moves cells to a higher threshold while their setup slack stays 2 ps
+over the margin, and the hold repair after it takes some of that. On the 1.2
+top it took 0.6 ps and left +21.5 ps. Commit 56fabbf lets a level set the
+headroom, and the top keeps 3 ps (build D, row 90). The flow then read
++23.2 ps and sign-off's slack check +23.1 ps, with the same cell area, hold
+and hold cells. Only the Vt mix moved: 90.6% RVT against 90.9%.
+
+Top hold cells
+--------------
+
+The hold cells that the 1.2 top gained are 142 at the tile boundary, where
+release 1.1 had none. 104 of them stand on the drain merge (114 in build D),
+whose registers capture from the tiles. The tile's clock-to-output at FF is 2 to 3.5 ps
+shorter on the 1.2 views, and on the first closed top the drain paths read
++4.6 to +15 ps of hold at FF, under the 15 ps margin, with 87 to 300 ps of
+setup at SS. Recovery then spends that setup, so the hold cells that go in
+after it sit on paths with about +22 ps.
+
+Three attempts were made, each a full build of the top.
+
+- A, a setup margin of 22 ps (row 87). Recovery kept more slack, the first
+  closed top had +6.7 ps of hold, and 1,235 hold cells remained. The repair
+  added 6.1 um2 of cells, so the top came to 3,381.5 um2, over its goal of
+  3,377 um2. Global route overflow rose to 1,481 tracks.
+- B, the drain merge clocked two stages up through a BUFx12 (row 88, with the
+  22 ps margin). The tile boundary class fell from 142 to 2, but the drain
+  merge then launched a stage earlier into the collector, and 86 hold cells
+  went on those paths. 1,245 remained, and hold ended at +14.3 ps.
+- E, the drain merge two stages up through a BUFx4 (row 91, on build D). Its
+  registers came 27 ps earlier at FF and 31 ps earlier at SS on the estimated
+  wires. The tile boundary class fell to 2 and the collector took 3, so 1,131
+  remained. The tree's setup repair sized up the drain paths, which came to
+  3,383.8 um2, over the goal, and hold at FF ended at +13.9 ps, under release
+  1.1's +14.8 ps. Global route overflow was 1,468 tracks.
+
+A trial of the tree stage alone with a BUFx2 branch clocked the drain merge
+18 ps earlier at FF and 6.6 ps later at SS, which is the shape the drain paths
+need. The project keeps branch buffers at BUFx4 or larger so that the slew at
+the leaves stays that of the tree, and that build was not taken further.
+
+Build D keeps 1,300 hold cells. The count stays open in signoff/pending.
+
+Port-register skew
+------------------
+
+The port register farthest from the mean at SS is ``u_sequencer.busy_q[0]``,
+in the spine, 35 um from the leaf buffer that it shares with two registers of
+the configuration unit. The tree stage reads it 14 ps after the mean on the
+estimated wires, under the 22 ps bound that sizes late leaves, and the
+extracted layout reads 26 ps. Release 1.1's farthest register was of the
+same kind.
+
+- A rule moved a port register more than 20 um from its leaf to the nearest
+  leaf of registers on its clock (build A). busy_q[0] had none nearer. The
+  nearest clock leaf, 21.5 um away, feeds tile clock pins, which arrive a tile
+  insertion delay early.
+- A leaf of its own beside it, fed from its leaf's input (build B), read
+  +16.6 ps on the estimate against +13.9 ps, so the rule left it where it was.
+  The extracted figure was 24.7 ps with the other changes of build B.
+- A leaf of its own fed one stage further up (build C) read +2.6 ps on the
+  estimate. Its 35 um input wire on that upper net delayed the registers under
+  the net by about 50 ps, and the port clock check failed at 63.4 ps on
+  ``u_sequencer.size_q[2]``.
+
+None of the three is in the flow. Build D reads 26.0 ps, and the figure stays
+open in signoff/pending.
+
+Tile hold cells and shift cycles
+--------------------------------
+
+The tile's 54 hold cells are BUFx2 on scan links, 52 of them across clock
+leaves. The chains are stitched at placement, before the tree exists, and the
+spare groups moved flops between leaves. No attempt was made. The fix with a
+clear cause, stitching the chains again after the tree, is not in this
+release.
+
+The top's 11 chains on clk hold 53,732 flops, so one chain holds at least
+4,885. The revision field's eight CTRL read registers took the count over
+11 x 4,884, and no layout change can lower it.
+
+============ ===== ======== ======= ====== ========== ========== ============ =========================================
+Build        Row   Setup    Hold    Hold   Area um2   Overflow   Port skew    Change
+                   SS, ps   FF, ps  cells             tracks     SS, ps
+============ ===== ======== ======= ====== ========== ========== ============ =========================================
+release 1.1  n/a   +22.0    +14.8   1,103  3,226.7    311        22.9         runs/012
+2c3ca4d      82    +21.5    +15.0   1,300  3,375.4    594        25.9         runs/013
+A            87    +24.1    +15.0   1,235  3,381.5    1,481      26.4         setup margin 22 ps
+B            88    +24.0    +14.3   1,245  n/a        517        24.7         as A, drain merge 2 stages up, BUFx12
+C            89    +23.6    +14.8   1,195  n/a        574        63.4, FAIL   as A, own leaf a stage further up
+D            90    +23.2    +15.0   1,300  3,375.4    594        26.0         recovery keeps 3 ps (56fabbf)
+E            91    +23.1    +13.9   1,131  3,383.8    1,468      25.6         as D, drain merge 2 stages up, BUFx4
+============ ===== ======== ======= ====== ========== ========== ============ =========================================
+
+Builds B and C also held the own-leaf rules above, and A held the rule that
+looks for a nearer leaf, which moved nothing. The area of B and C was not
+measured.
+
+Release 1.2: the run of 56fabbf
+-------------------------------
+
+Commit 56fabbf, which adds the top's recovery headroom to the commits above,
+was cloned into a new folder, with the locked files beside it and ``build/`` a
+link to an empty folder, and ``make signoff THREADS=8`` ran once, end to end
+(rows 92 to 95). The tile's layout is byte for byte that of runs/013.
+
+========================================== =========== =============================================
+Step                                       Time        Result
+========================================== =========== =============================================
+cdo_tile to GDS and its views              86 s        passed
+sign-off of cdo_tile (whole, --record)     262 s       SIGNOFF PASS, 27 passed (row 92)
+slack of the first closed cdo_tile         29 s        passed, +44.5 ps SS, +10.8 ps FF
+cdo_top to GDS and its views               172 s       passed
+sign-off of cdo_top (whole, --record)      800 s       SIGNOFF PASS, 30 passed (row 93)
+slack of the first closed cdo_top          51 s        passed, +68.1 ps SS, +2.5 ps FF
+floorplan and scan targets                 3 s         passed
+scan shift and four-state runs             16 s        passed
+threshold mix and leakage                  65 s        passed
+clock arrival at the port registers        80 s        passed, 26.0 ps at SS on clk, 7.5 ps on reg_clk
+hold cells by what they fix                9 s         passed, 54 in the tile, 1,300 at the top
+spare cells by kind and region             56 s        passed
+flat timing of the engine                  677 s       passed, four sessions (row 95)
+digests of the final layouts               0 s         passed
+hand-off folders                           1 s         passed
+========================================== =========== =============================================
+
+The run ended with ``signoff: 15 passed, 0 failed``.
+
+::
+
+    SIGNOFF PASS cdo_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    figures: ... cell_area_um2=2535.9 wire_length_um=82963 power_mw=8.3271 period_ns=1 setup_slack_ns=0.01223 hold_slack_ns=0.012209
+    SIGNOFF PASS cdo_top: 30 passed; not applicable: frozen, antenna, faults, record
+    figures: ... cell_area_um2=3375.4 wire_length_um=4.8744e+05 power_mw=145.8 period_ns=1 setup_slack_ns=0.023089 hold_slack_ns=0.015027
+
+Flat timing, one session a mode and corner::
+
+    func_SS: flat_timing: setup WNS 12.2 ps, TNS 0.0 ps, hold WNS 31.3 ps, after 136 s
+    func_FF: flat_timing: setup WNS 227.6 ps, TNS 0.0 ps, hold WNS 12.2 ps, after 132 s
+    shift_SS: flat_timing: setup WNS 99.7 ps, TNS 0.0 ps, hold WNS 31.3 ps, after 117 s
+    shift_FF: flat_timing: setup WNS 486.0 ps, TNS 0.0 ps, hold WNS 12.2 ps, after 129 s
+
+Digests of the final DEFs (``build/signoff/final_layouts.sha256``)::
+
+    5eba7649d4d73eba54595ece432bfeb4426197b32a16592cd6cb482ffcaef9ca  build/cdo_tile/final/cdo_tile.def
+    ac89336aece4ef581bae81167273b6d999c84ad6d8cb42c138e8049c4d6c6b82  build/cdo_top/final/cdo_top.def
+
+The top's figures against the run of 2c3ca4d: setup +23.1 ps against +21.5 ps,
+the same hold (+15.0 ps), cell area (3,375.4 um2), power (145.8 mW), hold cells
+(1,300) and IR drop (0.81% on VDD, 1.28% on VSS). Its recovered database is
+90.6% RVT, 9.3% LVT and 0.2% SLVT against 90.9%, 9.0% and 0.1%, and leaks
+107.38 uW at TT with the tiles against 107.10 uW. The port registers on clk lie
+within 26.0 ps of the mean at SS against 25.9 ps. Flat timing in shift mode at
+SS reads +99.7 ps against +141.2 ps. Its runs/signoff.csv is the one committed.
