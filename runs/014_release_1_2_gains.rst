@@ -7,7 +7,7 @@ cells against 1,103, 54 tile hold cells against 51, port registers within
 25.9 ps of the mean against 22.9 ps, and 4,885 shift cycles a pattern against
 4,884. This record covers a repeat of that release run on a replaced machine
 (rows 85 and 86), the attempts to win the figures back (rows 87 to 91), the
-release run of commit 56fabbf that now stands as release 1.2 (rows 92 to 95),
+release run of commit 56fabbf that now stands as release 1.2 (rows 92 to 97),
 and what stays open in signoff/pending.
 
 Every build here ran the top from placement to its final layout at
@@ -183,3 +183,14 @@ the same hold (+15.0 ps), cell area (3,375.4 um2), power (145.8 mW), hold cells
 107.38 uW at TT with the tiles against 107.10 uW. The port registers on clk lie
 within 26.0 ps of the mean at SS against 25.9 ps. Flat timing in shift mode at
 SS reads +99.7 ps against +141.2 ps. Its runs/signoff.csv is the one committed.
+
+Release bars
+------------
+
+After the run, the clone was brought to commit 9b0f57b, which adds this
+record, the pending rows and the run's runs/signoff.csv and changes no flow
+input, and ``signoff run --release`` judged the same layouts, each level with
+its own ``--out``. cdo_top gave SIGNOFF PASS with 31 passed, the recorded
+figures compared (805 s, row 96), and cdo_tile SIGNOFF PASS with 28 passed
+(258 s, row 97). The pending rows under ``gains:`` are the project's own, and
+the sign-off command took them without a finding.

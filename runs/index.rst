@@ -105,6 +105,8 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 93   cdo_top    sign-off, whole   +23.1   0         +15.0   594       0     3,375      release run of 56fabbf; SIGNOFF PASS, recorded, lock passed (014)
 94   both       own checks        n/a     n/a       n/a     n/a       n/a   n/a        release run of 56fabbf: all pass; port clocks 26.0 ps SS (014)
 95   engine     flat timing       +12.2   0         +12.2   n/a       n/a   n/a        release run of 56fabbf, every mode and corner; shift SS +99.7 (014)
+96   cdo_top    sign-off, release +23.1   0         +15.0   594       0     3,375      --release on the 56fabbf layouts at 9b0f57b: SIGNOFF PASS, 31 passed (014)
+97   cdo_tile   sign-off, release +12.2   0         +12.2   0         0     2,536      --release on the 56fabbf layouts at 9b0f57b: SIGNOFF PASS, 28 passed (014)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records
@@ -125,5 +127,6 @@ Records
 - 013_spare_cells_revision.rst: spare cells in both levels, the CTRL revision field and the release 1.2 runs
 - 014_release_1_2_gains.rst: attempts at release 1.1's gains, and the release 1.2 run of 56fabbf
 
-Pictures: cdo_tile_final.png and cdo_top_final.png from the 1.2 run of a8ded7b (runs/013), with each spare group
-framed; cdo_tile_placed.png and cdo_top_placed.png from the release 1.1 run (runs/012), without spares.
+Pictures: cdo_tile_final.png from the 1.2 run of a8ded7b (runs/013) and cdo_top_final.png from the run of
+56fabbf (runs/014), each with its spare groups framed; cdo_tile_placed.png and cdo_top_placed.png from the
+release 1.1 run (runs/012), without spares.

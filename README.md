@@ -13,56 +13,61 @@ the global stall, the result collector and the configuration registers.
 
 ## Release 1.2
 
-Release 1.2 is commit 2c3ca4d. It adds spare cells to both levels and a
+Release 1.2 is commit 56fabbf. It adds spare cells to both levels and a
 read-only revision field, CTRL bits 31:24 reading 0x12, so that a late fix can
 be made by changing metal alone and software can tell such a change apart.
 Every figure below comes from one `make signoff` run of that commit from a
 fresh clone into an empty build folder, with the locked files beside it and
-`THREADS=8` (runs/013, rows 81 to 84 of [runs/index.rst](runs/index.rst)): both
+`THREADS=8` (runs/014, rows 92 to 95 of [runs/index.rst](runs/index.rst)): both
 levels gave SIGNOFF PASS in their whole sign-off runs with `--record`, the lock
 check included, and every own check of the project and flat timing passed
 (`signoff: 15 passed, 0 failed`). The commits after it change documents and
-records, and rewrite the flow checks' spare-flop filter in one pass with the
-same verdicts. Release 1.1 figures are in brackets.
+records. Release 1.1 figures are in brackets.
 
-An earlier run of commit a8ded7b built the same layouts, byte for byte, and
-gave SIGNOFF PASS on both levels, but three own checks failed on stale
-expectations: the top's four-state bench expected CTRL to reset to 0, flat
-timing failed on FAx1 CON pins that are on no net, and CI's flow checks of the
-placed tile failed on the spare flops' tied clocks. Commits eb8eb63, 70f8605
-and 2c3ca4d fix the three checks. CI (`.ci/run`) passed from a clean clone of
-commit 4dffa98, which holds 2c3ca4d, with an empty HOME: 11 steps in 674 s.
+The first release runs of 1.2, of commits a8ded7b and 2c3ca4d (runs/013), built
+the same tile and a top whose setup read +21.5 ps, under release 1.1's
++22.0 ps. Commit 56fabbf has the top's threshold recovery keep 3 ps over its
+setup margin instead of 2 ps, which the hold repair after it had eaten into.
+The top then reads +23.1 ps with the same cells, area, hold and power, and
+leaks 0.28 uW more at TT (runs/014).
 
 | figure | limit or goal | cdo_tile 1.2 (1.1) | cdo_top 1.2 (1.1) | source |
 |---|---|---|---|---|
-| setup at SS, func | slack >= 0 | +12.2 ps (+12.2) | +21.5 ps (+22.0) | sign-off, whole runs (rows 81, 82) |
+| setup at SS, func | slack >= 0 | +12.2 ps (+12.2) | +23.1 ps (+22.0) | sign-off, whole runs (rows 92, 93) |
 | hold at FF | slack >= 0 | +12.2 ps (+12.0) | +15.0 ps (+14.8) | sign-off, whole runs |
 | placed cells | reported | 14,629 (14,378) | 23,723 (22,472) | threshold check |
 | spare cells | about 2% of placed cells | 286 in 26 groups, 1.96% | 528 in 48 groups, 2.23% | spare-cell check |
 | cell area | goal 2,539 / 3,377 um2 | 2,535.9 um2 (2,505.2) | 3,375.4 um2 (3,226.7) | sign-off goals |
 | power on the workload at TT | goal 8.38 / 146.6 mW | 8.33 mW (8.37) | 145.8 mW (146.5) | sign-off power, goals |
-| TT leakage, first closed / signed off | reported | 13.01 / 6.28 uW | 252.41 / 107.10 uW with the tiles | threshold check |
+| TT leakage, first closed / signed off | reported | 13.01 / 6.28 uW | 252.41 / 107.38 uW with the tiles | threshold check |
 | hold cells, final | reported | 54 (51) | 1,300 (1,103) | hold cell count |
-| port registers from the mean, clk, SS | project bound 30 ps | 4.0 ps | 25.9 ps (22.9) | port-register clock check |
+| port registers from the mean, clk, SS | project bound 30 ps | 4.0 ps | 26.0 ps (22.9) | port-register clock check |
 | scan shift cycles a pattern | reported | 777 (777) | 4,885 (4,884) | scan shift check |
 | static IR drop, VDD / VSS | tile 1.0%, top 2.0% | 0.38% / 0.41% (0.37% / 0.37%) | 0.81% / 1.28% (0.74% / 1.11%) | sign-off ir |
-| flat timing of the engine, func / shift | slack >= 0 | | setup +12.2 / +141.2 ps SS, hold +12.2 ps FF (+12.2 / +51.2, +12.0) | flat timing (row 84) |
+| flat timing of the engine, func / shift | slack >= 0 | | setup +12.2 / +99.7 ps SS, hold +12.2 ps FF (+12.2 / +51.2, +12.0) | flat timing (row 95) |
 
 The goals are release 1.1's figures plus what the spares and the revision
 field add; the derivation stands beside them in signoff/cdo_tile.toml and
 signoff/cdo_top.toml. The specification's section Spare cells and revision
 gives the rule for the spares, and the integration notes' section Changes
-after tape-out says how a metal-only change uses them.
+after tape-out says how a metal-only change uses them. The digests of both
+final DEFs, which a metal-only change starts from, are in runs/014.
 
-What release 1.2 costs against 1.1, all of it from the logic that the spare
-groups displace (runs/013): top hold cells 1,300 against 1,103 (142 of them at
-the tile boundary, where there were none), tile hold cells 54 against 51, port
-registers within 25.9 ps of the mean against 22.9 ps, top setup 0.5 ps lower,
-top global route overflow of 594 tracks against 311 (detailed routing
-ends clean), and a top VSS drop of 1.28% against 1.11%. The revision field
-adds one CTRL read register on clk to each of the top's chains 0 to 7, so a
-pattern shifts 4,885 cycles against 4,884. These are the figures that release 1.1 gained and this release
-was asked to keep; they stay open.
+Four figures that release 1.1 gained are not kept, and each stands in
+[signoff/pending](signoff/pending) under `gains:` with its cause and attempts
+(runs/014). The top has 1,300 hold cells against 1,103, 142 of them at the tile
+boundary, mostly on the drain merge, where the 1.2 tile's clock-to-output at
+FF is 2 to 3.5 ps shorter. Three builds brought the count down to 1,235, 1,245
+and 1,131, each at a cost in area over the goal, in hold, or in hold cells
+moved elsewhere. The tile has 54 hold cells against 51, all on scan links,
+and no attempt was made at them. The port registers lie within 26.0 ps of the
+mean against 22.9 ps, set by one sequencer register 35 um from its clock leaf
+in the spine, which three attempts did not bring closer. A pattern shifts
+4,885 cycles against 4,884, because the revision field's eight CTRL read
+registers put 53,732 flops in the top's 11 chains on clk. The top's global
+route overflow is 594 tracks against 311 (detailed routing ends clean) and its
+VSS drop 1.28% against 1.11%, both from the logic that the spare groups
+displace.
 
 ## Release 1.1
 
@@ -148,11 +153,13 @@ the README of each commit.
 ## Status
 
 Release 1.2 is signed off by its `make signoff` run (see Release 1.2 above).
-`signoff run --release` has not been run on its layouts. [signoff/pending](signoff/pending)
-lists nothing. What stays open in release 1.2: the costs against release 1.1
-listed above, which the release was asked to keep and did not, and one
-surviving mutant that no test can see: A1 of revision bit 3's AO21 stuck at 0,
-which cannot reach the output while the bit reads 0. The rest of this section
+`signoff run --release` on the same layouts, in the same clone at commit
+9b0f57b, gave SIGNOFF PASS on both levels (rows 96 and 97). The rows of
+[signoff/pending](signoff/pending) are all the project's own, under `gains:`,
+and no sign-off check fails. What stays open in release 1.2: the four release
+1.1 figures listed above, which the release was asked to keep and did not, and
+one surviving mutant that no test can see: A1 of revision bit 3's AO21 stuck
+at 0, which cannot reach the output while the bit reads 0. The rest of this section
 is release 1.1's.
 
 Release 1.1 is signed off. In the release run both levels gave SIGNOFF PASS in
@@ -213,12 +220,12 @@ Make `build/` a link to a folder outside the checkout (for example under
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench, coverage and mutants of cdo_top, the tile's flow through placement with its checks and equivalence proof, the hold-cell and spare-cell checks on their cases, the tile's scan shift and four-state runs, the top's floorplan with its feed points, and the early sign-off of both levels |
+| `make ci` | the test command: model tests, bench, coverage and mutants of cdo_top, the tile's flow through placement with its checks and equivalence proof, the hold-cell and spare-cell checks and the spare flop clock filter on their cases, the tile's scan shift and four-state runs, the top's floorplan with its feed points, and the early sign-off of both levels |
 | `make cdo_tile-final tile-handoff` | the tile from RTL to GDS through threshold recovery, and its hand-off views |
 | `make cdo_top-final top-handoff` | the top from RTL to GDS on the routed tile's views, and its hand-off views |
 | `make LEVEL-route` | a level's first closed database, before threshold recovery |
 | `make handoff` | the hand-off folder of each level in build/handoff, with a manifest |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level, the project's own checks and the hand-off folders (about 100 minutes at `THREADS=8`) |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level, the project's own checks and the hand-off folders (41 minutes at `THREADS=8` in the 1.2 release run) |
 | `make hold-cells-LEVEL` | counts the hold cells of a level's first closed and final layouts by what they fix |
 | `make spare-cells-LEVEL` | checks a level's spare cells and tables them by kind and region, with the hand-off list |
 | `make power-sources` | copies the bump feed points that the top's floorplan wrote into signoff/ |
