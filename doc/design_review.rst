@@ -10,8 +10,9 @@ budgets were recomputed. Only faults that could be shown with a failing case
 were kept. The first check found DR-01 to DR-12. A second check of the revised
 plan found SR-1 to SR-5, which changed the resets, the register port and the
 descriptor storage. SR-6 was found later, in the four-state run of the
-synthesized top, and added the power-up rule. MC-1 to MC-3 were found in
-release 1.1 and prepare the layouts for metal-only changes in release 1.2.
+synthesized top, and added the power-up rule. MC-1 to MC-4 were found in
+release 1.1. The first three prepare the layouts for metal-only changes in
+release 1.2, and MC-4 asks that release 1.1's gains be kept.
 MC-2 changes the register map, and its CTRL revision field is the only RTL
 change of that release. The specification and the interface specification
 describe the design with all fixes in place.
@@ -283,4 +284,17 @@ another still planned. Results are recorded in runs/, not here.
        and the revision field add, derived beside them in the sign-off
        configuration.
      - goals check of both levels' sign-off, release 1.2 run
+     - run
+   * - MC-4
+     - Release 1.1's gains (tile hold cells 51, top 1,103, shift cycles 777
+       and 4,884 a pattern, flow and sign-off within 0.3 ps, port registers
+       within 22.9 ps of the mean) could be lost to the logic that the spare
+       groups displace.
+     - moderate
+     - The release compares each figure with release 1.1. The top's
+       recovery keeps 3 ps over its setup margin, which brought its setup
+       back to +23.1 ps. Four figures are not kept and stand in the pending
+       list with their causes and attempts.
+     - hold-cell count, scan shift, port-register clock check, sign-off
+       slack against the flow's, release 1.2 run
      - run

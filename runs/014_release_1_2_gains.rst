@@ -182,7 +182,9 @@ the same hold (+15.0 ps), cell area (3,375.4 um2), power (145.8 mW), hold cells
 90.6% RVT, 9.3% LVT and 0.2% SLVT against 90.9%, 9.0% and 0.1%, and leaks
 107.38 uW at TT with the tiles against 107.10 uW. The port registers on clk lie
 within 26.0 ps of the mean at SS against 25.9 ps. Flat timing in shift mode at
-SS reads +99.7 ps against +141.2 ps. Its runs/signoff.csv is the one committed.
+SS reads +99.7 ps against +141.2 ps. The flow's final figures, +23.2 ps of
+setup and +15.0 ps of hold at the top and +12.2 and +12.2 ps in the tile, are
+within 0.1 ps of sign-off's. Its runs/signoff.csv is the one committed.
 
 Release bars
 ------------
