@@ -102,9 +102,12 @@ Tile hold cells and shift cycles
 
 The tile's 54 hold cells are BUFx2 on scan links, 52 of them across clock
 leaves. The chains are stitched at placement, before the tree exists, and the
-spare groups moved flops between leaves. No attempt was made. The fix with a
-clear cause, stitching the chains again after the tree, is not in this
-release.
+spare groups moved flops between leaves. One attempt was made, after the
+release run: a tile skew limit of 15 ps instead of 25 ps (row 98). The tree
+builder reads its own skew as 9.2 ps and keeps the rest of any limit for
+routing, so it built the same tree, and the final DEF had the release digest.
+The fix with a clear cause, stitching the chains again after the tree, is not
+in this release.
 
 The top's 11 chains on clk hold 53,732 flops, so one chain holds at least
 4,885. The revision field's eight CTRL read registers took the count over

@@ -107,6 +107,7 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 95   engine     flat timing       +12.2   0         +12.2   n/a       n/a   n/a        release run of 56fabbf, every mode and corner; shift SS +99.7 (014)
 96   cdo_top    sign-off, release +23.1   0         +15.0   594       0     3,375      --release on the 56fabbf layouts at 9b0f57b: SIGNOFF PASS, 31 passed (014)
 97   cdo_tile   sign-off, release +12.2   0         +12.2   0         0     2,536      --release on the 56fabbf layouts at 9b0f57b: SIGNOFF PASS, 28 passed (014)
+98   cdo_tile   route, final      +12.2   0         +12.2   0         0     2,536      tile skew limit 15 ps: same tree, same DEF, 54 hold cells (014)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records

@@ -60,7 +60,7 @@ boundary, mostly on the drain merge, where the 1.2 tile's clock-to-output at
 FF is 2 to 3.5 ps shorter. Three builds brought the count down to 1,235, 1,245
 and 1,131, each at a cost in area over the goal, in hold, or in hold cells
 moved elsewhere. The tile has 54 hold cells against 51, all on scan links,
-and no attempt was made at them. The port registers lie within 26.0 ps of the
+and the one attempt at them changed nothing. The port registers lie within 26.0 ps of the
 mean against 22.9 ps, set by one sequencer register 35 um from its clock leaf
 in the spine, which three attempts did not bring closer. A pattern shifts
 4,885 cycles against 4,884, because the revision field's eight CTRL read
