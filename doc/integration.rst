@@ -194,51 +194,62 @@ driver of the constraints at the clock pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 10 30 34
+   :widths: 12 10 8 22 24 24
 
    * - Level
      - Clock
      - Corner
      - All registers, mean (ps)
      - Port registers, mean and range (ps)
+     - Router's final stage, mean and range (ps)
    * - cdo_top
      - clk
      - SS
      - 561.0
      - 561.4 (544.9 to 587.0)
+     - 600.7 (580.7 to 626.0)
    * - cdo_top
      - clk
      - FF
      - 325.3
      - 323.0 (314.0 to 343.6)
+     - 344.8 (335.1 to 365.8)
    * - cdo_top
      - reg_clk
      - SS
      - 341.0
      - 341.2 (337.3 to 348.6)
+     - 366.1 (361.6 to 373.9)
    * - cdo_top
      - reg_clk
      - FF
      - 209.3
      - 209.5 (206.4 to 214.0)
+     - 224.8 (221.1 to 229.7)
    * - cdo_tile
      - clk
      - SS
      - 237.9
      - 237.9 (233.9 to 241.6)
+     - 257.5 (253.7 to 261.4)
    * - cdo_tile
      - clk
      - FF
      - 126.5
      - 126.4 (124.2 to 130.2)
+     - 136.3 (133.7 to 140.1)
 
-The figures come from the project's port-register clock check (``make
-port-clocks-LEVEL``, runs/014), which reads the final DEF and SPEF into the
-OpenROAD timer and takes the arrival at each register midway between the early
-and the late arrival, which is how the port budgets count. It counts 929 port
-registers on clk and 74 on reg_clk at the top, and 404 in the tile. For
-release 1.1 this section also gave the router's own figures from its final
-stage, which read 7 to 8% higher; they were not taken again for release 1.2.
+The first two figure columns come from the project's port-register clock
+check (``make port-clocks-LEVEL``, runs/014), which reads the final DEF and
+SPEF into the OpenROAD timer and takes the arrival at each register midway
+between the early and the late arrival, which is how the port budgets count. It
+counts 929 port registers on clk and 74 on reg_clk at the top, and 404 in the
+tile. The last column comes from the report that the router writes at the end
+of the final stage (``final.log`` of each level), which reads each arrival as
+the late arrival with the 5% derate and finds 931 and 76 port registers at the
+top through the fanout in the netlist. It reads 7 to 8% higher. Use the first
+figures when you compare with the port budgets.
+
 Every port register lies within 26.0 ps of the mean arrival of its clock's
 registers at SS and 18.3 ps at FF at the top (release 1.1: 22.9 and 12.9 ps),
 and within 4.0 ps in the tile.
