@@ -134,11 +134,15 @@ set clock_tree_ports {reg_clk}
 # 20 ps at SS. The port clock check holds port registers within 30 ps of the mean at every corner (sign-off
 # allows 50 ps), and SS binds, so the lanes go up one stage and no further.
 # The drain merge captures from the tiles, whose clock pins are three stages from the root, while its own
-# registers are ten stages down. Timed in the repair session, the drain path read up to 7 ps short of the
-# hold margin at FF, and the hold cells put there lay on the top's worst setup path at SS.
+# registers are ten stages down. Its paths from the tiles are short of the hold margin at FF and have setup to
+# spare at SS. A BUFx2 two stages up clocks the group about 18 ps earlier at FF and 7 ps later at SS on the
+# estimated wires, because the weak driver's slew slows it most at SS. On the 1.2 top this took the drain's
+# hold cells from 114 to none and the port registers from 26.0 to 21.2 ps of the mean. A BUFx12 one stage up
+# left the hold cells, and a BUFx4 two stages up clocked the group 31 ps earlier at SS, so setup repair grew
+# the top past its area goal.
 set early_clock_groups {
     u_lane_register.lane_q* 1 BUFx24_ASAP7_75t_R
-    u_drain_merge.* 1 BUFx12_ASAP7_75t_R
+    u_drain_merge.* 2 BUFx2_ASAP7_75t_R
 }
 # After the branches, port registers more than this many ps from the mean arrival at SS, late arrival on the
 # estimated wires, have the buffers above them sized until they are within it. The port clock check's bar is
@@ -160,6 +164,9 @@ set hold_margin 15
 # Threshold recovery keeps 3 ps over the setup margin. With 2 ps, the hold repair after recovery took 0.6 ps of
 # it on the 1.2 top, which then read +21.5 ps, under release 1.1's +22.0 ps.
 set recovery_headroom 3.0
+# Its hold repair aims 1 ps over the hold margin. With the drain merge on a BUFx2 branch, the extraction after
+# the repair read a scan link into the result FIFO 0.8 ps under the margin, at +14.2 ps.
+set recovery_hold_headroom 1.0
 
 # Hold repair may use the kit's hold buffers, which the platform keeps out of mapping. Each link and vector
 # input needs about 80 ps of hold at SS, because the port delays count from the mean arrival of a 600 ps tree

@@ -330,11 +330,17 @@ report_stage_timing swapped
 set swapped [stage_figures]
 
 # Repair hold at every corner
-# Scan enable is left free, as at the clock tree and route, so that the shift paths are repaired too.
+# Scan enable is left free, as at the clock tree and route, so that the shift paths are repaired too. A level
+# may aim over its hold margin by recovery_hold_headroom, because the extraction after the repair can read a
+# mended end lower than the repair did.
+if {![info exists recovery_hold_headroom]} {
+    set recovery_hold_headroom 0.0
+}
+set hold_aim [expr {$hold_margin + $recovery_hold_headroom}]
 set hold_short 0
 foreach corner $repair_corners {
     foreach key [list hold_$corner free_hold_$corner] {
-        if {[dict get $swapped $key] < $hold_margin} {
+        if {[dict get $swapped $key] < $hold_aim} {
             set hold_short 1
         }
     }
@@ -353,7 +359,7 @@ if {$hold_short} {
     }
     unset_case_analysis [get_ports $scan_enable_port]
     global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$repair_options
+    repair_timing -hold -hold_margin $hold_aim -setup_margin $setup_margin {*}$repair_options
     repair_design
     set_case_analysis 0 [get_ports $scan_enable_port]
 
