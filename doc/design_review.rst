@@ -292,9 +292,10 @@ another still planned. Results are recorded in runs/, not here.
        groups displace.
      - moderate
      - The release compares each figure with release 1.1. The top's
-       recovery keeps 3 ps over its setup margin, which brought its setup
-       back to +23.1 ps. Four figures are not kept and stand in the pending
-       list with their causes and attempts.
+       recovery keeps 3 ps over its setup margin, and its drain merge is
+       clocked from a BUFx2 two stages up, which won back setup, hold cells
+       and port-register skew. The tile's hold cells and the top's shift
+       cycles are not kept and stand in the pending list with their causes.
      - hold-cell count, scan shift, port-register clock check, sign-off
        slack against the flow's, release 1.2 run
      - run

@@ -11,8 +11,8 @@ edge, and results leave on the north edge. The behaviour at the ports is given
 in the interface specification.
 
 The figures below are taken from the final layouts that the whole sign-off runs
-judged in the release 1.2 run of ``make signoff`` of commit 56fabbf, run 92 for
-``cdo_tile`` and run 93 for ``cdo_top`` in the run table (runs/index.rst), and
+judged in the release 1.2 run of ``make signoff`` of commit 800ecfb, run 101
+for ``cdo_tile`` and run 102 for ``cdo_top`` in the run table (runs/index.rst), and
 from the project's checks on those layouts (runs/014). The tile's layout is
 byte for byte that of the earlier release runs in runs/013.
 
@@ -170,8 +170,9 @@ to the spine centre line and then north up the spine to the middle of the tile
 rows. It is 296.0 um long and is driven by three BUFx12f trunk buffers, at
 (3.0, 1.0), (102.2, 46.9) and (102.2, 194.9) um. The balanced tree starts at the
 last of them, at y = 194.9 um, and reaches the tile rows and both strips with
-matched north and south arms. Most link lane registers and the drain merge
-hang on branches of their own, fed one buffer stage further up than the rest.
+matched north and south arms. Most link lane registers hang on branches of
+their own, fed one buffer stage further up than the rest, and the drain merge
+on a branch fed two stages further up.
 The lanes' branch buffers are sized down so that their registers come no more
 than about 22 ps before the mean arrival (specification, Clocks and modes).
 reg_clk has a separate tree from its pin and clocks the 78 registers on the
@@ -179,7 +180,7 @@ register-port side.
 
 The top's tree is balanced to the registers inside the tiles. It therefore
 reaches the 16 tile clock pins early by about the insertion delay of the tile,
-at 309.3 to 344.6 ps at SS and 184.2 to 212.5 ps at FF (port-register clock
+at 301.7 to 336.6 ps at SS and 178.5 to 203.3 ps at FF (port-register clock
 check, runs/014).
 
 Insertion delay
@@ -205,27 +206,27 @@ driver of the constraints at the clock pin.
    * - cdo_top
      - clk
      - SS
-     - 561.0
-     - 561.4 (544.9 to 587.0)
-     - 600.7 (580.7 to 626.0)
+     - 548.5
+     - 549.5 (531.0 to 569.7)
+     - 588.2 (568.7 to 607.8)
    * - cdo_top
      - clk
      - FF
-     - 325.3
-     - 323.0 (314.0 to 343.6)
-     - 344.8 (335.1 to 365.8)
+     - 315.7
+     - 315.2 (301.0 to 333.1)
+     - 336.5 (321.3 to 354.7)
    * - cdo_top
      - reg_clk
      - SS
-     - 341.0
-     - 341.2 (337.3 to 348.6)
-     - 366.1 (361.6 to 373.9)
+     - 332.7
+     - 333.1 (324.7 to 340.6)
+     - 357.4 (348.1 to 365.4)
    * - cdo_top
      - reg_clk
      - FF
-     - 209.3
-     - 209.5 (206.4 to 214.0)
-     - 224.8 (221.1 to 229.7)
+     - 200.0
+     - 200.3 (194.7 to 205.6)
+     - 214.7 (208.3 to 220.6)
    * - cdo_tile
      - clk
      - SS
@@ -250,8 +251,8 @@ the late arrival with the 5% derate and finds 931 and 76 port registers at the
 top through the fanout in the netlist. It reads 7 to 8% higher. Use the first
 figures when you compare with the port budgets.
 
-Every port register lies within 26.0 ps of the mean arrival of its clock's
-registers at SS and 18.3 ps at FF at the top (release 1.1: 22.9 and 12.9 ps),
+Every port register lies within 21.2 ps of the mean arrival of its clock's
+registers at SS and 17.3 ps at FF at the top (release 1.1: 22.9 and 12.9 ps),
 and within 4.0 ps in the tile.
 
 
@@ -567,21 +568,22 @@ The static drop limit of 3% per rail is shared out as 1.0% inside the tile and
      - 1.0%
      - 0.384% (2.69 mV)
      - 0.411% (2.88 mV)
-     - sign-off, run 75
+     - sign-off, run 101
 
    * - cdo_top
      - 2.0%
-     - 0.807% (5.65 mV)
-     - 1.279% (8.95 mV)
-     - sign-off, run 77
+     - 0.639% (4.47 mV)
+     - 0.712% (4.98 mV)
+     - sign-off, run 102
 
-The top's worst points lie at clock leaf buffers in the north strip, on VDD
-at the north edge and on VSS at (91.7, 379.1) um beside the spine. Release
-1.1's VSS drop was 1.112%, at a lane branch buffer in the south strip. In the strips and the spine, each net's M7 straps stand
+The top's worst points lie in the south, on VDD at the south-west tile
+(45.2, 32.4 um) and on VSS at a cell of the south strip at (91.5, 10.8) um.
+Release 1.1's VSS drop was 1.112%, at a lane branch buffer in the south strip,
+and the first 1.2 layouts' 1.279%, at a clock leaf buffer in the north strip. In the strips and the spine, each net's M7 straps stand
 every 5.4 um, which halved the top's drop there (runs/008).
 
 The tile drew 8.33 mW and the whole engine 145.8 mW at TT on the workload run
-of the testbench (runs 75 and 77).
+of the testbench (runs 101 and 102).
 
 
 Hand-off views
@@ -664,7 +666,7 @@ data input. The cells are named spare_NN_KIND, and the hand-off folder of each
 level lists them in ``LEVEL_spare_cells.csv`` with their locations. The
 specification, Spare cells and revision, gives the rule that places them.
 
-The groups by region in release 1.2 (the spare-cell check, runs/013) are
+The groups by region in release 1.2 (the spare-cell check, runs/014) are
 these. The tile's regions are thirds of its width and halves of its height in
 the tile's own coordinates, with its pins on the east edge. In the right
 column the tiles are mirrored, so there the east third faces the spine too.

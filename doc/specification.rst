@@ -391,16 +391,19 @@ views, and not to the tile clock pins. If it were balanced to the pins, the
 tile registers would capture late by the tile's own insertion delay, and the
 short lane and broadcast paths into the south tile rows would fail hold at FF.
 
-Two groups of registers are clocked one buffer stage earlier than the rest of
-the tree, from branches of their own. The lane registers capture the link lanes
+Two groups of registers are clocked earlier than the rest of the tree, from
+branches of their own. The lane registers capture the link lanes
 against a minimum input delay of 0 at the mean arrival, and the early and late
 derates on the two clock paths take no common-path credit, so every lane bit
 needs hold delay at FF even with its register at the mean. The early branch
 takes part of that delay. It is kept to one stage because the port clock check
 holds every port register within 30 ps of the mean arrival at each corner, and
 the SS corner binds. The drain merge registers capture from the tiles, whose
-clock pins sit near the root of the tree, and the early branch keeps most hold
-cells off the drain path, which has the least setup slack of the top at SS.
+clock pins sit near the root of the tree. Their paths from the tiles are short
+of hold at FF and have setup to spare at SS, so their branch is fed two stages
+up through a BUFx2. The weak driver brings their clock about 18 ps earlier at
+FF and 7 ps later at SS, which keeps hold cells off the drain path without
+taking its setup.
 
 A branch buffer loads the tree buffer that feeds it, so the other branches
 under that buffer would arrive later. That buffer is sized up until its other
@@ -762,10 +765,10 @@ so repair, resizing and recovery pass them by, and they are never scan flops,
 so no chain takes them. Filler cells only fill the gaps between them.
 
 In release 1.2 the tile has 26 groups, 286 cells or 1.96% of its 14,629
-placed cells, and the top has 48 groups, 528 cells or 2.23% of its 23,723, six
+placed cells, and the top has 48 groups, 528 cells or 2.25% of its 23,508, six
 of them added for distance. The table gives the largest distance, centre to
 centre, from any logic cell to the nearest spare of each kind in the release
-run's final layouts (``make spare-cells-LEVEL``, runs/013). The top's figures
+run's final layouts (``make spare-cells-LEVEL``, runs/014). The top's figures
 lie just over 30 um because legalization moved cells after the groups were
 placed.
 

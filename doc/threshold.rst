@@ -52,27 +52,27 @@ extracted layout.
      - +12.2 ps
    * - cdo_top
      - first closed
-     - 23,596
-     - 81.0%
-     - 8.9%
-     - 10.1%
-     - 44.21 uW own, 252.41 uW with the tiles
-     - +68.1 ps
-     - +2.5 ps
+     - 23,443
+     - 80.1%
+     - 9.3%
+     - 10.6%
+     - 46.21 uW own, 254.41 uW with the tiles
+     - +61.0 ps
+     - +9.3 ps
    * - cdo_top
      - signed off
-     - 23,723
-     - 90.6%
-     - 9.3%
-     - 0.2%
-     - 6.87 uW own, 107.38 uW with the tiles
-     - +23.1 ps
-     - +15.0 ps
+     - 23,508
+     - 91.4%
+     - 8.6%
+     - 0.1%
+     - 6.30 uW own, 106.81 uW with the tiles
+     - +22.8 ps
+     - +16.0 ps
 
 The figures come from the release 1.2 run of ``make signoff``
-(commit 56fabbf, runs/014): the shares and leakage from the project's threshold
+(commit 800ecfb, runs/014): the shares and leakage from the project's threshold
 check (``make vt-leakage-cdo_tile vt-leakage-cdo_top``), the signed-off
-databases' slack from the whole sign-off runs (rows 92 and 93), and the first
+databases' slack from the whole sign-off runs (rows 101 and 102), and the first
 closed databases' slack from sign-off runs with ``--only slack`` on the route
 stage's layout (same run). The cells include the spare cells, all RVT:
 286 in the tile and 528 at the top. Without them the tile's signed-off mix is
@@ -89,15 +89,15 @@ The routed stages now time the wires as sign-off extracts them (runs/012). The
 tile's recovery therefore stops at the setup that sign-off reads, +12.2 ps
 against its 10 ps margin, where the first build of release 1.1 (commit 7cfc78c,
 runs/011) stopped at +16.6 ps and leaked 6.75 uW. The top's recovery keeps 3 ps
-over its 20 ps margin, and sign-off reads +23.1 ps in release 1.2 and +22.0 ps
+over its 20 ps margin, and sign-off reads +22.8 ps in release 1.2 and +22.0 ps
 in release 1.1, against the first build's +6.7 ps. With 2 ps, as in the tile,
-the hold repair after recovery left +21.5 ps on the 1.2 top (runs/014).
+the hold repair after recovery left +21.5 ps on the first 1.2 top (runs/014).
 
 In release 1.0 (runs/009) the signed-off tile had 16,150 cells at 82.2% RVT,
 15.3% LVT and 2.5% SLVT and leaked 6.75 uW, and the signed-off top had 24,912
 cells at 89.8%, 10.0% and 0.2% and leaked 115.06 uW with its tiles. The 1,893
 hold buffers that left the tile were RVT, so its RVT share fell. The top's
-first closed database has more SLVT cells than in release 1.0 (10.1% in
+first closed database has more SLVT cells than in release 1.0 (10.6% in
 release 1.2 and 9.6% in 1.1, against 5.8%), which the recovery moves up.
 
 How the recovery works
@@ -117,8 +117,9 @@ of each level, the tile first because its views feed the top.
    headroom (2 ps in the tile, 3 ps at the top) goes back, as do the moved cells beside a path that falls under that floor.
    A batch in which most cells came back is halved, and a cell that comes back
    twice stays where it is.
-#. It repairs hold at both corners with the level's hold margin, places the
-   new cells with every other cell locked, and routes the changed nets.
+#. It repairs hold at both corners with the level's hold margin (aiming 1 ps
+   over it at the top), places the new cells with every other cell locked, and
+   routes the changed nets.
 #. It extracts again and fails if the router left a violation, if setup fell
    under the lower of the margin and the first database's figure by more than
    0.5 ps, if hold is negative at either corner, or if the mix breaks the

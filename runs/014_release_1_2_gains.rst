@@ -6,9 +6,10 @@ that release 1.1 had gained: top setup +21.5 ps against +22.0 ps, 1,300 top hold
 cells against 1,103, 54 tile hold cells against 51, port registers within
 25.9 ps of the mean against 22.9 ps, and 4,885 shift cycles a pattern against
 4,884. This record covers a repeat of that release run on a replaced machine
-(rows 85 and 86), the attempts to win the figures back (rows 87 to 91), the
-release run of commit 56fabbf that now stands as release 1.2 (rows 92 to 97),
-and what stays open in signoff/pending.
+(rows 85 and 86), the attempts to win the figures back (rows 87 to 91, 98 to
+100), a release run of commit 56fabbf (rows 92 to 97), the release run of
+commit 800ecfb that now stands as release 1.2 (rows 101 to 106), and what stays
+open in signoff/pending.
 
 Every build here ran the top from placement to its final layout at
 ``THREADS=8`` on the tile of the release, whose layout none of them changed.
@@ -67,10 +68,25 @@ Three attempts were made, each a full build of the top.
 
 A trial of the tree stage alone with a BUFx2 branch clocked the drain merge
 18 ps earlier at FF and 6.6 ps later at SS, which is the shape the drain paths
-need. The project keeps branch buffers at BUFx4 or larger so that the slew at
-the leaves stays that of the tree, and that build was not taken further.
+need: the weak driver's slew slows it most at SS. The lane branches keep
+BUFx4 or larger so that the slew at their leaves stays that of the tree, but
+the drain branch feeds leaf buffers, and sign-off's clock and electrical checks
+judge its slew.
 
-Build D keeps 1,300 hold cells. The count stays open in signoff/pending.
+- F, the drain merge two stages up through a BUFx2 (row 99, on build D). The
+  tile boundary class fell to 2, both on scan inputs, the collector took 1,
+  and 1,066 hold cells remained, with 3,366.4 um2 and no slew, capacitance or
+  fanout violation. Sign-off's slack, electrical and clock checks passed, but
+  hold read +14.2 ps on a scan link from ``g_convert[5]`` into the result FIFO,
+  which the hold repair after recovery had left at the margin and the
+  extraction after it read 0.8 ps lower.
+- F2, as F with the recovery's hold repair aimed 1 ps over the 15 ps margin
+  (row 100). Its hold repair added or resized 69 cells against 38 in F, and the
+  layout ends with 1,096 hold cells, 3,368.1 um2, +23.1 ps of setup and +16.0 ps of hold in the flow, and
+  +22.8 and +16.0 ps in sign-off's slack check, whose electrical and clock
+  checks passed.
+
+Commit 800ecfb puts F2 in the flow.
 
 Port-register skew
 ------------------
@@ -94,8 +110,10 @@ same kind.
   the net by about 50 ps, and the port clock check failed at 63.4 ps on
   ``u_sequencer.size_q[2]``.
 
-None of the three is in the flow. Build D reads 26.0 ps, and the figure stays
-open in signoff/pending.
+None of the three is in the flow. Build D reads 26.0 ps. In builds F and F2
+the tree above the spine changed with the drain merge's branch, busy_q[0]
+arrives at 569.7 ps at SS instead of 587.0 ps, and every port register on clk
+lies within 21.2 ps of the mean at SS and 17.3 ps at FF.
 
 Tile hold cells and shift cycles
 --------------------------------
@@ -124,17 +142,19 @@ B            88    +24.0    +14.3   1,245  n/a        517        24.7         as
 C            89    +23.6    +14.8   1,195  n/a        574        63.4, FAIL   as A, own leaf a stage further up
 D            90    +23.2    +15.0   1,300  3,375.4    594        26.0         recovery keeps 3 ps (56fabbf)
 E            91    +23.1    +13.9   1,131  3,383.8    1,468      25.6         as D, drain merge 2 stages up, BUFx4
+F            99    +23.1    +14.2   1,066  3,366.4    628        21.2         as D, drain merge 2 stages up, BUFx2
+F2           100   +23.1    +16.0   1,096  3,368.1    628        21.2         as F, hold repair aims 16 ps (800ecfb)
 ============ ===== ======== ======= ====== ========== ========== ============ =========================================
 
 Builds B and C also held the own-leaf rules above, and A held the rule that
 looks for a nearer leaf, which moved nothing. The area of B and C was not
 measured.
 
-Release 1.2: the run of 56fabbf
--------------------------------
+The run of 56fabbf
+------------------
 
 Commit 56fabbf, which adds the top's recovery headroom to the commits above,
-was cloned into a new folder, with the locked files beside it and ``build/`` a
+stood as release 1.2 until commit 800ecfb. It was cloned into a new folder, with the locked files beside it and ``build/`` a
 link to an empty folder, and ``make signoff THREADS=8`` ran once, end to end
 (rows 92 to 95). The tile's layout is byte for byte that of runs/013.
 
@@ -189,8 +209,8 @@ SS reads +99.7 ps against +141.2 ps. The flow's final figures, +23.2 ps of
 setup and +15.0 ps of hold at the top and +12.2 and +12.2 ps in the tile, are
 within 0.1 ps of sign-off's. Its runs/signoff.csv is the one committed.
 
-Release bars
-------------
+Release bars on the layouts of 56fabbf
+--------------------------------------
 
 After the run, the clone was brought to commit 9b0f57b, which adds this
 record, the pending rows and the run's runs/signoff.csv and changes no flow
@@ -199,3 +219,89 @@ its own ``--out``. cdo_top gave SIGNOFF PASS with 31 passed, the recorded
 figures compared (805 s, row 96), and cdo_tile SIGNOFF PASS with 28 passed
 (258 s, row 97). The pending rows under ``gains:`` are the project's own, and
 the sign-off command took them without a finding.
+
+Release 1.2: the run of 800ecfb
+-------------------------------
+
+Commit 800ecfb, which puts build F2 in the flow, was cloned into a new folder,
+with the locked files beside it and ``build/`` a link to an empty folder, and
+``make signoff THREADS=8`` ran once, end to end (rows 101 to 104). Its tile is
+byte for byte that of runs/013 and its top that of build F2.
+
+========================================== =========== =============================================
+Step                                       Time        Result
+========================================== =========== =============================================
+cdo_tile to GDS and its views              88 s        passed
+sign-off of cdo_tile (whole, --record)     254 s       SIGNOFF PASS, 27 passed (row 101)
+slack of the first closed cdo_tile         29 s        passed, +44.5 ps SS, +10.8 ps FF
+cdo_top to GDS and its views               158 s       passed
+sign-off of cdo_top (whole, --record)      834 s       SIGNOFF PASS, 30 passed (row 102)
+slack of the first closed cdo_top          48 s        passed, +61.0 ps SS, +9.3 ps FF
+floorplan and scan targets                 4 s         passed
+scan shift and four-state runs             15 s        passed
+threshold mix and leakage                  63 s        passed
+clock arrival at the port registers        76 s        passed, 21.2 ps at SS on clk, 8.0 ps on reg_clk
+hold cells by what they fix                9 s         passed, 54 in the tile, 1,096 at the top
+spare cells by kind and region             55 s        passed
+flat timing of the engine                  718 s       passed, four sessions (row 104)
+digests of the final layouts               0 s         passed
+hand-off folders                           2 s         passed
+========================================== =========== =============================================
+
+The run ended with ``signoff: 15 passed, 0 failed``.
+
+::
+
+    SIGNOFF PASS cdo_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    figures: ... cell_area_um2=2535.9 wire_length_um=82963 power_mw=8.3271 period_ns=1 setup_slack_ns=0.01223 hold_slack_ns=0.012209
+    SIGNOFF PASS cdo_top: 30 passed; not applicable: frozen, antenna, faults, record
+    figures: ... cell_area_um2=3368.1 wire_length_um=4.8283e+05 power_mw=145.81 period_ns=1 setup_slack_ns=0.022844 hold_slack_ns=0.016032
+
+Flat timing, one session a mode and corner::
+
+    func_SS: flat_timing: setup WNS 12.2 ps, TNS 0.0 ps, hold WNS 20.7 ps, after 144 s
+    func_FF: flat_timing: setup WNS 232.8 ps, TNS 0.0 ps, hold WNS 12.2 ps, after 144 s
+    shift_SS: flat_timing: setup WNS 37.6 ps, TNS 0.0 ps, hold WNS 20.7 ps, after 131 s
+    shift_FF: flat_timing: setup WNS 454.4 ps, TNS 0.0 ps, hold WNS 12.2 ps, after 130 s
+
+Digests of the final DEFs (``build/signoff/final_layouts.sha256``)::
+
+    5eba7649d4d73eba54595ece432bfeb4426197b32a16592cd6cb482ffcaef9ca  build/cdo_tile/final/cdo_tile.def
+    496f95597c8e99b1909d3410da988a260a2a855288d8ccce98ec6ee37593783c  build/cdo_top/final/cdo_top.def
+
+Release 1.1 (runs/012) against the two 1.2 runs of this record, for the top.
+Setup and hold are sign-off's, from the whole runs.
+
+=================================== ============ ============ ============
+Figure                              1.1          56fabbf      800ecfb
+=================================== ============ ============ ============
+placed cells                        22,472       23,723       23,508
+cell area, um2                      3,226.7      3,375.4      3,368.1
+setup (SS) / hold (FF), ps          +22.0/+14.8  +23.1/+15.0  +22.8/+16.0
+first closed, setup / hold, ps      +59.3/+6.5   +68.1/+2.5   +61.0/+9.3
+hold cells, final                   1,103        1,300        1,096
+port-register skew, clk, SS, ps     22.9         26.0         21.2
+TT leakage, signed off, uW          106.80       107.38       106.81
+power on the workload, TT, mW       146.5        145.8        145.8
+IR drop, VDD / VSS                  0.74%/1.11%  0.81%/1.28%  0.64%/0.71%
+global route overflow, tracks       311          594          628
+shift cycles a pattern              4,884        4,885        4,885
+=================================== ============ ============ ============
+
+The top's hold cells by class are 2 at the tile boundary (1.1: 0), 896 on port
+inputs (946), 1 on a functional path (8) and 197 on scan links inside a group
+(149). The drain merge has none. Its recovered database is 91.4% RVT, 8.6% LVT
+and 0.1% SLVT. The clock tree came out faster: the mean insertion of the clk
+registers is 548.5 ps at SS against 561.0 ps, and the worst VSS point moved
+from a clock leaf buffer in the north strip to a cell in the south strip. The
+flow's final figures, +23.1 ps of setup and +16.0 ps of hold at the top, are
+within 0.3 ps of sign-off's. Its runs/signoff.csv is the one committed.
+
+Flat timing in func mode reads +12.2 ps of setup and +12.2 ps of hold, as in
+release 1.1 (+12.2 and +12.0 ps). In shift mode at SS its setup is +37.6 ps
+against release 1.1's +51.2 ps and the first 1.2 runs' +141.2 ps, on the path
+from the register port's ``held_wdata[23]`` (reg_clk) to ``u_config.size_q[6]``
+(clk), whose clocks' insertion both changed with the top's tree. That path is
+not one that the func mode times, and it stays 15 ps over the top's worst
+path. The difference is the price of the tree that took the drain merge's hold
+cells and brought the port registers within 21.2 ps.

@@ -108,6 +108,12 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 96   cdo_top    sign-off, release +23.1   0         +15.0   594       0     3,375      --release on the 56fabbf layouts at 9b0f57b: SIGNOFF PASS, 31 passed (014)
 97   cdo_tile   sign-off, release +12.2   0         +12.2   0         0     2,536      --release on the 56fabbf layouts at 9b0f57b: SIGNOFF PASS, 28 passed (014)
 98   cdo_tile   route, final      +12.2   0         +12.2   0         0     2,536      tile skew limit 15 ps: same tree, same DEF, 54 hold cells (014)
+99   cdo_top    route, final      +23.1   0         +14.2   628       0     3,366      F: as D, drain 2 stages up, BUFx2; 1,066 hold cells, port skew 21.2 (014)
+100  cdo_top    route, final      +23.1   0         +16.0   628       0     3,368      F2: as F, recovery hold repair aims 16 ps; 1,096 hold cells (014)
+101  cdo_tile   sign-off, whole   +12.2   0         +12.2   0         0     2,536      release run of 800ecfb; SIGNOFF PASS, recorded, lock passed (014)
+102  cdo_top    sign-off, whole   +22.8   0         +16.0   628       0     3,368      release run of 800ecfb; SIGNOFF PASS, recorded, lock passed (014)
+103  both       own checks        n/a     n/a       n/a     n/a       n/a   n/a        release run of 800ecfb: all pass; 1,096 hold cells, port clocks 21.2 ps (014)
+104  engine     flat timing       +12.2   0         +12.2   n/a       n/a   n/a        release run of 800ecfb, every mode and corner; shift SS +37.6 (014)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records
@@ -126,8 +132,8 @@ Records
 - 011_release_1_1.rst: release 1.1, one make signoff run from a clean checkout
 - 012_extraction_port_clocks.rst: sign-off's extraction in the flow, port registers near the mean, release 1.1 rebuilt
 - 013_spare_cells_revision.rst: spare cells in both levels, the CTRL revision field and the release 1.2 runs
-- 014_release_1_2_gains.rst: attempts at release 1.1's gains, and the release 1.2 run of 56fabbf
+- 014_release_1_2_gains.rst: attempts at release 1.1's gains, and the release 1.2 runs of 56fabbf and 800ecfb
 
 Pictures: cdo_tile_final.png from the 1.2 run of a8ded7b (runs/013) and cdo_top_final.png from the run of
-56fabbf (runs/014), each with its spare groups framed; cdo_tile_placed.png and cdo_top_placed.png from the
+800ecfb (runs/014), each with its spare groups framed; cdo_tile_placed.png and cdo_top_placed.png from the
 release 1.1 run (runs/012), without spares.

@@ -15,16 +15,16 @@ cdo_tile,timed_endpoints,12972
 cdo_tile,wire_length_um,82962.8
 cdo_top,bench_result_latency,7
 cdo_top,bench_site_cycles,2304
-cdo_top,cell_area_um2,3375.37
+cdo_top,cell_area_um2,3368.11
 cdo_top,core_area_um2,82252.7
 cdo_top,die_area_um2,83572.6
 cdo_top,excepted_endpoints,392
 cdo_top,exceptions,22
-cdo_top,hold_slack_ns,0.015027
+cdo_top,hold_slack_ns,0.016032
 cdo_top,max_delays_ns,1
 cdo_top,period_ns,1
-cdo_top,power_mw,145.797
-cdo_top,setup_slack_ns,0.023089
+cdo_top,power_mw,145.808
+cdo_top,setup_slack_ns,0.022844
 cdo_top,synth_cells,15333
 cdo_top,timed_endpoints,21352
-cdo_top,wire_length_um,487444
+cdo_top,wire_length_um,482830
