@@ -7,12 +7,12 @@ cells against 1,103, 54 tile hold cells against 51, port registers within
 25.9 ps of the mean against 22.9 ps, and 4,885 shift cycles a pattern against
 4,884. This record covers a repeat of that release run on a replaced machine
 (rows 85 and 86), the attempts to win the figures back (rows 87 to 91, 98 to
-100), a release run of commit 56fabbf (rows 92 to 97), the release run of
-commit 800ecfb that now stands as release 1.2 (rows 101 to 106), and what stays
-open in signoff/pending.
+100, 107 and 108), a release run of commit 56fabbf (rows 92 to 97), the
+release run of commit 800ecfb that now stands as release 1.2 (rows 101 to 106),
+and what stays open in signoff/pending.
 
-Every build here ran the top from placement to its final layout at
-``THREADS=8`` on the tile of the release, whose layout none of them changed.
+Every top build here ran from placement to the final layout at ``THREADS=8``
+on the tile of the release, whose layout none of them changed.
 Hold cells are counted by ``make hold-cells-cdo_top`` and port-register skew by
 ``make port-clocks-cdo_top``, both on the final layout. Setup and hold are the
 flow's figures after recovery, on extracted wires.
@@ -43,13 +43,13 @@ Top hold cells
 
 The hold cells that the 1.2 top gained are 142 at the tile boundary, where
 release 1.1 had none. 104 of them stand on the drain merge (114 in build D),
-whose registers capture from the tiles. The tile's clock-to-output at FF is 2 to 3.5 ps
-shorter on the 1.2 views, and on the first closed top the drain paths read
-+4.6 to +15 ps of hold at FF, under the 15 ps margin, with 87 to 300 ps of
-setup at SS. Recovery then spends that setup, so the hold cells that go in
+whose registers capture from the tiles. The tile's clock-to-output at FF is 2
+to 3.5 ps shorter on the 1.2 views, and on the first closed top the drain paths
+read +4.6 to +15 ps of hold at FF, under the 15 ps margin, with 87 to 300 ps
+of setup at SS. Recovery then spends that setup, so the hold cells that go in
 after it sit on paths with about +22 ps.
 
-Three attempts were made, each a full build of the top.
+Each attempt below was a full build of the top.
 
 - A, a setup margin of 22 ps (row 87). Recovery kept more slack, the first
   closed top had +6.7 ps of hold, and 1,235 hold cells remained. The repair
@@ -82,9 +82,9 @@ judge its slew.
   extraction after it read 0.8 ps lower.
 - F2, as F with the recovery's hold repair aimed 1 ps over the 15 ps margin
   (row 100). Its hold repair added or resized 69 cells against 38 in F, and the
-  layout ends with 1,096 hold cells, 3,368.1 um2, +23.1 ps of setup and +16.0 ps of hold in the flow, and
-  +22.8 and +16.0 ps in sign-off's slack check, whose electrical and clock
-  checks passed.
+  layout ends with 1,096 hold cells, 3,368.1 um2, +23.1 ps of setup and
+  +16.0 ps of hold in the flow, and +22.8 and +16.0 ps in sign-off's slack
+  check, whose electrical and clock checks passed.
 
 Commit 800ecfb puts F2 in the flow.
 
@@ -120,12 +120,22 @@ Tile hold cells and shift cycles
 
 The tile's 54 hold cells are BUFx2 on scan links, 52 of them across clock
 leaves. The chains are stitched at placement, before the tree exists, and the
-spare groups moved flops between leaves. One attempt was made, after the
-release run: a tile skew limit of 15 ps instead of 25 ps (row 98). The tree
-builder reads its own skew as 9.2 ps and keeps the rest of any limit for
-routing, so it built the same tree, and the final DEF had the release digest.
-The fix with a clear cause, stitching the chains again after the tree, is not
-in this release.
+spare groups moved flops between leaves. Three tile builds tried to win the
+three cells back, each followed by the tile's hold cell count.
+
+- A tile skew limit of 15 ps instead of 25 ps (row 98). The tree builder reads
+  its own skew as 9.2 ps and keeps the rest of any limit for routing, so it
+  built the same tree, and the final DEF had the release digest.
+- Leaf clusters of up to 32 sinks (row 107). The cluster diameter bound, not
+  the count, set the leaves, which stayed at 143, and 56 hold cells remained.
+- Leaf clusters of up to 32 sinks and 60 um across (row 108). The tree had 136
+  leaves and 4.9 ps of skew, fewer scan links crossed leaves (560 against
+  566), and 51 hold cells remained. The first closed tile had +28.7 ps of setup
+  against +44.1 ps, so repair grew it to 2,540.2 um2, over its goal of
+  2,539 um2.
+
+Neither cluster setting is in the flow. The fix with a clear cause, stitching
+the chains again after the tree, is not in this release.
 
 The top's 11 chains on clk hold 53,732 flops, so one chain holds at least
 4,885. The revision field's eight CTRL read registers took the count over
@@ -305,3 +315,12 @@ from the register port's ``held_wdata[23]`` (reg_clk) to ``u_config.size_q[6]``
 not one that the func mode times, and it stays 15 ps over the top's worst
 path. The difference is the price of the tree that took the drain merge's hold
 cells and brought the port registers within 21.2 ps.
+
+Release bars on the layouts of 800ecfb
+--------------------------------------
+
+After the run, the clone was brought to commit f085be6, which adds this run's
+records and changes no flow input, and ``signoff run --release`` judged the
+same layouts, each level with its own ``--out``. cdo_top gave SIGNOFF PASS with
+31 passed, the recorded figures compared (827 s, row 105), and cdo_tile SIGNOFF
+PASS with 28 passed (296 s, row 106).

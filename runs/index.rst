@@ -114,6 +114,10 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 102  cdo_top    sign-off, whole   +22.8   0         +16.0   628       0     3,368      release run of 800ecfb; SIGNOFF PASS, recorded, lock passed (014)
 103  both       own checks        n/a     n/a       n/a     n/a       n/a   n/a        release run of 800ecfb: all pass; 1,096 hold cells, port clocks 21.2 ps (014)
 104  engine     flat timing       +12.2   0         +12.2   n/a       n/a   n/a        release run of 800ecfb, every mode and corner; shift SS +37.6 (014)
+105  cdo_top    sign-off, release +22.8   0         +16.0   628       0     3,368      --release on the 800ecfb layouts at f085be6: SIGNOFF PASS, 31 passed (014)
+106  cdo_tile   sign-off, release +12.2   0         +12.2   0         0     2,536      --release on the 800ecfb layouts at f085be6: SIGNOFF PASS, 28 passed (014)
+107  cdo_tile   route, final      +12.1   0         +12.1   0         0     2,537      leaf clusters of up to 32 sinks: 143 leaves, 56 hold cells (014)
+108  cdo_tile   route, final      +12.2   0         +12.1   0         0     2,540      clusters of 32 sinks and 60 um: 51 hold cells, over the area goal (014)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records

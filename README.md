@@ -13,38 +13,43 @@ the global stall, the result collector and the configuration registers.
 
 ## Release 1.2
 
-Release 1.2 is commit 56fabbf. It adds spare cells to both levels and a
+Release 1.2 is commit 800ecfb. It adds spare cells to both levels and a
 read-only revision field, CTRL bits 31:24 reading 0x12, so that a late fix can
 be made by changing metal alone and software can tell such a change apart.
 Every figure below comes from one `make signoff` run of that commit from a
 fresh clone into an empty build folder, with the locked files beside it and
-`THREADS=8` (runs/014, rows 92 to 95 of [runs/index.rst](runs/index.rst)): both
-levels gave SIGNOFF PASS in their whole sign-off runs with `--record`, the lock
-check included, and every own check of the project and flat timing passed
-(`signoff: 15 passed, 0 failed`). The commits after it change documents and
-records. Release 1.1 figures are in brackets.
+`THREADS=8` (runs/014, rows 101 to 104 of [runs/index.rst](runs/index.rst)):
+both levels gave SIGNOFF PASS in their whole sign-off runs with `--record`,
+the lock check included, and every own check of the project and flat timing
+passed (`signoff: 15 passed, 0 failed`). The commits after it change documents
+and records. Release 1.1 figures are in brackets.
 
 The first release runs of 1.2, of commits a8ded7b and 2c3ca4d (runs/013), built
-the same tile and a top whose setup read +21.5 ps, under release 1.1's
-+22.0 ps. Commit 56fabbf has the top's threshold recovery keep 3 ps over its
-setup margin instead of 2 ps, which the hold repair after it had eaten into.
-The top then reads +23.1 ps with the same cells, area, hold and power, and
-leaks 0.28 uW more at TT (runs/014).
+the same tile and a top that lost some of release 1.1's gains: +21.5 ps of
+setup, 1,300 hold cells and port registers within 25.9 ps of the mean. Two
+flow changes at the top won them back (runs/014). Threshold recovery keeps
+3 ps over the setup margin instead of 2 ps, which the hold repair after it had
+eaten into (commit 56fabbf). The drain merge, whose paths from the tiles were
+short of hold at FF with setup to spare at SS, is clocked from a BUFx2 two
+stages up the tree, which brings its clock about 18 ps earlier at FF and 7 ps
+later at SS, and recovery's hold repair aims 1 ps over its margin (commit
+800ecfb). The top then has 1,096 hold cells, 7.3 um2 less cell area and a
+lower supply drop.
 
 | figure | limit or goal | cdo_tile 1.2 (1.1) | cdo_top 1.2 (1.1) | source |
 |---|---|---|---|---|
-| setup at SS, func | slack >= 0 | +12.2 ps (+12.2) | +23.1 ps (+22.0) | sign-off, whole runs (rows 92, 93) |
-| hold at FF | slack >= 0 | +12.2 ps (+12.0) | +15.0 ps (+14.8) | sign-off, whole runs |
-| placed cells | reported | 14,629 (14,378) | 23,723 (22,472) | threshold check |
-| spare cells | about 2% of placed cells | 286 in 26 groups, 1.96% | 528 in 48 groups, 2.23% | spare-cell check |
-| cell area | goal 2,539 / 3,377 um2 | 2,535.9 um2 (2,505.2) | 3,375.4 um2 (3,226.7) | sign-off goals |
+| setup at SS, func | slack >= 0 | +12.2 ps (+12.2) | +22.8 ps (+22.0) | sign-off, whole runs (rows 101, 102) |
+| hold at FF | slack >= 0 | +12.2 ps (+12.0) | +16.0 ps (+14.8) | sign-off, whole runs |
+| placed cells | reported | 14,629 (14,378) | 23,508 (22,472) | threshold check |
+| spare cells | about 2% of placed cells | 286 in 26 groups, 1.96% | 528 in 48 groups, 2.25% | spare-cell check |
+| cell area | goal 2,539 / 3,377 um2 | 2,535.9 um2 (2,505.2) | 3,368.1 um2 (3,226.7) | sign-off goals |
 | power on the workload at TT | goal 8.38 / 146.6 mW | 8.33 mW (8.37) | 145.8 mW (146.5) | sign-off power, goals |
-| TT leakage, first closed / signed off | reported | 13.01 / 6.28 uW | 252.41 / 107.38 uW with the tiles | threshold check |
-| hold cells, final | reported | 54 (51) | 1,300 (1,103) | hold cell count |
-| port registers from the mean, clk, SS | project bound 30 ps | 4.0 ps | 26.0 ps (22.9) | port-register clock check |
+| TT leakage, first closed / signed off | reported | 13.01 / 6.28 uW | 254.41 / 106.81 uW with the tiles | threshold check |
+| hold cells, final | reported | 54 (51) | 1,096 (1,103) | hold cell count |
+| port registers from the mean, clk, SS | project bound 30 ps | 4.0 ps | 21.2 ps (22.9) | port-register clock check |
 | scan shift cycles a pattern | reported | 777 (777) | 4,885 (4,884) | scan shift check |
-| static IR drop, VDD / VSS | tile 1.0%, top 2.0% | 0.38% / 0.41% (0.37% / 0.37%) | 0.81% / 1.28% (0.74% / 1.11%) | sign-off ir |
-| flat timing of the engine, func / shift | slack >= 0 | | setup +12.2 / +99.7 ps SS, hold +12.2 ps FF (+12.2 / +51.2, +12.0) | flat timing (row 95) |
+| static IR drop, VDD / VSS | tile 1.0%, top 2.0% | 0.38% / 0.41% (0.37% / 0.37%) | 0.64% / 0.71% (0.74% / 1.11%) | sign-off ir |
+| flat timing of the engine, func / shift | slack >= 0 | | setup +12.2 / +37.6 ps SS, hold +12.2 ps FF (+12.2 / +51.2, +12.0) | flat timing (row 104) |
 
 The goals are release 1.1's figures plus what the spares and the revision
 field add; the derivation stands beside them in signoff/cdo_tile.toml and
@@ -53,21 +58,17 @@ gives the rule for the spares, and the integration notes' section Changes
 after tape-out says how a metal-only change uses them. The digests of both
 final DEFs, which a metal-only change starts from, are in runs/014.
 
-Four figures that release 1.1 gained are not kept, and each stands in
-[signoff/pending](signoff/pending) under `gains:` with its cause and attempts
-(runs/014). The top has 1,300 hold cells against 1,103, 142 of them at the tile
-boundary, mostly on the drain merge, where the 1.2 tile's clock-to-output at
-FF is 2 to 3.5 ps shorter. Three builds brought the count down to 1,235, 1,245
-and 1,131, each at a cost in area over the goal, in hold, or in hold cells
-moved elsewhere. The tile has 54 hold cells against 51, all on scan links,
-and the one attempt at them changed nothing. The port registers lie within 26.0 ps of the
-mean against 22.9 ps, set by one sequencer register 35 um from its clock leaf
-in the spine, which three attempts did not bring closer. A pattern shifts
-4,885 cycles against 4,884, because the revision field's eight CTRL read
-registers put 53,732 flops in the top's 11 chains on clk. The top's global
-route overflow is 594 tracks against 311 (detailed routing ends clean) and its
-VSS drop 1.28% against 1.11%, both from the logic that the spare groups
-displace.
+Two figures that release 1.1 gained are not kept, and each stands in
+[signoff/pending](signoff/pending) under `gains:` with its cause (runs/014).
+The tile has 54 hold cells against 51, all on scan links. Of three attempts,
+the one that reached 51 took the tile 1.2 um2 over its area goal. A pattern shifts 4,885 cycles against 4,884, because
+the revision field's eight CTRL read registers put 53,732 flops in the top's
+11 chains on clk, and no layout change can lower that. The top's global route
+overflow is 628 tracks against 311 (detailed routing ends clean), from the
+logic that the spare groups displace. Flat timing in shift mode at SS reads
++37.6 ps against +51.2 ps, on a path from the register port into the SIZE
+register, whose two clocks both moved with the top's new tree; it stays 15 ps over
+the top's worst path.
 
 ## Release 1.1
 
@@ -154,13 +155,13 @@ the README of each commit.
 
 Release 1.2 is signed off by its `make signoff` run (see Release 1.2 above).
 `signoff run --release` on the same layouts, in the same clone at commit
-9b0f57b, gave SIGNOFF PASS on both levels (rows 96 and 97). The rows of
+f085be6, gave SIGNOFF PASS on both levels (rows 105 and 106). The rows of
 [signoff/pending](signoff/pending) are all the project's own, under `gains:`,
-and no sign-off check fails. What stays open in release 1.2: the four release
+and no sign-off check fails. What stays open in release 1.2: the two release
 1.1 figures listed above, which the release was asked to keep and did not, and
-one surviving mutant that no test can see: A1 of revision bit 3's AO21 stuck
-at 0, which cannot reach the output while the bit reads 0. The rest of this section
-is release 1.1's.
+one surviving mutant that no test can see: A1 of revision bit 3's AO21 stuck at
+0, which cannot reach the output while the bit reads 0. The rest of this
+section is release 1.1's.
 
 Release 1.1 is signed off. In the release run both levels gave SIGNOFF PASS in
 their whole sign-off runs with `--record`, the lock check included, in the
@@ -225,7 +226,7 @@ Make `build/` a link to a folder outside the checkout (for example under
 | `make cdo_top-final top-handoff` | the top from RTL to GDS on the routed tile's views, and its hand-off views |
 | `make LEVEL-route` | a level's first closed database, before threshold recovery |
 | `make handoff` | the hand-off folder of each level in build/handoff, with a manifest |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level, the project's own checks and the hand-off folders (41 minutes at `THREADS=8` in the 1.2 release run) |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level, the project's own checks and the hand-off folders (39 minutes at `THREADS=8` in the 1.2 release run) |
 | `make hold-cells-LEVEL` | counts the hold cells of a level's first closed and final layouts by what they fix |
 | `make spare-cells-LEVEL` | checks a level's spare cells and tables them by kind and region, with the hand-off list |
 | `make power-sources` | copies the bump feed points that the top's floorplan wrote into signoff/ |
