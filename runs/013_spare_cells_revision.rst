@@ -7,8 +7,9 @@ revision of the engine that such a change sets. This record covers the trial
 builds (rows 62 to 70), a first run of commit dcb60ec (rows 71 to 74), the
 release runs of commits a8ded7b (rows 75 to 80) and 2c3ca4d (rows 81 to
 84), and what release 1.2 costs
-against release 1.1. Release 1.2 now stands at commit 56fabbf, whose top keeps
-more setup after recovery (runs/014); the tile is the same.
+against release 1.1. Release 1.2 now stands at commit 800ecfb, whose top keeps
+more setup after recovery and clocks the drain merge earlier at FF (runs/014);
+the tile is the same.
 
 The revision field
 ------------------

@@ -164,9 +164,9 @@ The run of 56fabbf
 ------------------
 
 Commit 56fabbf, which adds the top's recovery headroom to the commits above,
-stood as release 1.2 until commit 800ecfb. It was cloned into a new folder, with the locked files beside it and ``build/`` a
-link to an empty folder, and ``make signoff THREADS=8`` ran once, end to end
-(rows 92 to 95). The tile's layout is byte for byte that of runs/013.
+stood as release 1.2 until commit 800ecfb. It was cloned into a new folder,
+with the locked files beside it and ``build/`` a link to an empty folder, and
+``make signoff THREADS=8`` ran once, end to end (rows 92 to 95). The tile's layout is byte for byte that of runs/013.
 
 ========================================== =========== =============================================
 Step                                       Time        Result
