@@ -316,6 +316,51 @@ not one that the func mode times, and it stays 15 ps over the top's worst
 path. The difference is the price of the tree that took the drain merge's hold
 cells and brought the port registers within 21.2 ps.
 
+Release 1.1 against release 1.2, both levels
+--------------------------------------------
+
+Release 1.1 figures are from runs/012 (commit 1ed9b2a), the 1.2 figures from
+the run of 800ecfb above, whose tile is that of runs/013. Setup is at SS and
+hold at FF, from the whole sign-off runs. Utilization at the floorplan is the
+synthesized logic over the core, and routed utilization the placed cells
+without fill and decap (with the tiles at the top) over the core. The top's
+leakage and power include its 16 tiles. Release 1.1's threshold mix of the
+first closed databases was not recorded.
+
+=================================== ============== ============== ============== ==============
+Figure                              tile 1.1       tile 1.2       top 1.1        top 1.2
+=================================== ============== ============== ============== ==============
+placed cells                        14,378         14,629         22,472         23,508
+spare cells                         0              286 (1.96%)    0              528 (2.25%)
+cell area, um2                      2,505.2        2,535.9        3,226.7        3,368.1
+utilization, floorplan, logic       62.0%          62.0%          n/a            n/a
+utilization, floorplan, with spares 62.0%          62.9%          n/a            n/a
+routed utilization                  66.1%          66.9%          79.5%          79.7%
+hold cells, final                   51             54             1,103          1,096
+hold cells, tile boundary           0              0              0              2
+hold cells, port input              0              0              946            896
+hold cells, functional path         0              0              8              1
+hold cells, scan across groups      28             27             0              0
+hold cells, scan inside a group     23             27             149            197
+TT leakage, first closed, uW        13.04          13.01          251.97         254.41
+TT leakage, signed off, uW          6.25           6.28           106.80         106.81
+power on the workload, TT, mW       8.37           8.33           146.5          145.8
+RVT/LVT/SLVT, first closed, %       n/a            63.9/28.7/7.3  n/a            80.1/9.3/10.6
+RVT/LVT/SLVT, signed off, %         78.9/18.8/2.3  80.6/17.2/2.3  90.5/9.3/0.2   91.4/8.6/0.1
+setup, func / shift                 +12.2/+94.2    +12.2/+110.6   +22.0/+51.2    +22.8/+37.6
+hold, func and shift                +12.0          +12.2          +14.8          +16.0
+first closed, setup / hold          +41.8/+11.0    +44.5/+10.8    +59.3/+6.5     +61.0/+9.3
+flat timing, func setup / hold      n/a            n/a            +12.2/+12.0    +12.2/+12.2
+flat timing, shift setup / hold     n/a            n/a            +51.2/+12.0    +37.6/+12.2
+shift cycles a pattern              777            777            4,884          4,885
+port-register skew, clk, SS         6.2            4.0            22.9           21.2
+IR drop, VDD / VSS                  0.37%/0.37%    0.38%/0.41%    0.74%/1.11%    0.64%/0.71%
+=================================== ============== ============== ============== ==============
+
+Both outlines are as in release 1.1, and every limit and goal holds. The
+top's setup in shift mode is the path from ``held_wdata[23]`` to
+``size_q[6]`` described above.
+
 Release bars on the layouts of 800ecfb
 --------------------------------------
 
