@@ -369,3 +369,8 @@ records and changes no flow input, and ``signoff run --release`` judged the
 same layouts, each level with its own ``--out``. cdo_top gave SIGNOFF PASS with
 31 passed, the recorded figures compared (827 s, row 105), and cdo_tile SIGNOFF
 PASS with 28 passed (296 s, row 106).
+
+CI (``.ci/run``) passed from a clean clone of commit b432e6d, which holds
+800ecfb and this record, with an empty HOME and no other environment than the
+tool paths: 12 steps in 279 s, among them the spare flop clock filter on its
+cases.

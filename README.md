@@ -155,7 +155,9 @@ the README of each commit.
 
 Release 1.2 is signed off by its `make signoff` run (see Release 1.2 above).
 `signoff run --release` on the same layouts, in the same clone at commit
-f085be6, gave SIGNOFF PASS on both levels (rows 105 and 106). The rows of
+f085be6, gave SIGNOFF PASS on both levels (rows 105 and 106). CI
+(`.ci/run`) passed from a clean clone of commit b432e6d with an empty HOME:
+12 steps in 279 s. The rows of
 [signoff/pending](signoff/pending) are all the project's own, under `gains:`,
 and no sign-off check fails. What stays open in release 1.2: the two release
 1.1 figures listed above, which the release was asked to keep and did not, and
