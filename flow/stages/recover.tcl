@@ -412,7 +412,7 @@ if {$hold_short} {
     check_placement
     detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 } else {
-    puts "recover: hold meets the margin of $hold_margin ps, so no cells are added and every wire stands"
+    puts "recover: hold meets the aim of $hold_aim ps at every corner, so no cells are added and every wire stands"
     file delete $stage_dir/drc.rpt
 }
 
