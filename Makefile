@@ -323,8 +323,7 @@ $(TILE)/spare_clocks/cases.passed: $(TILE)/spare_clocks/cases.sha
 	tclsh $(SPARE_CLOCK_CASE)/check_report.tcl $(SPARE_CLOCK_CASE)/good.rpt > $(@D)/case/good.log 2>&1 \
 	    || { cat $(@D)/case/good.log; exit 1; }
 	cat $(@D)/case/good.log
-	while read -r line; do grep -qxF -- "$$line" $(@D)/case/good.log || { \
-	    echo "the good case did not print: $$line"; exit 1; }; done < $(@D)/case/expected_good.txt
+	$(call expect_lines,$(@D)/case/good.log,$(@D)/case/expected_good.txt,-x)
 	@echo "the good case passed"
 	for case in $(SPARE_CLOCK_BAD_CASES); do \
 	    echo "== spare flop clock filter on the bad case $$case"; \
@@ -477,6 +476,13 @@ STA_CMD := sta -exit -no_splash -no_init -threads $(THREADS)
 latest_def = $(or $(firstword $(foreach stage,$(2),$(wildcard $(BUILD)/$(1)/$(stage)/$(1).def))),$(BUILD)/$(1)/$(lastword $(2))/$(1).def)
 .PHONY: vt-leakage-cdo_tile vt-leakage-cdo_top check-floorplan-cdo_top port-clocks-cdo_tile port-clocks-cdo_top flat-timing
 
+# Check that a good case printed every expected line, and show its output on a miss
+# A third argument of -x matches whole lines.
+define expect_lines
+	while read -r line; do grep -qF $(3) -- "$$line" $(1) || { cat $(1); echo "the good case did not print: $$line"; exit 1; }; \
+	done < $(2)
+endef
+
 # Run a bad case, which must end with status 1 and print every expected line
 define expect_failure
 	if $(1) > $(2) 2>&1; then cat $(2); echo "the bad case passed"; exit 1; else status=$$?; fi; \
@@ -608,8 +614,7 @@ $(TILE)/hold_cells/cases.passed: $(TILE)/hold_cells/cases.sha
 	python3 $(HOLD_CASE)/make_case.py $(@D)/case
 	LEVEL=cdo_tile HOLD_DEF=$(@D)/case/good/tile.def HOLD_REPORT=$(@D)/case/good.rpt \
 	    $(OPENROAD_CMD) scripts/hold_cells.tcl > $(@D)/case/good.log 2>&1 || { cat $(@D)/case/good.log; exit 1; }
-	while read -r line; do grep -qF -- "$$line" $(@D)/case/good.rpt || { cat $(@D)/case/good.rpt; \
-	    echo "the good case did not print: $$line"; exit 1; }; done < $(HOLD_CASE)/expected_good.txt
+	$(call expect_lines,$(@D)/case/good.rpt,$(HOLD_CASE)/expected_good.txt)
 	$(call expect_failure,LEVEL=cdo_tile HOLD_DEF=$(@D)/case/bad/tile.def HOLD_REPORT=$(@D)/case/bad.rpt \
 	    $(OPENROAD_CMD) scripts/hold_cells.tcl,$(@D)/case/bad.log,$(HOLD_CASE)/expected.txt)
 	$(call expect_cutoff,LEVEL=cdo_tile HOLD_DEF=$(@D)/case/truncated/tile.def HOLD_REPORT=$(@D)/case/truncated.rpt \
@@ -659,9 +664,7 @@ $(TILE)/spare_cells/cases.passed: $(TILE)/spare_cells/cases.sha
 	    LEVEL=$$level SPARE_BUILD=$(@D)/case/build SPARE_DEF=$(@D)/case/$$name/$${level#cdo_}.def \
 	        SPARE_REPORT=$(@D)/case/$$name.rpt $(OPENROAD_CMD) scripts/spare_cells.tcl > $(@D)/case/$$name.log 2>&1 \
 	        || { cat $(@D)/case/$$name.log; exit 1; }; \
-	    while read -r line; do grep -qF -- "$$line" $(@D)/case/$$name.rpt $(@D)/case/$$name.csv || { \
-	        cat $(@D)/case/$$name.rpt; echo "the good case $$name did not print: $$line"; exit 1; }; \
-	    done < $(SPARE_CASE)/expected_$$name.txt; \
+	    $(call expect_lines,$(@D)/case/$$name.rpt $(@D)/case/$$name.csv,$(SPARE_CASE)/expected_$$name.txt); \
 	    echo "the good case $$name passed"; \
 	done
 	for case in $(SPARE_BAD_CASES); do \
@@ -711,8 +714,7 @@ $(FLAT)/cases.passed: $(FLAT)/inputs.sha
 	python3 tests/cases/flat_timing_bad/make_case.py $(@D)/case
 	$(call flat_case,$(@D)/case/good) $(STA_CMD) scripts/flat_timing.tcl > $(@D)/case/good.log 2>&1 \
 	    || { cat $(@D)/case/good.log; exit 1; }
-	while read -r line; do grep -qF -- "$$line" $(@D)/case/good.log || { cat $(@D)/case/good.log; \
-	    echo "the good case did not print: $$line"; exit 1; }; done < tests/cases/flat_timing_bad/expected_good.txt
+	$(call expect_lines,$(@D)/case/good.log,tests/cases/flat_timing_bad/expected_good.txt)
 	@echo "the good case passed"
 	$(call expect_failure,$(call flat_case,$(@D)/case/bad) $(STA_CMD) scripts/flat_timing.tcl,$(@D)/case/bad.log,tests/cases/flat_timing_bad/expected.txt)
 	touch $@
