@@ -476,11 +476,11 @@ STA_CMD := sta -exit -no_splash -no_init -threads $(THREADS)
 latest_def = $(or $(firstword $(foreach stage,$(2),$(wildcard $(BUILD)/$(1)/$(stage)/$(1).def))),$(BUILD)/$(1)/$(lastword $(2))/$(1).def)
 .PHONY: vt-leakage-cdo_tile vt-leakage-cdo_top check-floorplan-cdo_top port-clocks-cdo_tile port-clocks-cdo_top flat-timing
 
-# Check that a good case printed every expected line, and show its output on a miss
-# A third argument of -x matches whole lines.
+# Check that a case printed every expected line, and show its output on a miss
+# A third argument of -x matches whole lines, and a fourth names the case in the message.
 define expect_lines
-	while read -r line; do grep -qF $(3) -- "$$line" $(1) || { cat $(1); echo "the good case did not print: $$line"; exit 1; }; \
-	done < $(2)
+	while read -r line; do grep -qF $(3) -- "$$line" $(1) || { cat $(1); echo "$(or $(4),the good case) did not print: $$line"; \
+	exit 1; }; done < $(2)
 endef
 
 # Run a bad case, which must end with status 1 and print every expected line
@@ -488,7 +488,7 @@ define expect_failure
 	if $(1) > $(2) 2>&1; then cat $(2); echo "the bad case passed"; exit 1; else status=$$?; fi; \
 	cat $(2); \
 	if [ $$status -ne 1 ]; then echo "the bad case could not run (status $$status)"; exit 1; fi; \
-	while read -r line; do grep -qF -- "$$line" $(2) || { echo "the bad case did not print: $$line"; exit 1; }; done < $(3); \
+	$(call expect_lines,$(2),$(3),,the bad case); \
 	echo "the bad case failed as expected"
 endef
 
@@ -498,7 +498,7 @@ define expect_cutoff
 	if $(1) > $(2) 2>&1; then cat $(2); echo "the cut-off DEF passed"; exit 1; else status=$$?; fi; \
 	cat $(2); \
 	if [ $$status -ne 2 ]; then echo "the cut-off DEF ended with status $$status"; exit 1; fi; \
-	while read -r line; do grep -qF -- "$$line" $(2) || { echo "the cut-off DEF did not print: $$line"; exit 1; }; done < $(3); \
+	$(call expect_lines,$(2),$(3),,the cut-off DEF); \
 	echo "the cut-off DEF failed as expected"
 endef
 
@@ -533,8 +533,7 @@ $(BUILD)/$(1)/vt_leakage/passed: $(BUILD)/$(1)/vt_leakage/inputs.sha
 	    cat $$(@D)/case/missing.log; echo "the missing database passed"; exit 1; else status=$$$$?; fi; \
 	cat $$(@D)/case/missing.log; \
 	if [ $$$$status -ne 2 ]; then echo "the missing database ended with status $$$$status"; exit 1; fi; \
-	while read -r line; do grep -qF -- "$$$$line" $$(@D)/case/missing.log || { echo "the missing case did not print: $$$$line"; exit 1; }; \
-	done < $(VT_CASE)/expected_missing.txt; \
+	$$(call expect_lines,$$(@D)/case/missing.log,$(VT_CASE)/expected_missing.txt,,the missing case); \
 	echo "the missing database failed as expected"
 	@echo "== Vt mix and typical leakage of $(1) (log $$(@D)/vt_leakage.log)"
 	LEVEL=$(1) $(OPENROAD_CMD) scripts/vt_leakage.tcl 2>&1 | tee $$(@D)/vt_leakage.log
