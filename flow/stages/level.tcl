@@ -3,6 +3,9 @@
 # Read the level, folders and settings
 set level $::env(LEVEL)
 set level_dir build/$level
+if {[info exists ::env(LEVEL_DIR)]} {
+    set level_dir $::env(LEVEL_DIR)
+}
 set stage_dir $level_dir/$stage
 file mkdir $stage_dir
 source flow/platform.tcl
