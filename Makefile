@@ -671,6 +671,9 @@ $(TILE)/spare_cells/cases.passed: $(TILE)/spare_cells/cases.sha
 	    $(call expect_failure,LEVEL=cdo_tile SPARE_DEF=$(@D)/case/$$case/tile.def SPARE_REPORT=$(@D)/case/$$case.rpt \
 	        $(OPENROAD_CMD) scripts/spare_cells.tcl,$(@D)/case/$$case.log,$(SPARE_CASE)/expected_$$case.txt); \
 	done
+	@echo "== spare cell check on the good tile with an open spare listed as used"
+	$(call expect_failure,LEVEL=cdo_tile SPARE_DEF=$(@D)/case/good_tile/tile.def SPARE_BUILD=$(@D)/case/build \
+	    SPARE_USED=$(SPARE_CASE)/used_open.txt SPARE_REPORT=$(@D)/case/used_open.rpt $(OPENROAD_CMD) scripts/spare_cells.tcl,$(@D)/case/used_open.log,$(SPARE_CASE)/expected_used_open.txt)
 	$(call expect_cutoff,LEVEL=cdo_tile SPARE_DEF=$(@D)/case/truncated/tile.def SPARE_REPORT=$(@D)/case/truncated.rpt \
 	    $(OPENROAD_CMD) scripts/spare_cells.tcl,$(@D)/case/truncated.log,$(SPARE_CASE)/expected_truncated.txt,spare cell check)
 	touch $@

@@ -10,7 +10,7 @@ import subprocess
 import sys
 
 CORNERS = ("SS", "TT", "FF")
-SPARE_HEADER = "instance,cell,x_um,y_um,orientation,group,region"
+SPARE_HEADER = "instance,cell,x_um,y_um,orientation,group,region,use"
 
 
 def views(level, build):

@@ -14,6 +14,26 @@ foreach corner [array names block_liberty] {
 set def_file [setting SPARE_DEF $build/$level/final/$level.def]
 set report_file [setting SPARE_REPORT $build/$level/spare_cells/spare_cells.rpt]
 set list_file [file rootname $report_file].csv
+
+# Read the spares that a metal-only change uses, one a line with what each does now
+set used [dict create]
+if {[info exists ::env(SPARE_USED)]} {
+    if {![file readable $::env(SPARE_USED)]} {
+        puts "spare_cells: FAIL the list of used spares $::env(SPARE_USED) cannot be read"
+        exit 2
+    }
+    set used_file [open $::env(SPARE_USED)]
+    foreach line [split [read $used_file] \n] {
+        if {[string trim $line] ne ""} {
+            dict set used [lindex [split $line \t] 0] [lindex [split $line \t] 1]
+        }
+    }
+    close $used_file
+    if {![dict size $used]} {
+        puts "spare_cells: FAIL the list of used spares $::env(SPARE_USED) is empty"
+        exit 2
+    }
+}
 file mkdir [file dirname $report_file]
 file delete $report_file $list_file
 
@@ -141,9 +161,24 @@ puts "spare_cells: [dict size $groups] groups"
 
 # Check every signal pin of the spares
 # Inputs sit on their own group's tie nets, the ties drive those nets and the outputs of the logic cells
-# stay open. A pin on any other net, a scan chain included, fails.
+# stay open. A pin on any other net, a scan chain included, fails. A used spare must drive a net instead.
+dict for {name role} $used {
+    if {![regexp {^(spare_[0-9]+)_([a-z0-9]+)$} $name -> group kind] || ![dict exists $groups $group $kind]} {
+        lappend failures "$name is listed as used but is no spare of the layout"
+    } elseif {[dict exists $tie_nets $kind]} {
+        lappend failures "$name is listed as used but is a tie"
+    }
+}
 foreach group [lsort [dict keys $groups]] {
     dict for {kind inst} [dict get $groups $group] {
+        if {[dict exists $used [$inst getName]]} {
+            set output [lindex [lmap iterm [$inst getITerms] {
+                expr {[[$iterm getMTerm] getIoType] eq "OUTPUT" ? $iterm : [continue]}}] 0]
+            if {$output eq "" || [$output getNet] eq "NULL"} {
+                lappend failures "[$inst getName] is listed as used but drives no net"
+            }
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] in {POWER GROUND}} {
@@ -186,6 +221,9 @@ foreach group [lsort [dict keys $groups]] {
             if {$name eq "${group}_$kind" && [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
                 continue
             }
+            if {[dict exists $used $name] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+                continue
+            }
             if {[regexp {^(spare_[0-9]+)_([a-z0-9]+)$} $name -> load_group load_kind] && $load_group eq $group
                 && [dict exists $spare_kinds $load_kind] && ![dict exists $tie_nets $load_kind]
                 && [[$iterm getMTerm] getIoType] eq "INPUT"} {
@@ -201,7 +239,8 @@ foreach group [lsort [dict keys $groups]] {
 
 # Report the failures
 report_failures spare_cells $failures 20
-puts "spare_cells: every spare is FIXED, with its inputs on its own group's ties and its outputs open"
+puts "spare_cells: every spare is FIXED, with its inputs on its own group's ties and its outputs open,\
+    but [dict size $used] in use"
 
 # Set up the regions
 # A tile is cut into thirds from west to east and halves from south to north. A top is cut at the lowest
@@ -253,6 +292,7 @@ if {[llength $block_lefs]} {
 
 # Count the spares by kind and region
 set table [dict create]
+set left [dict create]
 set spare_regions [dict create]
 foreach group [lsort [dict keys $groups]] {
     dict for {kind inst} [dict get $groups $group] {
@@ -260,6 +300,10 @@ foreach group [lsort [dict keys $groups]] {
         dict set spare_regions [$inst getName] $region
         dict incr table "$kind $region"
         dict incr table "all $region"
+        if {![dict exists $used [$inst getName]]} {
+            dict incr left "$kind $region"
+            dict incr left "all $region"
+        }
     }
 }
 
@@ -427,21 +471,35 @@ foreach {label key scale format} {cells cells 1 %12d "cell area (um2)" area 1 %1
         [expr {$level_figure > 0 ? 100.0 * $spare_figure / $level_figure : 0.0}]]
 }
 
-lappend lines "" "Spare cells by kind and region"
-set header [format "%-6s %-22s" kind cell]
-foreach region [concat $regions total] {
-    append header [format " %13s" $region]
+set tables [list "Spare cells by kind and region" $table]
+if {[dict size $used]} {
+    lappend tables "Spare cells left free by kind and region, after the [dict size $used] in use" $left
 }
-lappend lines $header
-foreach {kind master} [concat $spare_kinds all {}] {
-    set row [format "%-6s %-22s" [expr {$kind eq "all" ? "total" : $kind}] $master]
-    set sum 0
-    foreach region $regions {
-        set count [expr {[dict exists $table "$kind $region"] ? [dict get $table "$kind $region"] : 0}]
-        incr sum $count
-        append row [format " %13d" $count]
+foreach {title counts} $tables {
+    lappend lines "" $title
+    set header [format "%-6s %-22s" kind cell]
+    foreach region [concat $regions total] {
+        append header [format " %13s" $region]
     }
-    lappend lines [append row [format " %13d" $sum]]
+    lappend lines $header
+    foreach {kind master} [concat $spare_kinds all {}] {
+        set row [format "%-6s %-22s" [expr {$kind eq "all" ? "total" : $kind}] $master]
+        set sum 0
+        foreach region $regions {
+            set count [expr {[dict exists $counts "$kind $region"] ? [dict get $counts "$kind $region"] : 0}]
+            incr sum $count
+            append row [format " %13d" $count]
+        }
+        lappend lines [append row [format " %13d" $sum]]
+    }
+}
+if {[dict size $used]} {
+    lappend lines "" "Spare cells in use" [format "%-16s %-22s %-12s %s" instance cell region use]
+    foreach name [lsort [dict keys $used]] {
+        regexp {^(spare_[0-9]+)_([a-z0-9]+)$} $name -> group kind
+        lappend lines [format "%-16s %-22s %-12s %s" $name [dict get $spare_kinds $kind] \
+            [dict get $spare_regions $name] [dict get $used $name]]
+    }
 }
 
 lappend lines "" "Threshold mix of the counted cells, with and without the spares" \
@@ -482,13 +540,14 @@ puts "spare_cells: report written to $report_file"
 
 # Write the hand-off list
 set list [open $list_file w]
-puts $list "instance,cell,x_um,y_um,orientation,group,region"
+puts $list "instance,cell,x_um,y_um,orientation,group,region,use"
 foreach group [lsort [dict keys $groups]] {
     foreach {kind master} $spare_kinds {
         set inst [dict get $groups $group $kind]
         lassign [$inst getLocation] x y
-        puts $list [format "%s,%s,%.3f,%.3f,%s,%s,%s" [$inst getName] $master [microns $x] \
-            [microns $y] [def_orient $inst] $group [dict get $spare_regions [$inst getName]]]
+        set use [expr {[dict exists $used [$inst getName]] ? [string map {, ;} [dict get $used [$inst getName]]] : "free"}]
+        puts $list [format "%s,%s,%.3f,%.3f,%s,%s,%s,%s" [$inst getName] $master [microns $x] \
+            [microns $y] [def_orient $inst] $group [dict get $spare_regions [$inst getName]] $use]
     }
 }
 close $list
