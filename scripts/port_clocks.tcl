@@ -40,6 +40,13 @@ set spef_file [file rootname $def_file].spef
 if {$stage ne "final" || ![file exists $spef_file]} {
     set spef_file ""
 }
+if {[info exists ::env(CLOCK_SPEF)]} {
+    set spef_file $::env(CLOCK_SPEF)
+    if {![file exists $spef_file]} {
+        puts "port_clocks: FAIL the parasitics $spef_file do not exist"
+        exit 2
+    }
+}
 puts "port_clocks: $level at $corner from the $stage database $def_file"
 
 # Read the kit, the block abstracts and the layout
