@@ -256,10 +256,6 @@ $(HANDOFF)/cdo_tile/MANIFEST.txt: $(TILE_HANDOFF) $(TILE)/final/cdo_tile.gds $(T
     $(TILE)/spare_cells/spare_cells.rpt scripts/handoff.py
 	python3 scripts/handoff.py --level cdo_tile --build $(BUILD) --out $(@D)
 
-$(HANDOFF)/cdo_top/MANIFEST.txt: $(TOP_HANDOFF) $(TOP)/final/cdo_top.gds $(TOP)/vt_leakage/passed \
-    $(TOP)/spare_cells/spare_cells.rpt scripts/handoff.py
-	python3 scripts/handoff.py --level cdo_top --build $(BUILD) --out $(@D)
-
 # Equivalence of the tile's netlists with its RTL
 # The placed netlist has stitched chains, so it is proved with scan_en low and without the scan outputs.
 equivalence: $(TILE)/equivalence/synth/passed $(TILE)/equivalence/place/passed
@@ -735,3 +731,244 @@ $(FLAT)/%.passed: $(FLAT)/estimate.done $(FLAT)/cases.passed
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) FLAT_BUILD=$(BUILD) $(STA_CMD) scripts/flat_timing.tcl 2>&1 \
 	    | tee $(@D)/$*.log
 	touch $@
+
+# Metal-only change of the top
+# Release 1.3 changes cdo_top by metal alone, on release 1.2's final layouts. The rest of this Makefile rebuilds
+# those layouts unchanged, and the change refuses to start unless their DEFs have the digests in
+# eco/release_1_2.sha256. The RTL, testbench, model and four-state changes are patches in eco/, applied to a copy
+# in build/eco/src. The changed layout stands in build/eco/cdo_top/final, beside links to the tile and to the
+# base top's scan order, so that the project's checks read it as they read a level's final layout.
+ECO := $(BUILD)/eco
+ECO_TOP := $(ECO)/cdo_top
+ECO_FINAL := $(ECO_TOP)/final
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CHANGED := $(shell sed -n 's|^+++ b/||p' $(ECO_PATCHES))
+ECO_COPIED := rtl tb model tests/four_state
+eco_source = $(if $(filter $(1),$(ECO_CHANGED)),$(ECO)/src/$(1),$(1))
+ECO_TOP_RTL := $(foreach file,$(TOP_RTL),$(call eco_source,$(file)))
+ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+ECO_SCRIPTS := flow/eco/derive.py flow/eco/netlist_logic.py scripts/netlist_sim.py
+ECO_RUN := LEVEL=cdo_top LEVEL_DIR=$(ECO_TOP) ECO_BASE_DIR=$(TOP)/final
+.PHONY: eco eco-sources eco-checks
+
+eco: $(ECO_FINAL)/cdo_top.gds $(ECO_FINAL)/cdo_top.png $(ECO_FINAL)/layers.rpt
+eco-sources: $(ECO)/src/applied
+
+# Apply the patches to a copy of the sources
+$(ECO)/src/inputs.sha: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO)/src/applied: $(ECO)/src/inputs.sha
+	@echo "== patches of eco/ on a copy of $(ECO_COPIED)"
+	rm -rf $(@D)/rtl $(@D)/tb $(@D)/model $(@D)/tests
+	cp -r --parents $(ECO_COPIED) $(@D)
+	for patch in $(ECO_PATCHES); do echo "== $$patch"; patch -d $(@D) -p1 --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+# Synthesize the patched RTL as the top was
+$(ECO)/synth/inputs.sha: $(ECO)/src/applied $(filter-out $(ECO)/%,$(ECO_TOP_RTL)) constraints/cdo_top/func.sdc \
+    $(TILE)/views/cdo_tile_SS.lib tools/synth.tcl flow/platform.tcl FORCE
+	$(call stamp,$(filter $(ECO)/%,$(ECO_TOP_RTL)) $(filter-out FORCE,$^),$(SYNTH_CMD) threads=$(THREADS) keep=$(TOP_KEEP_NETS))
+
+$(ECO)/synth/synth.v: $(ECO)/synth/inputs.sha
+	@echo "== synthesis of the patched cdo_top (log $(@D)/synth.log)"
+	rm -rf $(@D)/stages
+	SYNTH_BLOCK_LIBS=$(TILE)/views/cdo_tile_SS.lib SYNTH_KEEP_NETS='$(TOP_KEEP_NETS)' \
+	    $(SYNTH_CMD) cdo_top $(@D) constraints/cdo_top/func.sdc $(ECO_TOP_RTL) 2>&1 | tee $(@D)/synth.log
+
+# Check that the rebuilt layouts are release 1.2's
+$(ECO)/base.sha: $(TILE)/final/cdo_tile.def $(TOP)/final/cdo_top.def eco/release_1_2.sha256 FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO)/base.checked: $(ECO)/base.sha
+	@echo "== digests of the rebuilt release 1.2 layouts"
+	mkdir -p $(@D)
+	sha256sum -c eco/release_1_2.sha256 || { echo "eco: FAIL the rebuilt layouts are not release 1.2's, so the change does not start"; exit 1; }
+	mkdir -p $(ECO_TOP)
+	ln -sfn ../cdo_tile $(ECO)/cdo_tile
+	ln -sfn ../../cdo_top/place $(ECO_TOP)/place
+	touch $@
+
+# Read the slack of every pin of the base
+$(ECO_FINAL)/slack.sha: $(ECO)/base.checked flow/eco/slack.tcl $(FLOW_CORNERS) $(wildcard constraints/cdo_top/*.sdc) FORCE
+	$(call stamp,$(TOP)/final/cdo_top.odb $(TOP)/final/cdo_top.spef $(filter-out FORCE %.checked,$^),$(ROUTER_CMD))
+
+$(ECO_FINAL)/slack.rpt: $(ECO_FINAL)/slack.sha
+	@echo "== pin slack of release 1.2's cdo_top (log $(@D)/slack.log)"
+	$(ECO_RUN) $(ROUTER_CMD) flow/eco/slack.tcl 2>&1 | tee $(@D)/slack.log
+
+# Derive the patch and bind it to spares
+$(ECO)/derive/inputs.sha: $(ECO)/synth/synth.v $(ECO_FINAL)/slack.rpt $(ECO_SCRIPTS) flow/eco/bind.py FORCE
+	$(call stamp,$(TOP)/final/cdo_top.v $(TOP)/final/cdo_top.def $(filter-out FORCE,$^))
+
+$(ECO)/derive/patch.json: $(ECO)/derive/inputs.sha
+	@echo "== patch of spare gates (log $(@D)/derive.log)"
+	mkdir -p $(@D)
+	python3 flow/eco/derive.py --base $(TOP)/final/cdo_top.v --new $(ECO)/synth/synth.v --top cdo_top \
+	    $(addprefix --liberty ,$(ECO_LIBERTY)) --block cdo_tile --hold scan_en=0 --ignore 'scan_out*' --ignore '*/scan_en' \
+	    --ignore '*/scan_in*' --slack $(ECO_FINAL)/slack.rpt --out $@ 2>&1 | tee $(@D)/derive.log
+
+$(ECO)/derive/edits.tcl: $(ECO)/derive/patch.json
+	@echo "== spares for the patch (log $(@D)/bind.log)"
+	python3 flow/eco/bind.py --patch $(ECO)/derive/patch.json --def $(TOP)/final/cdo_top.def --out $(@D)/bound.json --tcl $@ \
+	    --used $(@D)/used.txt 2>&1 | tee $(@D)/bind.log
+
+# Change the layout
+# The spares are connected on release 1.2's database, the touched nets are routed with every other net held,
+# spliced back into the DEF and timed on extracted wires.
+$(ECO_FINAL)/inputs.sha: $(ECO)/derive/edits.tcl flow/eco/apply.tcl flow/eco/route.tcl flow/eco/splice.py flow/eco/rerouted.py \
+    flow/eco/finish.tcl flow/stages/extract.tcl $(FLOW_CORNERS) flow/cdo_top/settings.tcl $(wildcard constraints/cdo_top/*.sdc) \
+    $(cdo_top_LAYOUT_DEPS) FORCE
+	$(call stamp,$(TOP)/final/cdo_top.odb $(TOP)/final/cdo_top.def $(filter-out FORCE,$^),$(ROUTER_CMD) $(EXTRACT_CMD))
+
+$(ECO_FINAL)/cdo_top.def $(ECO_FINAL)/cdo_top.odb $(ECO_FINAL)/cdo_top.v $(ECO_FINAL)/cdo_top.spef &: $(ECO_FINAL)/inputs.sha
+	@echo "== spare connections on release 1.2's cdo_top (log $(@D)/apply.log)"
+	$(ECO_RUN) ECO_EDITS=$(ECO)/derive/edits.tcl $(ROUTER_CMD) flow/eco/apply.tcl 2>&1 | tee $(@D)/apply.log
+	@echo "== routing of the touched nets (log $(@D)/route.log)"
+	$(ECO_RUN) $(ROUTER_CMD) flow/eco/route.tcl 2>&1 | tee $(@D)/route.log
+	python3 flow/eco/splice.py $(@D)/cdo_top_edited.def $(@D)/cdo_top_routed.def --touched $(@D)/touched.rpt \
+	    --out $(@D)/cdo_top.def
+	python3 flow/eco/rerouted.py $(TOP)/final/cdo_top.def $(@D)/cdo_top.def --touched $(@D)/touched.rpt \
+	    --report $(@D)/rerouted.rpt
+	@echo "== timing of the changed cdo_top (log $(@D)/final.log)"
+	$(ECO_RUN) $(ROUTER_CMD) flow/eco/finish.tcl 2>&1 | tee $(@D)/final.log
+
+$(ECO_FINAL)/cdo_top.gds: $(ECO_FINAL)/cdo_top.def flow/stream.py flow/platform.tcl flow/cdo_top/settings.tcl $(cdo_top_GDS_DEPS)
+	@echo "== GDS of the changed cdo_top (log $(@D)/stream.log)"
+	$(PYTHON_EXE) flow/stream.py cdo_top $(@D) 2>&1 | tee $(@D)/stream.log
+
+$(ECO_FINAL)/cdo_top.png: $(ECO_FINAL)/cdo_top.def flow/picture.tcl
+	@echo "== picture of $(@D)/cdo_top.def"
+	LEVEL=cdo_top QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(@D)/cdo_top.def PICTURE_PNG=$@ \
+	    openroad -exit -no_splash -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
+
+# Compare the GDS of release 1.2 and the change layer by layer
+# The cases of tests/cases/gds_layers run first: the good one must pass with its lines and the bad one fail.
+GDS_CASE := tests/cases/gds_layers
+$(ECO)/gds_layers/cases.passed: scripts/compare_gds_layers.py $(wildcard $(GDS_CASE)/*)
+	@echo "== GDS layer comparison on the cases of $(GDS_CASE)"
+	rm -f $@
+	$(PYTHON_EXE) $(GDS_CASE)/make_case.py $(@D)/case
+	$(PYTHON_EXE) scripts/compare_gds_layers.py $(@D)/case/base.gds $(@D)/case/good.gds > $(@D)/case/good.log 2>&1 \
+	    || { cat $(@D)/case/good.log; exit 1; }
+	$(call expect_lines,$(@D)/case/good.log,$(GDS_CASE)/expected_good.txt)
+	@echo "the good case passed"
+	$(call expect_failure,$(PYTHON_EXE) scripts/compare_gds_layers.py $(@D)/case/base.gds $(@D)/case/bad.gds,$(@D)/case/bad.log,$(GDS_CASE)/expected_bad.txt)
+	touch $@
+
+$(ECO_FINAL)/layers.rpt: $(TOP)/final/cdo_top.gds $(ECO_FINAL)/cdo_top.gds scripts/compare_gds_layers.py $(ECO)/gds_layers/cases.passed
+	@echo "== layers of release 1.2's and the changed cdo_top GDS (log $(@D)/layers.log)"
+	$(PYTHON_EXE) scripts/compare_gds_layers.py $(TOP)/final/cdo_top.gds $(ECO_FINAL)/cdo_top.gds --report $@ 2>&1 \
+	    | tee $(@D)/layers.log
+
+# Project checks on the changed layout
+# Each reads the changed top as the base checks read a final layout, with release 1.2's tile and the top's scan
+# order. The four-state run takes the patched bench, and the spare list marks the spares in use.
+ECO_CHECKS := $(ECO_TOP)/scan_shift/passed $(ECO_TOP)/four_state/passed $(ECO_TOP)/port_clocks/passed \
+    $(ECO_TOP)/hold_cells/hold_cells.rpt $(ECO_TOP)/spare_cells/spare_cells.rpt $(ECO_TOP)/vt_leakage/passed \
+    $(foreach session,$(FLAT_SESSIONS),$(ECO_TOP)/flat_timing/$(session).passed)
+eco-checks: $(ECO_CHECKS)
+
+$(ECO_TOP)/checks.sha: $(ECO_FINAL)/cdo_top.def $(ECO_FINAL)/cdo_top.spef $(ECO)/derive/edits.tcl scripts/netlist_sim.py \
+    scripts/port_clocks.tcl scripts/hold_cells.tcl scripts/spare_cells.tcl scripts/vt_leakage.tcl scripts/flat_timing.tcl \
+    scripts/check_layout.tcl tools/sim.mk flow/platform.tcl flow/cdo_top/settings.tcl $(wildcard constraints/cdo_top/*.sdc) FORCE
+	$(call stamp,$(ECO_FINAL)/cdo_top.v $(ECO)/synth/synth.v $(ECO)/src/tests/four_state/cdo_top_tb.sv $(TILE_SIM_NETLIST) \
+	    $(TOP_CHAIN_ORDER) $(TILE_CHAIN_ORDER) $(TILE)/views/cdo_tile.lef \
+	    $(addprefix $(TILE)/handoff/cdo_tile,.v _SS.spef _FF.spef) $(filter-out FORCE,$^),$(NETLIST_SIM_CMD))
+
+$(ECO_TOP)/scan_shift/passed: $(ECO_TOP)/checks.sha
+	@echo "== scan shift through the chains of $(ECO_FINAL)/cdo_top.v (log $(@D)/scan_shift.log)"
+	rm -f $@
+	mkdir -p $(@D)
+	$(NETLIST_SIM) scan-shift --simulator '$(NETLIST_SIM_CMD)' --level cdo_top --netlist $(ECO_FINAL)/cdo_top.v \
+	    --netlist $(TILE_SIM_NETLIST) --chains $(TOP_CHAIN_ORDER) --tile-chains $(TILE_CHAIN_ORDER) \
+	    --work $(@D)/run 2>&1 | tee $(@D)/scan_shift.log
+	touch $@
+
+$(ECO_TOP)/four_state/passed: $(ECO_TOP)/checks.sha
+	rm -f $@
+	mkdir -p $(@D)
+	for netlist in $(ECO)/synth/synth.v $(ECO_FINAL)/cdo_top.v; do \
+	    stage=$$(basename $$(dirname $$netlist)); \
+	    echo "== four-state run of $$netlist (log $(@D)/$$stage.log)"; \
+	    $(NETLIST_SIM) four-state --simulator '$(NETLIST_SIM_CMD)' --level cdo_top --netlist $$netlist \
+	        --netlist $(TILE_SIM_NETLIST) --source rtl/cdo_pkg.sv --bench $(ECO)/src/tests/four_state/cdo_top_tb.sv \
+	        --work $(@D)/$$stage 2>&1 | tee $(@D)/$$stage.log; \
+	done
+	touch $@
+
+$(ECO_TOP)/port_clocks/passed: $(ECO_TOP)/checks.sha
+	rm -f $@
+	mkdir -p $(@D)
+	for corner in $(PORT_CLOCK_CORNERS); do \
+	    echo "== clock arrival at the port registers of the changed cdo_top at $$corner (log $(@D)/$$corner.log)"; \
+	    LEVEL=cdo_top CORNER=$$corner CLOCK_DEF=$(ECO_FINAL)/cdo_top.def CLOCK_SPEF=$(ECO_FINAL)/cdo_top.spef \
+	        CLOCK_OUT=$(@D) $(OPENROAD_CMD) scripts/port_clocks.tcl 2>&1 | tee $(@D)/$$corner.log; \
+	done
+	touch $@
+
+$(ECO_TOP)/hold_cells/hold_cells.rpt: $(ECO_TOP)/checks.sha $(TILE)/hold_cells/cases.passed
+	@echo "== hold cells of the changed cdo_top (log $(@D)/final.log)"
+	mkdir -p $(@D)
+	LEVEL=cdo_top HOLD_DEF=$(ECO_FINAL)/cdo_top.def HOLD_REPORT=$@ $(OPENROAD_CMD) scripts/hold_cells.tcl 2>&1 \
+	    | tee $(@D)/final.log
+
+$(ECO_TOP)/spare_cells/spare_cells.rpt: $(ECO_TOP)/checks.sha $(TILE)/spare_cells/cases.passed
+	@echo "== spare cells of the changed cdo_top (log $(@D)/spare_cells.log)"
+	mkdir -p $(@D)
+	LEVEL=cdo_top SPARE_DEF=$(ECO_FINAL)/cdo_top.def SPARE_USED=$(ECO)/derive/used.txt SPARE_REPORT=$@ \
+	    $(OPENROAD_CMD) scripts/spare_cells.tcl 2>&1 | tee $(@D)/spare_cells.log
+
+$(ECO_TOP)/vt_leakage/passed: $(ECO_TOP)/checks.sha $(TILE)/vt_leakage/passed
+	@echo "== Vt mix and typical leakage of the changed cdo_top (log $(@D)/vt_leakage.log)"
+	rm -f $@
+	mkdir -p $(@D)
+	LEVEL=cdo_top VT_FIRST_DEF=$(TOP)/route/cdo_top.def VT_RECOVERED_DEF=$(ECO_FINAL)/cdo_top.def VT_OUT=$(@D) \
+	    $(OPENROAD_CMD) scripts/vt_leakage.tcl 2>&1 | tee $(@D)/vt_leakage.log
+	touch $@
+
+$(ECO_TOP)/flat_timing/%.passed: $(ECO_TOP)/checks.sha $(FLAT)/cases.passed
+	@echo "== flat timing of the engine with the changed top in $(word 1,$(subst _, ,$*)) mode at $(word 2,$(subst _, ,$*)) (log $(@D)/$*.log)"
+	rm -f $@
+	mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) FLAT_BUILD=$(BUILD) FLAT_TOP_NETLIST=$(ECO_FINAL)/cdo_top.v \
+	    FLAT_TOP_SPEF=$(ECO_FINAL)/cdo_top.spef FLAT_OUT=$(@D) $(STA_CMD) scripts/flat_timing.tcl 2>&1 | tee $(@D)/$*.log
+	touch $@
+
+# Hand-off views of the changed top
+# They are written from the changed database as release 1.2's were from its own. The tile's stay release 1.2's.
+ECO_HANDOFF := $(addprefix $(ECO_TOP)/handoff/cdo_top,.lef _func.sdc _shift.sdc .v _SS.lib _TT.lib _FF.lib _SS.spef _TT.spef _FF.spef)
+eco-handoff: $(HANDOFF)/cdo_top/MANIFEST.txt
+.PHONY: eco-handoff
+
+$(ECO_TOP)/handoff/inputs.sha: $(ECO_FINAL)/cdo_top.odb constraints/cdo_top/func.sdc constraints/cdo_top/shift.sdc \
+    flow/stages/handoff.tcl flow/stages/handoff_model.tcl $(FLOW_COMMON) $(cdo_top_LAYOUT_DEPS) FORCE
+	$(call stamp,$(ECO_FINAL)/cdo_top.v $(ECO_FINAL)/cdo_top.spef $(filter-out FORCE,$^),$(ROUTER_CMD))
+
+$(ECO_TOP)/handoff/model.sdc: $(ECO_TOP)/handoff/inputs.sha
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' constraints/cdo_top/func.sdc > $@
+
+$(ECO_TOP)/handoff/cdo_top.lef $(ECO_TOP)/handoff/cdo_top_func.sdc &: $(ECO_TOP)/handoff/inputs.sha
+	@echo "== hand-off abstract and function mode constraints of the changed cdo_top"
+	LEVEL=cdo_top LEVEL_DIR=$(ECO_TOP) MODE=func $(ROUTER_CMD) flow/stages/handoff.tcl 2>&1 | tee $(@D)/handoff.log
+
+$(ECO_TOP)/handoff/cdo_top_shift.sdc: $(ECO_TOP)/handoff/inputs.sha
+	@echo "== hand-off shift mode constraints of the changed cdo_top"
+	LEVEL=cdo_top LEVEL_DIR=$(ECO_TOP) MODE=shift $(ROUTER_CMD) flow/stages/handoff.tcl 2>&1 | tee $(@D)/handoff_shift.log
+
+$(ECO_TOP)/handoff/cdo_top_%.lib: $(ECO_TOP)/handoff/model.sdc
+	@echo "== hand-off timing view of the changed cdo_top at $*"
+	LEVEL=cdo_top LEVEL_DIR=$(ECO_TOP) CORNER=$* $(ROUTER_CMD) flow/stages/handoff_model.tcl 2>&1 | tee $(@D)/lib_$*.log
+
+$(ECO_TOP)/handoff/cdo_top.v: $(ECO_TOP)/handoff/inputs.sha
+	cp $(ECO_FINAL)/cdo_top.v $@
+
+$(ECO_TOP)/handoff/cdo_top_%.spef: $(ECO_TOP)/handoff/inputs.sha
+	cp $(ECO_FINAL)/cdo_top.spef $@
+
+# Hand-off folder of the top
+# Release 1.3 hands the top off from its metal-only change.
+$(HANDOFF)/cdo_top/MANIFEST.txt: $(ECO_HANDOFF) $(ECO_FINAL)/cdo_top.gds $(ECO_TOP)/vt_leakage/passed \
+    $(ECO_TOP)/spare_cells/spare_cells.rpt scripts/handoff.py
+	python3 scripts/handoff.py --level cdo_top --build $(ECO) --out $(@D)

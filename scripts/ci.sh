@@ -9,6 +9,11 @@ source "$(dirname "$0")/steps.sh"
 
 step "model tests" python3 -m pytest -q model/test_model.py
 
+step "patches of the metal-only change on a copy" make eco-sources
+step "bench of the patched cdo_top" signoff_step build/ci/eco_function.log \
+    signoff/cdo_top_eco.toml --only lock,design,bench --out build/signoff/ci_eco_function -j "$CORES"
+step "GDS layer comparison on its cases" make build/eco/gds_layers/cases.passed
+
 step "bench, coverage and mutants of cdo_top" signoff_step build/ci/top_function.log \
     signoff/cdo_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function -j "$CORES"
 
