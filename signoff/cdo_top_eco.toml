@@ -78,9 +78,9 @@ built = "build/cdo_top/floorplan/power_sources.toml"
 start = "build/cdo_top/final/cdo_top.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1"]
-except = ["_04017_", "_04018_", "_04099_", "_09132_", "_09265_", "_09266_", "net9404", "eco_0_*", "spare_10_low",
-    "spare_14_low", "spare_43_high", "spare_43_low", "spare_44_low"]
-reason = "the VIA12 landings of the 18 nets that the change connects, on the pins of the used spares, the revision cell and the cells whose nets the patch reads; the M1 mask stays"
+except = ["_04017_", "_04018_", "_04099_", "_09265_", "_09266_", "eco_0_*", "spare_10_low", "spare_14_low",
+    "spare_43_low", "spare_44_low"]
+reason = "the VIA12 landings of 15 of the 18 nets that the change connects, on the pins of the used spares, the revision cell and the cells whose nets the patch reads; the M1 mask stays"
 
 # Release 1.3 goals
 # A metal-only change adds, removes, moves and resizes no cell.
@@ -107,12 +107,12 @@ max = 0
 figure = "nets_rerouted"
 max = 18
 
-# Cell area and power follow release 1.2's signed-off figures, 3,368.11 um2 and 145.808 mW. The spares were placed
-# and counted in release 1.2, so the area stays. The six used spares and about 0.35 mm of new wire switch with the
-# vector count and the read data, under 0.01 mW on the workload; the goal allows 0.04 mW.
+# Cell area and power follow release 1.2's signed-off figures, 3,368.111 um2 (recorded as 3,368.11) and 145.808 mW.
+# The spares were placed and counted in release 1.2, so the area stays. The six used spares and about 0.4 mm of new
+# wire switch with the vector count and the read data, under 0.01 mW on the workload; the goal allows 0.04 mW.
 [[goal]]
 figure = "cell_area_um2"
-max = 3368.11
+max = 3368.12
 
 [[goal]]
 figure = "power_mw"
