@@ -12,7 +12,9 @@ plan found SR-1 to SR-5, which changed the resets, the register port and the
 descriptor storage. SR-6 was found later, in the four-state run of the
 synthesized top, and added the power-up rule. MC-1 to MC-4 were found in
 release 1.1. The first three prepare the layouts for metal-only changes in
-release 1.2, and MC-4 asks that release 1.1's gains be kept.
+release 1.2, and MC-4 asks that release 1.1's gains be kept. ECO-1 is the
+functional change of release 1.3, made on release 1.2's layouts by metal alone,
+and ECO-2 to ECO-4 were found in release 1.2 and settled with it.
 MC-2 changes the register map, and its CTRL revision field is the only RTL
 change of that release. The specification and the interface specification
 describe the design with all fixes in place.
@@ -298,4 +300,45 @@ another still planned. Results are recorded in runs/, not here.
        cycles are not kept and stand in the pending list with their causes.
      - hold-cell count, scan shift, port-register clock check, sign-off
        slack against the flow's, release 1.2 run
+     - run
+   * - ECO-1
+     - STATUS.idle read 1 as soon as no site was live, while vector beats
+       sent for the next site still sat in the vector FIFO. Software that
+       stopped or reset the vector source, or stopped the clock, when idle
+       read 1 lost those beats.
+     - serious
+     - Release 1.3: idle reads 1 only when no site is live and the vector FIFO
+       holds no beat, and CTRL bits 31:24 read 0x13. The change is a patch of
+       the RTL and a metal-only change of release 1.2's top on spare cells
+       (specification, Release 1.3).
+     - the patched bench (idle with beats held before a site starts, beats
+       left when a site ends, each reset, CTRL 0x13), which fails on release
+       1.2's RTL; the patched four-state run; sign-off of the changed top,
+       release 1.3 run
+     - run
+   * - ECO-2
+     - The top's 1.2 cell-area goal, 3,377 um2, came from the trial build's
+       own repair cost, so it bounded what that build already did.
+     - minor
+     - The change's goals come from release 1.2's signed-off figures and the
+       change alone, derived beside them in signoff/cdo_top_eco.toml: no cell
+       added, removed, moved or resized, 18 nets routed again, release 1.2's
+       cell area and 0.04 mW more power.
+     - goals check of the changed top's sign-off, release 1.3 run
+     - run
+   * - ECO-3
+     - The Makefile held five copies, of two shapes, of the loop that reads a
+       good case's log for its expected lines.
+     - minor
+     - One macro, ``expect_lines``, which matches whole lines when asked.
+     - the cases of the hold-cell, spare-cell, spare-clock, flat-timing and
+       GDS-layer checks, release 1.3 run
+     - run
+   * - ECO-4
+     - Recovery's log line named the 15 ps hold margin where its test was the
+       16 ps aim.
+     - minor
+     - The line names the aim. Both levels rebuilt from recovery on kept
+       release 1.2's DEF digests.
+     - rebuild of both levels, release 1.3 run (digest check of the change)
      - run

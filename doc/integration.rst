@@ -713,7 +713,8 @@ tied low, so a flop that you use needs a route from a clock net nearby.
 Revision
 --------
 
-CTRL bits 31:24 read 0x12 in release 1.2. Bit k of the field (CTRL bit 24 + k)
+CTRL bits 31:24 read 0x13 in release 1.3 and 0x12 in release 1.2. Bit k of the
+field (CTRL bit 24 + k)
 is the output of ``u_config.g_revision[k].u_bit.u_hold``, an AO21 cell with A1
 on its own TIEHIx1 (``u_high``) and B on its own TIELOx1 (``u_low``), so that
 its output follows A2. To set a bit to 1, you move A2 from the net of
@@ -725,17 +726,48 @@ Stages and sign-off of a change
 -------------------------------
 
 A metal-only change starts from the release's final layouts, which
-``make signoff`` rebuilds exactly from the release commit. The run record of
-the release gives the digests of both levels' final DEFs, and a rebuilt DEF
-must match them before you start. The change is a script on that database, with
-any RTL or test change as a patch that make applies to a copy, and it reruns
-only the stages after placement. The changed nets are routed again (global
-route, detailed route), the layout is extracted and timed again, and the GDS,
-the views and the hand-off folder are written again. Placement, the clock tree
-and the filler cells stay as they are.
+``make signoff`` rebuilds exactly from the release commit. The digests of both
+levels' final DEFs are committed in ``eco/release_1_2.sha256``, and the change
+does not start until the rebuilt DEFs match them. The RTL, testbench and
+four-state changes are patches in eco/, which make applies to a copy in
+build/eco/src. ``make eco`` then runs these steps on the release's database:
 
-The change is judged by a sign-off configuration of its own. It includes the
-same locked limits as the level's release configuration, and a [frozen] table
-whose start is the release's final DEF and which keeps the base layers, the
-pins and the outline. A change of the tile also needs the top's sign-off again,
-on the new tile views.
+#. Synthesize the patched RTL as the top was synthesized.
+#. Compare the patched netlist with the release's, register by register, and
+   find the registers whose next state changes (``flow/eco/derive.py``).
+   Inputs that the RTL ties in kept cells, such as the revision bits, are moved
+   between the cell's own ties.
+#. For each changed register, try its data pin and every input pin of the
+   gates that feed only it, and build the new function at each from the
+   fewest spare gates of the spare kinds, reading nets that the release
+   netlist already has. The pin with at least 200 ps of setup slack and the
+   fewest gates is taken.
+#. Bind each gate to a free spare near its signals, and drive a signal that
+   lies more than 25 um away through a spare buffer beside it
+   (``flow/eco/bind.py``).
+#. Move the spare inputs from their tie nets to the signals, route the touched
+   nets on M2 to M4 with every other net held in place, extract the layout as
+   sign-off does and time it at SS and FF (``flow/eco/*.tcl``).
+#. Write the GDS and compare it with the release's layer by layer
+   (``scripts/compare_gds_layers.py``), which fails if a mask up to M1
+   changes.
+
+Placement, the clock tree and the filler cells stay as they are. The change is
+judged by its own sign-off configuration, ``signoff/cdo_top_eco.toml``. It
+includes the same locked limits and feed points as the release configuration,
+runs every check that the release runs with the patched sources, and holds a
+[frozen] table whose start is the release's final DEF. That table keeps the
+base layers, pins, pin order, outline and clock tree, and freezes M1. Its goals
+allow no cell to be added, removed, moved or resized. A change of the tile
+would also need the top's sign-off again, on the new tile views.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the top by metal alone, on release 1.2's layouts, so that
+STATUS.idle waits for the vector FIFO (interface specification, Register
+map). The tile and its hand-off folder are release 1.2's. The top's hand-off
+folder is written from the changed database, and its spare list marks the six
+spares in use in the column ``use``. The change re-cuts the top's V1 to V4
+and M2 to M5 masks. The masks up to M1 and every mask of the tile stay. The
+run record of release 1.3 lists the spares, the nets and the figures.

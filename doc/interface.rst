@@ -321,7 +321,7 @@ rst_n resets them and reg_rst_n does not.
      - 31:24
      - revision
      - RO
-     - 0x12
+     - 0x13
      - revision of the engine, writes ignored
    * - 1
      - SIZE
@@ -364,8 +364,8 @@ rst_n resets them and reg_rst_n does not.
      - idle
      - RO
      - 1
-     - no site in progress, and all result beats of the accepted sites
-       taken
+     - no site in progress, all result beats of the accepted sites taken,
+       and no vector beat held in the vector FIFO
    * - 3
      - STATUS
      - 17
@@ -388,13 +388,16 @@ rst_n resets them and reg_rst_n does not.
      - 0
      - writes ignored
 
-The reset values of the whole words are 0x12000000 for CTRL, 0x00000040 for
-SIZE, 0x00000000 for SCALE and 0x00010000 for STATUS.
+The reset values of the whole words are 0x13000000 for CTRL, 0x00000040 for
+SIZE, 0x00000000 for SCALE and 0x00010000 for STATUS. STATUS reads 0x00000000
+instead if a vector beat has been accepted since the reset, because vec_ready
+can rise before CTRL.enable is set.
 
-CTRL.revision is 0x12 in release 1.2. It is not a register and needs no reset,
+CTRL.revision is 0x13 in release 1.3. It is not a register and needs no reset,
 because each bit is held by a cell of its own. A metal-only change of either
 level sets a new value in the top, so software reads from it which layout it
-runs on. Release 1.1 and earlier read 0 in these bits.
+runs on. Release 1.2 reads 0x12, and release 1.1 and earlier read 0 in these
+bits.
 
 The legality rules are these:
 
@@ -414,9 +417,24 @@ beat is accepted. A site is read out and converted with its descriptor, so
 a write never affects a site that has already started. A read of SIZE or SCALE
 returns the register, which can differ from the running site's values.
 
-STATUS.sites_done and STATUS.idle change at the edge that takes a site's last
-result beat. idle also falls at the edge that accepts a site's first link beat.
-Vector beats held in the vector FIFO do not affect idle.
+STATUS.sites_done changes at the edge that takes a site's last result beat.
+STATUS.idle is 1 when no site is live and the vector FIFO holds no beat. A site
+is live from the edge that accepts its first link beat to the edge that takes
+its last result beat. A vector beat is held from the edge that accepts it to
+the edge that accepts the last link beat of its column (slot s = S - 1), which
+releases the whole column. The edges of idle are these:
+
+* idle falls at the edge that accepts a site's first link beat, or a vector
+  beat while idle is 1.
+* idle rises at the edge that takes a site's last result beat, if the vector
+  FIFO is empty then. Vector beats sent ahead for the next site keep it at 0.
+* With no site live, the vector FIFO empties only by a core reset, so idle
+  reads 1 again after a core reset and stays 0 through a register-port reset.
+
+A read returns idle as it stood in the clk cycle that ends at the perform
+edge, so you can stop the vector source, or the engine's clock, once idle reads
+1 without losing a beat. Release 1.2 and earlier ignored the vector FIFO in
+idle.
 
 
 Resets

@@ -356,6 +356,15 @@ C accumulates. C cannot complete, because its last beat of slot 0 waits for B's
 rows, so a fourth site never becomes live. The top keeps storage for three
 descriptors and one busy flag per hold slot.
 
+STATUS.idle reads 1 only when no site is live and the vector FIFO holds no
+beat, both as they stood in the clk cycle that ends at the perform edge. The
+configuration registers count started sites in two bits and compare them with
+the low bits of sites_done, and the vector FIFO reports that it is empty when
+its count is 0 (ready_q high and the low count bits 0). Software can therefore
+stop the vector source or the clock once idle reads 1 without losing a beat.
+Release 1.2 and earlier ignored the vector FIFO in idle. Release 1.3 adds the
+FIFO term by a metal-only change of the top (Spare cells and revision).
+
 
 Clocks and modes
 ================
@@ -816,7 +825,8 @@ placed.
 Revision
 --------
 
-CTRL bits 31:24 read the revision of the engine, 0x12 in release 1.2. Each bit
+CTRL bits 31:24 read the revision of the engine, 0x13 in release 1.3 (0x12 in
+release 1.2). Each bit
 is held in ``cdo_revision_bit`` by an AO21 cell whose A1 input is tied high and
 whose B input is tied low, so that its output follows A2. A2 is on the tie of
 the bit's value. Each bit has its own TIEHIx1 and TIELOx1 cell beside it, so
@@ -826,6 +836,28 @@ do-not-touch too. The read path carries all eight bits to reg_rdata through
 their own registers, so that a bit that reads 0 today can read 1 after a
 metal-only change. The integration notes, Changes after tape-out, say how the
 value is set.
+
+Release 1.3
+-----------
+
+Release 1.3 is the first metal-only change, of the top alone, on release 1.2's
+layouts. It makes STATUS.idle wait for the vector FIFO (Live sites and
+descriptors) and sets the revision to 0x13. The RTL change is kept as a patch
+in eco/ over release 1.2's RTL. The vector FIFO gains an ``empty`` output, the
+top routes it to the configuration registers, and the STATUS read takes idle
+as the site count compare AND empty. Revision bit 0 moves its A2 input from
+its own tie-low net to its own tie-high net. No port, register or other field
+changes, and the tile is release 1.2's.
+
+The patch of the layout is derived from the patched RTL's netlist. Only the
+register that captures STATUS bit 16 for the read (``u_config.core_rdata[16]``)
+takes a new next state. Its new function is built at an input of the read
+multiplexer that had 536 ps of setup slack, from three spare gates (two
+NAND2x1 and a NOR2x1) that read the two low count bits and ready_q of the
+vector FIFO and the STATUS address decode. Three spare BUFx2 cells drive the
+signals that lie more than 25 um from the gates. No cell is added, removed,
+moved or resized, and the change re-cuts the masks from V1 to M5 and no
+lower one. The run record of release 1.3 gives the cells, nets and figures.
 
 
 Timing closure and Vt
