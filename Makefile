@@ -837,9 +837,9 @@ $(ECO_FINAL)/cdo_top.gds: $(ECO_FINAL)/cdo_top.def flow/stream.py flow/platform.
 	@echo "== GDS of the changed cdo_top (log $(@D)/stream.log)"
 	$(PYTHON_EXE) flow/stream.py cdo_top $(@D) 2>&1 | tee $(@D)/stream.log
 
-$(ECO_FINAL)/cdo_top.png: $(ECO_FINAL)/cdo_top.def flow/picture.tcl
+$(ECO_FINAL)/cdo_top.png: $(ECO_FINAL)/cdo_top.def $(ECO)/derive/edits.tcl flow/picture.tcl
 	@echo "== picture of $(@D)/cdo_top.def"
-	LEVEL=cdo_top QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(@D)/cdo_top.def PICTURE_PNG=$@ \
+	LEVEL=cdo_top QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(@D)/cdo_top.def PICTURE_USED=$(ECO)/derive/used.txt PICTURE_PNG=$@ \
 	    openroad -exit -no_splash -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
 
 # Compare the GDS of release 1.2 and the change layer by layer

@@ -32,18 +32,36 @@ set mark_net [odb::dbNet_create $block spare_marks]
 $mark_net setSpecial
 set marks [odb::dbSWire_create $mark_net ROUTED]
 set mark_layer [[ord::get_db_tech] findLayer M9]
+# Frame the groups whose spares a metal-only change uses three times as wide, on M8
+set used_groups {}
+if {[info exists ::env(PICTURE_USED)]} {
+    set used_file [open $::env(PICTURE_USED)]
+    foreach line [split [read $used_file] \n] {
+        if {[regexp {^(spare_[0-9]+)_} $line -> group]} {
+            lappend used_groups $group
+        }
+    }
+    close $used_file
+}
+set used_layer [[ord::get_db_tech] findLayer M8]
 dict for {group outline} $groups {
     lassign $outline x0 y0 x1 y1
     set x0 [expr {$x0 - $margin}]
     set y0 [expr {$y0 - $margin}]
     set x1 [expr {$x1 + $margin}]
     set y1 [expr {$y1 + $margin}]
-    odb::dbSBox_create $marks $mark_layer $x0 $y0 $x1 [expr {$y0 + $frame_width}] STRIPE
-    odb::dbSBox_create $marks $mark_layer $x0 [expr {$y1 - $frame_width}] $x1 $y1 STRIPE
-    odb::dbSBox_create $marks $mark_layer $x0 $y0 [expr {$x0 + $frame_width}] $y1 STRIPE
-    odb::dbSBox_create $marks $mark_layer [expr {$x1 - $frame_width}] $y0 $x1 $y1 STRIPE
+    set layer $mark_layer
+    set width $frame_width
+    if {$group in $used_groups} {
+        set layer $used_layer
+        set width [expr {3 * $frame_width}]
+    }
+    odb::dbSBox_create $marks $layer $x0 $y0 $x1 [expr {$y0 + $width}] STRIPE
+    odb::dbSBox_create $marks $layer $x0 [expr {$y1 - $width}] $x1 $y1 STRIPE
+    odb::dbSBox_create $marks $layer $x0 $y0 [expr {$x0 + $width}] $y1 STRIPE
+    odb::dbSBox_create $marks $layer [expr {$x1 - $width}] $y0 $x1 $y1 STRIPE
 }
-puts "picture: [dict size $groups] spare groups marked"
+puts "picture: [dict size $groups] spare groups marked, [llength [lsort -unique $used_groups]] of them in use"
 
 # Save the picture
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
