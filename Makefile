@@ -817,7 +817,7 @@ $(ECO)/derive/edits.tcl: $(ECO)/derive/patch.json
 # The spares are connected on release 1.2's database, the touched nets are routed with every other net held,
 # spliced back into the DEF and timed on extracted wires.
 $(ECO_FINAL)/inputs.sha: $(ECO)/derive/edits.tcl flow/eco/apply.tcl flow/eco/route.tcl flow/eco/splice.py flow/eco/rerouted.py \
-    flow/eco/finish.tcl flow/stages/extract.tcl $(FLOW_CORNERS) flow/cdo_top/settings.tcl $(wildcard constraints/cdo_top/*.sdc) \
+    flow/eco/finish.tcl flow/eco/timing.tcl flow/stages/common.tcl flow/stages/extract.tcl $(FLOW_CORNERS) flow/cdo_top/settings.tcl $(wildcard constraints/cdo_top/*.sdc) \
     $(cdo_top_LAYOUT_DEPS) FORCE
 	$(call stamp,$(TOP)/final/cdo_top.odb $(TOP)/final/cdo_top.def $(filter-out FORCE,$^),$(ROUTER_CMD) $(EXTRACT_CMD))
 
@@ -832,6 +832,14 @@ $(ECO_FINAL)/cdo_top.def $(ECO_FINAL)/cdo_top.odb $(ECO_FINAL)/cdo_top.v $(ECO_F
 	    --report $(@D)/rerouted.rpt
 	@echo "== timing of the changed cdo_top (log $(@D)/final.log)"
 	$(ECO_RUN) $(ROUTER_CMD) flow/eco/finish.tcl 2>&1 | tee $(@D)/final.log
+	for mode in func shift; do \
+	    for corner in SS TT FF; do \
+	        echo "== timing of the changed cdo_top in $$mode mode at $$corner (log $(@D)/timing_$${mode}_$$corner.log)"; \
+	        $(ECO_RUN) MODE=$$mode CORNER=$$corner $(ROUTER_CMD) flow/eco/timing.tcl > $(@D)/timing_$${mode}_$$corner.log 2>&1 \
+	            || { tail -5 $(@D)/timing_$${mode}_$$corner.log; exit 1; }; \
+	        grep '^eco: ' $(@D)/timing_$${mode}_$$corner.log; \
+	    done; \
+	done
 
 $(ECO_FINAL)/cdo_top.gds: $(ECO_FINAL)/cdo_top.def flow/stream.py flow/platform.tcl flow/cdo_top/settings.tcl $(cdo_top_GDS_DEPS)
 	@echo "== GDS of the changed cdo_top (log $(@D)/stream.log)"
