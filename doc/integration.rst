@@ -747,7 +747,8 @@ build/eco/src. ``make eco`` then runs these steps on the release's database:
    (``flow/eco/bind.py``).
 #. Move the spare inputs from their tie nets to the signals, route the touched
    nets on M2 to M4 with every other net held in place, extract the layout as
-   sign-off does and time it at SS and FF (``flow/eco/*.tcl``).
+   sign-off does and time it in both modes at SS, TT and FF
+   (``flow/eco/*.tcl``).
 #. Write the GDS and compare it with the release's layer by layer
    (``scripts/compare_gds_layers.py``), which fails if a mask up to M1
    changes.

@@ -118,6 +118,19 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 106  cdo_tile   sign-off, release +12.2   0         +12.2   0         0     2,536      --release on the 800ecfb layouts at f085be6: SIGNOFF PASS, 28 passed (014)
 107  cdo_tile   route, final      +12.1   0         +12.1   0         0     2,537      leaf clusters of up to 32 sinks: 143 leaves, 56 hold cells (014)
 108  cdo_tile   route, final      +12.2   0         +12.1   0         0     2,540      clusters of 32 sinks and 60 um: 51 hold cells, over the area goal (014)
+109  cdo_top    metal-only change -86.7   -623      +20.6   n/a       0     3,368      patch at the data pin, no buffers: setup and 10 slew misses (015)
+110  cdo_top    metal-only change +23.1   0         +20.6   n/a       0     3,368      incremental route: 102 other nets rewired, the clock's too (015)
+111  cdo_top    metal-only change +22.9   0         +20.6   n/a       0     3,368      held nets, slack-chosen pin, buffers; M2-M7: 10 masks re-cut (015)
+112  cdo_top    metal-only change +23.1   0         +20.6   n/a       0     3,368      as 111 on M2-M4: 18 nets, 8 masks, M1 mask the same (015)
+113  cdo_top    sign-off, whole   +22.8   0         +16.0   n/a       0     3,368      cdo_top_eco on 112: FAIL frozen (except list), goals (area), record (015)
+114  cdo_tile   sign-off, whole   +12.2   0         +12.2   0         0     2,536      release run of a1ee1de; SIGNOFF PASS, recorded, digest 5eba7649 (015)
+115  cdo_top    sign-off, whole   +22.8   0         +16.0   628       0     3,368      release run of a1ee1de, release 1.2's top rebuilt; SIGNOFF PASS (015)
+116  cdo_top    sign-off, whole   +22.8   0         +16.0   n/a       0     3,368      release run of a1ee1de, cdo_top_eco: SIGNOFF PASS, 31 passed (015)
+117  both       own checks        n/a     n/a       n/a     n/a       n/a   n/a        release run of a1ee1de, on both tops: all pass; 1,096 hold cells (015)
+118  engine     flat timing       +12.2   0         +12.2   n/a       n/a   n/a        release run of a1ee1de, with each top, every mode and corner (015)
+119  cdo_top    sign-off, release +22.8   0         +16.0   n/a       0     3,368      --release of cdo_top_eco on the a1ee1de run: SIGNOFF PASS, 32 passed (015)
+120  cdo_top    sign-off, release +22.8   0         +16.0   628       0     3,368      --release of cdo_top on the a1ee1de run: SIGNOFF PASS, 31 passed (015)
+121  cdo_tile   sign-off, release +12.2   0         +12.2   0         0     2,536      --release of cdo_tile on the a1ee1de run: SIGNOFF PASS, 28 passed (015)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records
@@ -137,7 +150,9 @@ Records
 - 012_extraction_port_clocks.rst: sign-off's extraction in the flow, port registers near the mean, release 1.1 rebuilt
 - 013_spare_cells_revision.rst: spare cells in both levels, the CTRL revision field and the release 1.2 runs
 - 014_release_1_2_gains.rst: attempts at release 1.1's gains, and the release 1.2 runs of 56fabbf and 800ecfb
+- 015_release_1_3_eco.rst: release 1.3, the metal-only change of the top, its attempts and the run of a1ee1de
 
-Pictures: cdo_tile_final.png from the 1.2 run of a8ded7b (runs/013) and cdo_top_final.png from the run of
-800ecfb (runs/014), each with its spare groups framed; cdo_tile_placed.png and cdo_top_placed.png from the
+Pictures: cdo_tile_final.png from the 1.2 run of a8ded7b (runs/013), with its spare groups framed, and
+cdo_top_final.png from the 1.3 run of a1ee1de (runs/015), the changed top with its four groups in use framed
+wide; cdo_tile_placed.png and cdo_top_placed.png from the
 release 1.1 run (runs/012), without spares.

@@ -28,3 +28,18 @@ cdo_top,setup_slack_ns,0.022844
 cdo_top,synth_cells,15333
 cdo_top,timed_endpoints,21352
 cdo_top,wire_length_um,482830
+cdo_top_eco,bench_result_latency,7
+cdo_top_eco,bench_site_cycles,2304
+cdo_top_eco,cell_area_um2,3368.11
+cdo_top_eco,core_area_um2,82252.7
+cdo_top_eco,die_area_um2,83572.6
+cdo_top_eco,excepted_endpoints,396
+cdo_top_eco,exceptions,22
+cdo_top_eco,hold_slack_ns,0.016032
+cdo_top_eco,max_delays_ns,1
+cdo_top_eco,period_ns,1
+cdo_top_eco,power_mw,145.812
+cdo_top_eco,setup_slack_ns,0.022844
+cdo_top_eco,synth_cells,15317
+cdo_top_eco,timed_endpoints,21352
+cdo_top_eco,wire_length_um,483223

@@ -11,6 +11,72 @@ the global stall, the result collector and the configuration registers.
 
 <img src="runs/cdo_top_final.png" alt="The routed cdo_top: two columns of eight tiles about the spine" width="200">
 
+## Release 1.3
+
+Release 1.3 is commit a1ee1de. It is the first change after tape-out: a
+metal-only change of `cdo_top` on release 1.2's layouts, in which STATUS.idle
+reads 1 only when no site is live and the vector FIFO holds no beat, and CTRL
+bits 31:24 read 0x13. No port, no other field and no other transfer changes,
+and the tile is release 1.2's. Every figure below comes from one `make signoff`
+run of that commit from a fresh clone into an empty build folder, with the
+locked files beside it and `THREADS=8` (runs/015, rows 114 to 118 of
+[runs/index.rst](runs/index.rst)). The run rebuilt release 1.2's tile and top
+with their digests, made the change, and gave SIGNOFF PASS on `cdo_tile`,
+`cdo_top` and `cdo_top_eco` with `--record`, the lock check included, and every
+own check of the project and flat timing passed on both tops
+(`signoff: 18 passed, 0 failed`). The commits after it change documents and
+records.
+
+What changed from 1.2:
+
+- The RTL change is a patch in eco/, which make applies to a copy. rtl/, tb/,
+  model/ and constraints/ stay release 1.2's.
+- The patch of the layout was derived from the patched RTL's netlist: only the
+  read register of STATUS bit 16 takes a new next state. Three spare gates
+  (two NAND2x1 and a NOR2x1) build it at an input of the read multiplexer, and
+  three spare BUFx2 drive the far signals, all six in the spine. Revision
+  bit 0's AO21 moves its A2 input to its own tie-high cell.
+- 18 nets are routed again, on M2 to M4, with every other net held in place.
+  No cell is added, removed, moved or resized, and the fill stays.
+- The change re-cuts the top's V1 to V4 and M2 to M5 masks. The masks up to M1
+  and all of the tile's stay.
+- The top's hand-off folder is written from the changed database, and its
+  spare list marks the six spares in use.
+
+| figure | limit or goal | cdo_top 1.3 | cdo_top 1.2 | source |
+|---|---|---|---|---|
+| setup at SS, func / shift | slack >= 0 | +22.8 / +37.6 ps | +22.8 / +37.6 ps | sign-off, whole run of cdo_top_eco |
+| hold at FF | slack >= 0 | +16.0 ps | +16.0 ps | sign-off |
+| cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 | | sign-off frozen, goals |
+| nets routed again | goal 18 | 18 | | sign-off frozen, goals |
+| cell area | goal 3,368.12 um2 | 3,368.1 um2 | 3,368.1 um2 | sign-off goals |
+| power on the workload at TT | goal 145.85 mW | 145.812 mW | 145.808 mW | sign-off power, goals |
+| TT leakage with the tiles, signed off | reported | 106.81 uW | 106.81 uW | threshold check |
+| hold cells, final | reported | 1,096 | 1,096 | hold cell count |
+| port registers from the mean, clk, SS | project bound 30 ps | 21.2 ps | 21.2 ps | port-register clock check |
+| static IR drop, VDD / VSS | 2.0% | 0.64% / 0.71% | 0.64% / 0.71% | sign-off ir |
+| flat timing, func / shift | slack >= 0 | setup +12.2 / +37.6 ps SS, hold +12.2 ps FF | the same | flat timing |
+| spare cells left | reported | 522 of 528 | 528 | spare-cell check |
+| masks re-cut | base layers none | V1-V4, M2-M5 | | GDS layer comparison |
+
+The tile's figures are release 1.2's below. The change cost 394 um of wire and
+0.004 mW on the workload, and took six of the top's spares. The goals of the
+change come from release 1.2's signed-off figures and the change alone; their
+derivation stands beside them in signoff/cdo_top_eco.toml. The sign-off
+command counts the VIA12 on each newly connected cell pin as a change of M1,
+so the change's configuration excepts the 15 touched nets whose VIA12s
+changed, with that reason, and the project's GDS layer comparison shows that
+M1's merged mask is the same.
+
+### Rebuilding releases 1.2, 1.1 and 1.0
+
+Release 1.2 is commit 800ecfb, 1.1 commit 1ed9b2a and 1.0 commit f3d14dc.
+Clone the repository, check out the commit, make `build/` a link to an empty
+folder and run `make signoff THREADS=8`. Release 1.3's own run rebuilds
+release 1.2's final layouts too, and its change stops unless their DEFs have
+the digests in `eco/release_1_2.sha256`. The figures of each release are in
+runs/014, runs/012 and runs/009 and in the README of each commit.
+
 ## Release 1.2
 
 Release 1.2 is commit 800ecfb. It adds spare cells to both levels and a
@@ -144,14 +210,31 @@ its top had less setup slack than release 1.0. Its figures stay in runs/011.
   on the lane registers (1,802), 8 on the vector FIFO (78), none on the drain
   merge (568) and 149 on scan links (478).
 
-### Rebuilding releases 1.1 and 1.0
-
-Release 1.1 is commit 1ed9b2a and release 1.0 commit f3d14dc. Clone the
-repository, check out the commit, make `build/` a link to an empty folder and
-run `make signoff THREADS=8`. Their figures are in runs/012 and runs/009 and in
-the README of each commit.
-
 ## Status
+
+Release 1.3 is signed off by its `make signoff` run (see Release 1.3 above).
+`signoff run --release` on the same layouts, in the same clone, gave SIGNOFF
+PASS on cdo_top_eco, cdo_top and cdo_tile (rows 119 to 121). CI_LINE
+The rows
+of [signoff/pending](signoff/pending) are still the two release 1.1 gains under
+`gains:`, with their figures: the tile's 54 hold cells against 51 and 4,885
+shift cycles a pattern against 4,884. No sign-off check fails.
+
+What stays open or thin in release 1.3:
+
+- Sign-off's frozen check counts a VIA12 as an M1 change. A new connection to
+  a cell pin needs one, so the change's configuration excepts the 15 touched
+  nets whose VIA12s changed, by name. The project's GDS layer comparison stands
+  for their M1, whose merged mask is unchanged.
+- The change re-cuts V4 and M5 only because the patched pin's former net was
+  routed again as a whole and left M5. Keeping the wires of nets that only
+  lose a pin would have spared those two masks. It was not done.
+- The patch search builds chains of spare gates at pins of the changed
+  register's own cone, up to four gates. A wider change would stop it.
+- The surviving mutant of release 1.2 stays: A1 of revision bit 3's AO21 stuck
+  at 0, which cannot reach the output while the bit reads 0.
+- The bench's register-port reset run stops on its stall watchdog at a 0.7 ns
+  clock period, which no configured run uses, on release 1.2's RTL as well.
 
 Release 1.2 is signed off by its `make signoff` run (see Release 1.2 above).
 `signoff run --release` on the same layouts, in the same clone at commit
@@ -200,9 +283,11 @@ What stays thin or open:
   content, and one pair is left: the DEF writers of two bad cases.
 
 The RTL was frozen at commit bb19ddd and has changed once since, in commit
-0e1a766, for the revision field that the specification now asks for. An RTL change needs a reason from a
-report, a review finding or a failing test, written in its commit message and
-in runs/.
+0e1a766, for the revision field that the specification now asks for. Since
+release 1.2, rtl/, tb/, model/ and constraints/ are locked at that release's
+content, and release 1.3's RTL, bench and four-state changes are patches in
+eco/. An RTL change needs a reason from a report, a review finding or a failing
+test, written in its commit message and in runs/.
 
 ## What you need
 
@@ -223,12 +308,14 @@ Make `build/` a link to a folder outside the checkout (for example under
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench, coverage and mutants of cdo_top, the tile's flow through placement with its checks and equivalence proof, the hold-cell and spare-cell checks and the spare flop clock filter on their cases, the tile's scan shift and four-state runs, the top's floorplan with its feed points, and the early sign-off of both levels |
+| `make ci` | the test command: model tests, the patches of release 1.3 on a copy with the patched bench, the GDS layer comparison on its cases, bench, coverage and mutants of cdo_top, the tile's flow through placement with its checks and equivalence proof, the hold-cell and spare-cell checks and the spare flop clock filter on their cases, the tile's scan shift and four-state runs, the top's floorplan with its feed points, and the early sign-off of both levels |
 | `make cdo_tile-final tile-handoff` | the tile from RTL to GDS through threshold recovery, and its hand-off views |
 | `make cdo_top-final top-handoff` | the top from RTL to GDS on the routed tile's views, and its hand-off views |
 | `make LEVEL-route` | a level's first closed database, before threshold recovery |
 | `make handoff` | the hand-off folder of each level in build/handoff, with a manifest |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level, the project's own checks and the hand-off folders (39 minutes at `THREADS=8` in the 1.2 release run) |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level, the project's own checks, release 1.3's metal-only change with its sign-off and checks, and the hand-off folders (68 minutes at `THREADS=8` in the 1.3 release run) |
+| `make eco` | release 1.3's change on release 1.2's rebuilt top: the patched sources, the derived patch, the spare connections and routing, the GDS and its layer comparison with release 1.2's |
+| `make eco-checks` | the project's own checks on the changed top: scan shift, four-state runs with the patched bench, port-register clocks, hold cells, spare cells in use, Vt mix and flat timing |
 | `make hold-cells-LEVEL` | counts the hold cells of a level's first closed and final layouts by what they fix |
 | `make spare-cells-LEVEL` | checks a level's spare cells and tables them by kind and region, with the hand-off list |
 | `make power-sources` | copies the bump feed points that the top's floorplan wrote into signoff/ |
@@ -242,11 +329,13 @@ changes. Runs repeat exactly at a fixed thread count.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; `cdo_pkg.sv` holds RHS_LANES |
+| eco/ | release 1.3's patches of the RTL, bench and four-state bench, and the digests of release 1.2's final DEFs |
+| designs/ | the tile's design file and the changed top's, which names the patched copies |
 | tb/ | the self-checking top-level testbench |
 | model/ | the bit-exact reference model and the case generator |
 | tests/ | generated cases (tests/cases), netlist simulation benches |
 | constraints/ | SDC of each level by mode (func, shift) |
-| flow/ | floorplan scripts, stage scripts and settings of each level |
+| flow/ | floorplan scripts, stage scripts and settings of each level, and the metal-only change's scripts in flow/eco |
 | scripts/ | the project's own checks, the hand-off folder and the CI and sign-off steps |
 | signoff/ | sign-off configurations, the locked limits, the feed points and the pending list |
 | doc/ | specification, interface, integration notes, threshold and leakage report, review table |
