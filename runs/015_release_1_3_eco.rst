@@ -271,6 +271,11 @@ clone, one level at a time with its own ``--out``: cdo_top_eco gave SIGNOFF
 PASS with 32 passed (802 s, row 119), cdo_top 31 passed (790 s, row 120) and
 cdo_tile 28 passed (248 s, row 121), each with its recorded figures compared.
 
+CI (``.ci/run``) passed from a clean clone of commit c0183a1, which adds this
+record, with an empty HOME: 15 steps in 315 s, among them the patches on a
+copy, the patched bench under sign-off (45 s) and the GDS layer comparison's
+cases (row 122).
+
 Checks seen to fail
 -------------------
 

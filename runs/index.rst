@@ -131,6 +131,7 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 119  cdo_top    sign-off, release +22.8   0         +16.0   n/a       0     3,368      --release of cdo_top_eco on the a1ee1de run: SIGNOFF PASS, 32 passed (015)
 120  cdo_top    sign-off, release +22.8   0         +16.0   628       0     3,368      --release of cdo_top on the a1ee1de run: SIGNOFF PASS, 31 passed (015)
 121  cdo_tile   sign-off, release +12.2   0         +12.2   0         0     2,536      --release of cdo_tile on the a1ee1de run: SIGNOFF PASS, 28 passed (015)
+122  all        CI                n/a     n/a       n/a     n/a       n/a   n/a        .ci/run from a clean clone of c0183a1, empty HOME: 15 steps in 315 s (015)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records

@@ -61,7 +61,7 @@ What changed from 1.2:
 
 The tile's figures are release 1.2's below. The change cost 394 um of wire and
 0.004 mW on the workload, and took six of the top's spares. The goals of the
-change come from release 1.2's signed-off figures and the change alone; their
+change come from release 1.2's signed-off figures and the change alone. Their
 derivation stands beside them in signoff/cdo_top_eco.toml. The sign-off
 command counts the VIA12 on each newly connected cell pin as a change of M1,
 so the change's configuration excepts the 15 touched nets whose VIA12s
@@ -214,7 +214,9 @@ its top had less setup slack than release 1.0. Its figures stay in runs/011.
 
 Release 1.3 is signed off by its `make signoff` run (see Release 1.3 above).
 `signoff run --release` on the same layouts, in the same clone, gave SIGNOFF
-PASS on cdo_top_eco, cdo_top and cdo_tile (rows 119 to 121). CI_LINE
+PASS on cdo_top_eco, cdo_top and cdo_tile (rows 119 to 121). CI (`.ci/run`) passed
+from a clean clone of commit c0183a1 with an empty HOME: 15 steps in 315 s,
+the patched bench and the GDS layer comparison's cases among them (row 122).
 The rows
 of [signoff/pending](signoff/pending) are still the two release 1.1 gains under
 `gains:`, with their figures: the tile's 54 hold cells against 51 and 4,885
