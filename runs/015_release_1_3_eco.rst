@@ -276,6 +276,15 @@ record, with an empty HOME: 15 steps in 315 s, among them the patches on a
 copy, the patched bench under sign-off (45 s) and the GDS layer comparison's
 cases (row 122).
 
+After the release, the patch scripts were simplified: a flop cell's next-state
+function is compiled once a cell instead of once a flop in every comparison,
+an argument that was always empty and a result that nothing read were taken
+out, the binding reads each spare's pins from a map by instance instead of
+searching every pin of the layout, and the spare-cell check finds a used
+spare's output with a plain loop. ``make eco eco-checks`` then gave the same
+patch, edits and used-spare list, the changed DEF's digest 26fe57ae..., and
+passing checks, the spare-cell cases included.
+
 Checks seen to fail
 -------------------
 

@@ -172,9 +172,13 @@ dict for {name role} $used {
 foreach group [lsort [dict keys $groups]] {
     dict for {kind inst} [dict get $groups $group] {
         if {[dict exists $used [$inst getName]]} {
-            set output [lindex [lmap iterm [$inst getITerms] {
-                expr {[[$iterm getMTerm] getIoType] eq "OUTPUT" ? $iterm : [continue]}}] 0]
-            if {$output eq "" || [$output getNet] eq "NULL"} {
+            set driven 0
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+                    set driven 1
+                }
+            }
+            if {!$driven} {
                 lappend failures "[$inst getName] is listed as used but drives no net"
             }
             continue

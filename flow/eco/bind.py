@@ -83,17 +83,17 @@ def main():
         match = SPARE_NAME.match(name)
         if match:
             groups.setdefault(match.group(1), {})[match.group(2)] = (name, cell, x, y)
-    pins_on = {}
+    nets_of = {}
     for net, pins in connections.items():
         for instance, pin in pins:
-            pins_on[(instance, pin)] = net
+            nets_of.setdefault(instance, {})[pin] = net
     free = {}
     for group, cells in sorted(groups.items()):
         ties = {f"{group}_low", f"{group}_high"}
         for kind, (name, cell, x, y) in cells.items():
             if kind in ("tielo", "tiehi"):
                 continue
-            inputs = [net for (instance, pin), net in pins_on.items() if instance == name and pin not in ("Y", "QN")]
+            inputs = [net for pin, net in nets_of.get(name, {}).items() if pin not in ("Y", "QN")]
             if inputs and all(net in ties for net in inputs):
                 free.setdefault(kind, []).append((group, name, x, y))
     say(f"{len(groups)} spare groups, free cells: " + ", ".join(f"{len(cells)} {kind}" for kind, cells in sorted(free.items())))

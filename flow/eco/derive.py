@@ -44,11 +44,11 @@ class Patterns:
         return self.values[key]
 
 
-def changed_points(base, new, held, ignored, seed, words):
+def changed_points(base, new, ignored, seed, words):
     patterns = Patterns(seed, words)
     base_values = base.simulate(patterns, words)
     new_values = new.simulate(patterns, words)
-    base_points = base.end_points(base_values, held)
+    base_points = base.end_points(base_values)
     new_points = new.end_points(new_values)
     missing = sorted(point for point in new_points if point not in base_points
                      and not any(fnmatch.fnmatchcase(point, pattern) for pattern in ignored))
@@ -378,13 +378,13 @@ def main():
     say(f"new {args.new}: {len(new.gates)} gates, {len(new.sequential)} flops and clock gates, {len(new.blocks)} blocks")
 
     # Compare every end point
-    changed, base_values, new_values, new_points = changed_points(base, new, {}, args.ignore, args.seed, args.words)
+    changed, base_values, new_values, new_points = changed_points(base, new, args.ignore, args.seed, args.words)
     say(f"{len(changed)} end points differ before tie moves: {', '.join(changed)}")
     moves = tie_moves(base, new, base_values, new_values)
     for move in moves:
         say(f"move {move['instance']}/{move['pin']} from {move['from']} to {move['to']} ({move['tie']})")
     apply_moves(base, moves)
-    changed, base_values, new_values, new_points = changed_points(base, new, {}, args.ignore, args.seed, args.words)
+    changed, base_values, new_values, new_points = changed_points(base, new, args.ignore, args.seed, args.words)
     say(f"{len(changed)} end points differ after tie moves: {', '.join(changed)}")
 
     # Find the spare kinds and their functions
@@ -468,7 +468,7 @@ def main():
                 for bit, row in enumerate(rows):
                     if table[row]:
                         goal |= 1 << bit
-                search_kinds = {kind: (cell_name, pins, compile_function(cell.outputs[next(iter(cell.outputs))], mask)[0])
+                search_kinds = {kind: (cell_name, pins, compile_function(cell.outputs[next(iter(cell.outputs))], mask))
                                 for kind, (cell_name, pins, cell) in kinds.items()}
                 search = GateSearch(search_kinds, leaves, mask, started + args.seconds)
                 circuit = None
@@ -546,7 +546,7 @@ def main():
                     inputs[patch["pin"]] = driving
                     base.gates[position] = (name, cell, inputs, outputs)
     base.order_gates()
-    remaining, *unused = changed_points(base, new, {}, args.ignore, args.seed + 1, args.words)
+    remaining, *unused = changed_points(base, new, args.ignore, args.seed + 1, args.words)
     if remaining:
         fail(f"after the patch {len(remaining)} end points still differ: {', '.join(remaining)}")
     say(f"the patched base matches the new netlist at every end point on {args.words * 64} fresh patterns")

@@ -147,14 +147,7 @@ def compile_function(text, mask=None):
         right = evaluate(node[2], values)
         return left & right if kind == "and" else (left | right if kind == "or" else left ^ right)
 
-    def variables(node):
-        if node[0] == "var":
-            return {node[1]}
-        if node[0] == "const":
-            return set()
-        return set().union(*(variables(child) for child in node[1:]))
-
-    return (lambda values: evaluate(tree, values)), variables(tree)
+    return lambda values: evaluate(tree, values)
 
 
 # Netlist as gates, state elements and blocks
@@ -214,6 +207,7 @@ class Logic:
         for name, cell in self.blocks.items():
             for pin, net in self.pins[name].items():
                 self.loads.setdefault(net, []).append((name, pin))
+        self.next_states = {}
         self.inputs = set()
         for port, direction, bits in module.port_bits():
             if direction == "input":
@@ -262,7 +256,7 @@ class Logic:
         self.functions = {}
         for name, cell, inputs, outputs in self.gates:
             if cell.name not in self.functions:
-                self.functions[cell.name] = {pin: compile_function(text)[0] for pin, text in cell.outputs.items() if text}
+                self.functions[cell.name] = {pin: compile_function(text) for pin, text in cell.outputs.items() if text}
 
     def simulate(self, variables, width):
         """Signatures of every net. variables maps start keys to arrays; unknown start values are drawn at random."""
@@ -310,7 +304,19 @@ class Logic:
         return values
 
     # Points where values end, with the normalized next state of each flop
-    def end_points(self, values, held=None):
+    def next_state(self, cell):
+        """A flop cell's next state as a function, and whether it gives the output's complement."""
+        if cell.name not in self.next_states:
+            first, second = cell.state
+            zeros = np.zeros(1, dtype=np.uint64)
+            ones = np.full(1, ONES, dtype=np.uint64)
+            probe = {first: zeros, second: ones, "__zeros": zeros, "__ones": ones}
+            pin, text = [(pin, text) for pin, text in cell.outputs.items() if text][0]
+            flipped = bool(compile_function(text)(probe)[0] & np.uint64(1))
+            self.next_states[cell.name] = (compile_function(cell.next_state), flipped != pin.endswith("N"))
+        return self.next_states[cell.name]
+
+    def end_points(self, values):
         zeros = values["1'b0"]
         ones = values["1'b1"]
         points = {}
@@ -320,21 +326,14 @@ class Logic:
             for pin in cell.inputs:
                 if pin in pins:
                     bound[pin] = values.get(pins[pin], zeros)
-            for pin, value in (held or {}).items():
-                bound[pin] = ones if value else zeros
             if cell.clock_gate:
                 for pin in cell.inputs:
                     if pin != "CLK" and pin in pins:
                         points[f"{name}/{pin}"] = bound[pin]
                 continue
-            first, second = cell.state
-            probe = {first: zeros[:1], second: ones[:1], "__zeros": zeros[:1], "__ones": ones[:1]}
-            pin, text = [(pin, text) for pin, text in cell.outputs.items() if text][0]
-            flipped = bool(compile_function(text)[0](probe)[0] & np.uint64(1))
-            next_value = compile_function(cell.next_state)[0](bound)
-            if flipped:
-                next_value = ~next_value
-            points[name] = ~next_value if pin.endswith("N") else next_value
+            function, inverted = self.next_state(cell)
+            next_value = function(bound)
+            points[name] = ~next_value if inverted else next_value
         for name in self.blocks:
             for pin, net in self.pins[name].items():
                 if net in self.drivers or net in self.inputs or net in CONSTANTS:

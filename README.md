@@ -25,7 +25,9 @@ with their digests, made the change, and gave SIGNOFF PASS on `cdo_tile`,
 `cdo_top` and `cdo_top_eco` with `--record`, the lock check included, and every
 own check of the project and flat timing passed on both tops
 (`signoff: 18 passed, 0 failed`). The commits after it change documents and
-records.
+records, and one (see runs/015) simplifies the patch scripts and the spare-cell
+check: rerun, they gave the same patch, the same changed DEF and the same
+check results.
 
 What changed from 1.2:
 
