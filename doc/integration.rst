@@ -762,6 +762,13 @@ base layers, pins, pin order, outline and clock tree, and freezes M1. Its goals
 allow no cell to be added, removed, moved or resized. A change of the tile
 would also need the top's sign-off again, on the new tile views.
 
+A net that only loses a pin is routed again whole. In release 1.3 this
+re-cut V4 and M5, because ``_09132_`` had crossed M5 and lost only its pin
+at the patched input. For the next metal-only change of either grade, keep
+such a net's wires and cut only the branch that led to the removed pin, so
+that only the masks that the new wires use are re-cut. The flow does not do
+this yet.
+
 Release 1.3
 -----------
 
@@ -772,3 +779,47 @@ folder is written from the changed database, and its spare list marks the six
 spares in use in the column ``use``. The change re-cuts the top's V1 to V4
 and M2 to M5 masks. The masks up to M1 and every mask of the tile stay. The
 run record of release 1.3 lists the spares, the nets and the figures.
+
+Speed grades
+============
+
+The engine comes in two grades that fill the same place on the die. The
+1.0 GHz grade is release 1.3 (levels ``cdo_tile`` and ``cdo_top``, with the
+top changed by metal as ``cdo_top_eco``). The 1.1 GHz grade is release 1.4
+(levels ``cdo_tile_fast`` and ``cdo_top_fast``), closed at a 0.909 ns core
+clock on the same RTL, the top's with release 1.3's change. Both grades have
+the same function, register map and revision (CTRL bits 31:24 read 0x13), the
+same die, core, tile slots and pins, the same grid and feed points, the same
+reg_clk and shift clocks, and the same port budgets in nanoseconds. You tell
+the grades apart by the part, not by the engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - clk period in func
+     - 1.0 ns
+     - 0.909 ns
+   * - tile port budget, inside the tile
+     - 300 ps
+     - 250 ps
+   * - top scan chain ends, func
+     - 500 ps
+     - 454.5 ps
+   * - bounds on the register-port crossings and the reset pins
+     - 1000 ps
+     - 909 ps
+   * - hand-off folders
+     - build/handoff/cdo_tile, build/handoff/cdo_top
+     - build/handoff/cdo_tile_fast, build/handoff/cdo_top_fast
+
+The tile views of each grade are the tile's own, and the top of each grade
+must take the tile of its own grade. Power, leakage and threshold mix differ
+by grade. The run record of release 1.4 gives both grades' figures side by
+side, and each hand-off folder holds its grade's threshold and leakage report.
+The fast tile's cells and GDS use the same cell name, ``cdo_tile``, as the
+1.0 GHz tile, so that a die takes one grade of the engine and not both.
+

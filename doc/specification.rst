@@ -860,6 +860,35 @@ moved or resized, and the change re-cuts the masks from V1 to M5 and no
 lower one. The run record of release 1.3 gives the cells, nets and figures.
 
 
+The 1.1 GHz grade
+-----------------
+
+Release 1.4 adds a second speed grade of the engine, closed at a 0.909 ns
+core clock (1.1 GHz at SS). Its levels are ``cdo_tile_fast`` and
+``cdo_top_fast``. They have release 1.3's function, with the top's RTL as
+patched for release 1.3, and the 1.0 GHz grade's die, core, rows, tile slots,
+spine, strips and pins, so that either grade fills the same place on the die.
+The revision reads 0x13 in both grades because the function is the same. A
+system tells the grades apart by the part and not by the engine.
+
+Only the core clock and what follows from it differ. In function mode, clk has
+a 0.909 ns period with 30 ps of setup and 8 ps of hold uncertainty. reg_clk stays
+at 4.0 ns and the shift clocks at 10 ns. The top's port budgets keep their
+nanoseconds (link 400 ps, vector 450 ps, result 500 ps), since the partitions
+outside keep their own delays, and the register port keeps half of its period.
+The scan chain ends on clk take half the core period (454.5 ps), and the bounds
+on the resets and the register-port crossings, one core cycle, are 909 ps.
+
+The tile keeps 250 ps of the cycle at its ports and gives the top 659 ps. In
+the 1.0 GHz grade the tile's port paths took at most 203 ps of their 300 ps
+(input +110.6 ps, output +97.4 ps at SS on the final tile), so 250 ps leaves
+them about 47 ps. The top's longest path through a tile port is the drain
+merge, eight OR stages from a tile's drain_data to the P6 register, which took
+about 745 ps in RVT on the 1.0 GHz top. At 659 ps it must move part of the
+chain to LVT and SLVT, which the top's cap allows. The readings of both levels
+at 0.909 ns, by pipeline stage, are in the run record of release 1.4.
+
+
 Timing closure and Vt
 =====================
 

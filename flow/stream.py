@@ -27,6 +27,7 @@ source flow/{level}/settings.tcl
 puts $platform_dir
 puts [concat [list $tech_lef] $cell_lefs $block_lefs]
 puts $block_gds
+puts [expr {{[info exists design] ? $design : "{level}"}}]
 """,
     capture_output=True,
     text=True,
@@ -35,6 +36,7 @@ puts $block_gds
 platform_dir = settings[0]
 lef_files = settings[1].split()
 block_gds = settings[2].split()
+design = settings[3]
 cell_gds = sorted(glob.glob(f"{platform_dir}/gds/*.gds"))
 (template,) = glob.glob(f"{platform_dir}/KLayout/*.lyt")
 print(f"stream: {level} from {def_path} with {len(cell_gds)} cell libraries and {len(block_gds)} blocks")
@@ -45,7 +47,7 @@ print(f"stream: {level} from {def_path} with {len(cell_gds)} cell libraries and 
 generate_klayout_tech(template, lyt_path, lef_files, final_dir, [], True)
 
 # Merge the cell layouts under the routed DEF
-errors = merge_gds(kdb, lyt_path, "", def_path, level, " ".join(cell_gds + block_gds), "", gds_path)
+errors = merge_gds(kdb, lyt_path, "", def_path, design, " ".join(cell_gds + block_gds), "", gds_path)
 if errors:
     sys.exit(f"stream: FAIL {errors} cells without a layout")
 
@@ -64,13 +66,13 @@ with open(def_path) as def_file:
 placed_vias -= {"RECT", "MASK"}
 layout = kdb.Layout()
 layout.read(gds_path)
-top = layout.cell(level)
+top = layout.cell(design)
 if top is None:
-    sys.exit(f"stream: FAIL no top cell {level} in {gds_path}")
+    sys.exit(f"stream: FAIL no top cell {design} in {gds_path}")
 children = [layout.cell(index).name for index in top.each_child_cell()]
 streamed_vias = {name[4:] for name in children if name.startswith("VIA_")}
 cell_count = len([name for name in children if not name.startswith("VIA_")])
-print(f"stream: {cell_count} cell masters, {len(streamed_vias)} of {len(placed_vias)} placed vias under {level}")
+print(f"stream: {cell_count} cell masters, {len(streamed_vias)} of {len(placed_vias)} placed vias under {design}")
 missing = sorted(placed_vias - streamed_vias)
 if missing:
     sys.exit(f"stream: FAIL vias missing from the stream: {' '.join(missing)}")

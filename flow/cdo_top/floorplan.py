@@ -10,6 +10,7 @@ import sys
 from openroad import Design, Tech
 
 netlist_path, tcl_path = sys.argv[1:3]
+held_only = sys.argv[3:] == ["--held-only"]
 level = "cdo_top"
 
 tech = Tech()
@@ -169,6 +170,23 @@ def unit_strips(names):
 
 strip_of = grow_cones(unit_strips("strip_units"))
 held_of = grow_cones(unit_strips("held_units"))
+
+
+# Write the held cells of each strip for floorplan_post.tcl
+# A grade that takes another grade's floorplan script needs only these, from its own netlist.
+def write_held_cells():
+    with open(os.path.join(os.path.dirname(tcl_path), "held_cells.tcl"), "w") as out:
+        out.write("# Held cells of each strip, written by flow/cdo_top/floorplan.py\n")
+        for strip in ("south", "north"):
+            names = sorted(name for name, value in held_of.items() if value == strip)
+            out.write(f"set held_cells({strip}) {{\n" + "".join(f"    {{{name}}}\n" for name in names) + "}\n")
+
+
+if held_only:
+    write_held_cells()
+    print("floorplan: held cells: " + ", ".join(
+        f"{strip} {sum(1 for value in held_of.values() if value == strip)} cells" for strip in ("south", "north")))
+    sys.exit(0)
 
 # Sum the cell area of each region
 # Every flop counts at its scan flop's area, since the swap comes after the floorplan.
@@ -369,12 +387,7 @@ for name, layer, location in pins:
 with open(tcl_path, "w") as out:
     out.write("\n".join(lines) + "\n")
 
-# Write the held cells of each strip for floorplan_post.tcl
-with open(os.path.join(os.path.dirname(tcl_path), "held_cells.tcl"), "w") as out:
-    out.write("# Held cells of each strip, written by flow/cdo_top/floorplan.py\n")
-    for strip in ("south", "north"):
-        names = sorted(name for name, value in held_of.items() if value == strip)
-        out.write(f"set held_cells({strip}) {{\n" + "".join(f"    {{{name}}}\n" for name in names) + "}\n")
+write_held_cells()
 
 # Record the regions for the checks and the documents
 summary = {

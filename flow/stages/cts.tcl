@@ -17,8 +17,8 @@ run_router_hook
 # Run the level hook
 # A level may lay out its own clock trunk here and name the nets that the trees start from.
 set clock_tree_nets {}
-if {[file exists flow/$level/cts_pre.tcl]} {
-    source flow/$level/cts_pre.tcl
+if {[file exists flow/$design/cts_pre.tcl]} {
+    source flow/$design/cts_pre.tcl
 }
 
 # Build the tree
@@ -31,8 +31,8 @@ clock_tree_synthesis -max_skew $clock_max_skew {*}$tree_options
 
 # Run the level hook on the built tree
 # A level may hang register groups on branches of their own here, before the ports are budgeted.
-if {[file exists flow/$level/cts_post.tcl]} {
-    source flow/$level/cts_post.tcl
+if {[file exists flow/$design/cts_post.tcl]} {
+    source flow/$design/cts_post.tcl
 }
 report_clock_latency -include_internal_latency > $stage_dir/latency.rpt
 

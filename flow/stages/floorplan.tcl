@@ -9,7 +9,7 @@ foreach lef [concat $cell_lefs $block_lefs] {
     read_lef $lef
 }
 read_verilog $level_dir/synth/synth.v
-link_design $level
+link_design $design
 read_sdc $sdc_file
 source $rc_tcl
 
@@ -46,15 +46,15 @@ set ::env(MACRO_ROWS_HALO_Y) 2
 source $platform_dir/openRoad/tapcell.tcl
 
 # Build the power grid
-source flow/$level/pdn.tcl
+source flow/$design/pdn.tcl
 
 # Swap in the scan flops
 source flow/scan/swap.tcl
 global_connect
 
 # Run the level hook
-if {[file exists flow/$level/floorplan_post.tcl]} {
-    source flow/$level/floorplan_post.tcl
+if {[file exists flow/$design/floorplan_post.tcl]} {
+    source flow/$design/floorplan_post.tcl
 }
 
 # Save the floorplan

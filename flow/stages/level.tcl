@@ -11,3 +11,9 @@ file mkdir $stage_dir
 source flow/platform.tcl
 set block_lefs {}
 source flow/$level/settings.tcl
+
+# Name the module
+# A grade of another level names that level's module, whose hooks in flow/$design it shares.
+if {![info exists design]} {
+    set design $level
+}

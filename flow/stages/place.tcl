@@ -50,8 +50,8 @@ foreach inst [$block getInsts] {
 }
 
 # Run the level hook
-if {[file exists flow/$level/place_post.tcl]} {
-    source flow/$level/place_post.tcl
+if {[file exists flow/$design/place_post.tcl]} {
+    source flow/$design/place_post.tcl
 }
 
 # Report timing at the slow corner

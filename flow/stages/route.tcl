@@ -15,8 +15,8 @@ run_router_hook
 # Run the level hook
 # A level may name regions here, each as {x0 y0 x1 y1} in um, to have global-route overflow summed by region.
 set overflow_regions {}
-if {[file exists flow/$level/route_pre.tcl]} {
-    source flow/$level/route_pre.tcl
+if {[file exists flow/$design/route_pre.tcl]} {
+    source flow/$design/route_pre.tcl
 }
 
 # Sum the overflow in the congestion report by region

@@ -1,0 +1,27 @@
+# Top flow settings, 1.1 GHz grade
+
+# Base settings
+# The grade is the 1.0 GHz top at a shorter clock, with the same outline, tile slots, spine, strips and pins.
+source flow/cdo_top/settings.tcl
+set design cdo_top
+
+# Constraints
+set sdc_file constraints/cdo_top_fast/func.sdc
+
+# Tile views
+set block_lefs {build/cdo_tile_fast/views/cdo_tile_fast.lef}
+foreach corner {SS TT FF} {
+    set block_liberty($corner) build/cdo_tile_fast/views/cdo_tile_fast_$corner.lib
+}
+set block_gds {build/cdo_tile_fast/final/cdo_tile_fast.gds}
+
+# Floorplan
+# The 1.0 GHz grade's floorplan script places the same die, tiles, strips and pins.
+set floorplan_tcl build/cdo_top/floorplan/floorplan.tcl
+
+# Clock tree and repair
+# At 0.909 ns a top repaired to the 1.0 GHz grade's 20 ps margin read 25 ps worse on extracted wires than on its
+# global routes, and its routed database missed setup by 15 ps on the vector inputs. A margin of 45 ps held setup,
+# but then hold repair could no longer delay res_ready into the result FIFO within it, and the routed database
+# missed hold at FF by 1.5 ps. The margin of 30 ps covers the shift and leaves hold repair that room.
+set setup_margin 30
