@@ -12,3 +12,8 @@ set sdc_file constraints/cdo_tile_fast/func.sdc
 # The 1.0 GHz grade's floorplan script, which floorplan.py sized from its own netlist, places the same die,
 # rows, tracks and pins, so that either grade fills the same slot.
 set floorplan_tcl build/cdo_tile/floorplan/floorplan.tcl
+
+# Scan
+# Stitch the chains again on the built clock tree, leaf by leaf. Placement stitches them before the leaves
+# exist, and at this clock its links across leaves took 58 of the tile's 70 hold cells.
+set scan_restitch_after_tree 1

@@ -36,6 +36,11 @@ if {[file exists flow/$design/cts_post.tcl]} {
 }
 report_clock_latency -include_internal_latency > $stage_dir/latency.rpt
 
+# Stitch the scan chains again on the tree
+if {[info exists scan_restitch_after_tree] && $scan_restitch_after_tree} {
+    source flow/scan/restitch.tcl
+}
+
 # Budget the ports against the tree
 # The constraints are read again once the tree stands and its wires are estimated, so that port delays count
 # from the mean clock arrival of the loaded tree.
