@@ -265,6 +265,12 @@ dict for {name parent_name} $branch_parents {
 set early_cells [lmap name $early_names {expr {$name in $removed ? [continue] : [get_cells $name]}}]
 
 # Speed up the leaves whose port registers come too late
+# A level may bound the late side tighter than the early one (port_clock_late_bound), where its routed clock
+# wires come later than the estimate.
+set late_bound $port_clock_bound
+if {[info exists port_clock_late_bound]} {
+    set late_bound $port_clock_late_bound
+}
 for {set round 1} {$round <= 6} {incr round} {
     set mean [mean_arrival $clk_sinks]
     set late_leaves [dict create]
@@ -273,7 +279,7 @@ for {set round 1} {$round <= 6} {incr round} {
         if {[dict exists $port_pins [get_full_name $pin]]} {
             set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
             set high [expr {max($high, $offset)}]
-            if {$offset > $port_clock_bound} {
+            if {$offset > $late_bound} {
                 set inst [sta::sta_to_db_inst [$pin instance]]
                 set leaf [net_driver [[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet]]
                 dict set late_leaves [$leaf getName] $leaf

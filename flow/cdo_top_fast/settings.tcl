@@ -25,3 +25,11 @@ set floorplan_tcl build/cdo_top/floorplan/floorplan.tcl
 # but then hold repair could no longer delay res_ready into the result FIFO within it, and the routed database
 # missed hold at FF by 1.5 ps. The margin of 30 ps covers the shift and leaves hold repair that room.
 set setup_margin 30
+
+# Port register clocks
+# On the routed 0.909 ns top, the clock of one south-strip leaf (u_sequencer.ready_q, the vector FIFO's ready and
+# count, two core reset stages) came 25 ps later against the mean than the tree's estimate, and ended 36.9 ps
+# after it at SS, over the port clock check's 30 ps. Its estimate had been +11.5 ps. The tree therefore sizes up
+# the leaf buffers of port registers more than 5 ps after the mean, and keeps 22 ps on the early side, where the
+# lane and drain merge branches stand.
+set port_clock_late_bound 5.0
