@@ -25,6 +25,13 @@ set floorplan_tcl build/cdo_top/floorplan/floorplan.tcl
 # but then hold repair could no longer delay res_ready into the result FIFO within it, and the routed database
 # missed hold at FF by 1.5 ps. The margin of 30 ps covers the shift and leaves hold repair that room.
 set setup_margin 30
+# With the re-stitched tile, one link input (link_data[46]) read 15.4 ps less hold at FF on the extracted routed
+# wires than at global route, through the south strip, and the routed database missed hold by 2.0 ps. The
+# 1.0 GHz top lost at most 6 ps there. The hold margin of 22 ps covers the larger loss.
+set hold_margin 22
+# Recovery repairs hold on the extracted wires, where that loss is already counted, so it aims at the 1.0 GHz
+# top's 16 ps. Aiming at 23 ps there took 570 hold buffers, whose wires cost 23 ps of setup at SS.
+set recovery_hold_headroom -6.0
 
 # Port register clocks
 # On the routed 0.909 ns top, the clock of one south-strip leaf (u_sequencer.ready_q, the vector FIFO's ready and
@@ -33,3 +40,8 @@ set setup_margin 30
 # the leaf buffers of port registers more than 5 ps after the mean, and keeps 22 ps on the early side, where the
 # lane and drain merge branches stand.
 set port_clock_late_bound 5.0
+# The tree's estimate can still miss a leaf. Recovery moves the leaf buffer of any port register more than 20 ps
+# after the mean on the extracted wires one flavour down, which keeps its wires, so that the check's 30 ps holds.
+# With the re-stitched tile, u_core_reset.third_stage had ended 43.9 ps after the mean without it.
+set port_clock_swap_bound 20.0
+

@@ -121,6 +121,71 @@ report_stage_timing first
 report_port_slack first
 set first [stage_figures]
 
+# Bring late port register clocks forward
+# A level may set port_clock_swap_bound. The leaf buffer above each port register of clk that comes more than
+# that many ps after the mean arrival of the clock's registers at SS, on the extracted wires, then moves one
+# flavour down, in rounds, where its twin has the same metal. The swap keeps every wire, and the tree builder's
+# estimate of the leaves can be 25 ps short of the routed wires. An earlier leaf costs setup on the paths that it
+# captures, so the setup floor of the check below counts from the timing after the swaps.
+if {[info exists port_clock_swap_bound]} {
+    source flow/stages/port_registers.tcl
+    set faster {R L L SL}
+    set clock_pins {}
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
+        if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            lappend clock_pins $pin
+        }
+    }
+    set port_pins {}
+    dict for {name pin} [port_register_clock_pins] {
+        if {[get_name [lindex [get_property $pin clocks] 0]] eq "clk"} {
+            lappend port_pins $pin
+        }
+    }
+    for {set round 1} {$round <= 4} {incr round} {
+        set total 0.0
+        foreach pin $clock_pins {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        }
+        set mean [expr {$total / [llength $clock_pins]}]
+        set leaves [dict create]
+        set latest -1e9
+        foreach pin $port_pins {
+            set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+            set latest [expr {max($latest, $offset)}]
+            if {$offset > $port_clock_swap_bound} {
+                set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [lindex [split [get_full_name $pin] /] end]]
+                foreach driver [[$iterm getNet] getITerms] {
+                    if {[$driver isOutputSignal]} {
+                        dict set leaves [[$driver getInst] getName] [$driver getInst]
+                    }
+                }
+            }
+        }
+        set swaps 0
+        dict for {name leaf} $leaves {
+            set master [$leaf getMaster]
+            set tag [lindex [split [$master getName] _] end]
+            if {![dict exists $faster $tag]} {
+                continue
+            }
+            set twin [[ord::get_db] findMaster [string range [$master getName] 0 end-[string length $tag]][dict get $faster $tag]]
+            if {$twin ne "NULL" && [metal_shapes $master] eq [metal_shapes $twin]} {
+                $leaf swapMaster $twin
+                puts "recover: leaf $name from [$master getName] to [$twin getName]"
+                incr swaps
+            }
+        }
+        puts [format "recover: port clocks round %d: mean %.1f ps, latest port register %+.1f ps, %d leaves swapped" \
+            $round $mean $latest $swaps]
+        if {!$swaps} {
+            break
+        }
+    }
+    report_stage_timing clock_swapped
+    set first_floor [stage_figures]
+}
+
 # Find the cells that may change flavour
 # Clock tree cells and clock gates keep theirs, so that the tree's latency and skew stay as built.
 # Find the cells on port paths, which a hardened block keeps as they are
@@ -327,6 +392,7 @@ dict for {name master} $first_masters {
 }
 close $report
 report_stage_timing swapped
+
 set swapped [stage_figures]
 
 # Repair hold at every corner
@@ -452,8 +518,11 @@ if {[file exists $stage_dir/drc.rpt]} {
 }
 # A first database under the setup margin may stay there, but recovery may cost it no more than 0.5 ps,
 # which the wires of the hold repair can take.
+if {![info exists first_floor]} {
+    set first_floor $first
+}
 foreach corner $repair_corners {
-    set setup_floor [expr {min($setup_margin, [dict get $first setup_$corner]) - 0.5}]
+    set setup_floor [expr {min($setup_margin, [dict get $first_floor setup_$corner]) - 0.5}]
     if {[dict get $recovered setup_$corner] < $setup_floor} {
         lappend failures [format "setup WNS %.1f ps at %s is under %.1f ps, the margin or the first database's figure" \
             [dict get $recovered setup_$corner] $corner $setup_floor]
