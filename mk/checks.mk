@@ -1,104 +1,163 @@
 # Project checks: netlist simulations, the layout checks and flat timing
 
-# Netlist simulations
-# The scan shift runs each level's latest netlist against the chain order written at stitching, in which the top
-# lists each tile chain that it threads. The four-state run takes the synthesized netlist and the latest one. The
-# top simulates with the tile's netlist in its tile instances. The scan shift of each level and the tile's
-# four-state run also take the bad cases of tests/cases, which must fail with the expected lines.
-SIM_STAGES := final route cts place
-sim_stage = $(firstword $(foreach stage,$(SIM_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage)/$(1).v),$(stage))) place)
-TILE_SIM_NETLIST ?= $(TILE)/$(call sim_stage,cdo_tile)/cdo_tile.v
-TOP_SIM_NETLIST ?= $(TOP)/$(call sim_stage,cdo_top)/cdo_top.v
-TILE_CHAIN_ORDER ?= $(TILE)/place/chain_order.rpt
-TOP_CHAIN_ORDER ?= $(TOP)/place/chain_order.rpt
-NETLIST_SIM := python3 scripts/netlist_sim.py
-.PHONY: scan-shift four-state scan-shift-cdo_tile scan-shift-cdo_top four-state-cdo_tile four-state-cdo_top
+# Levels checked
+# A level's layout stands in its own folder, in files named after the level, and it takes the settings and
+# constraints of that name. The Makefile names the module and the tile of each level with a layout flow. The
+# changed top stands in build/eco/cdo_top with cdo_top's names and settings, and takes release 1.2's tile and
+# cdo_top's scan order and first closed database. The 1.1 GHz grade keeps the 1.0 GHz grade's modules, which
+# the simulations and flat timing link by their module names.
+CHECK_LEVELS := cdo_tile cdo_top cdo_top_eco cdo_tile_fast cdo_top_fast
+FLAT_TOP_STAGE ?= final
 
+# 1.0 GHz tile and top
+cdo_tile_BENCH := tests/four_state/cdo_tile_tb.sv
+cdo_top_BENCH := tests/four_state/cdo_top_tb.sv
+
+# Changed top
+# Its checks make the change first. Its folder holds the final layout alone, so hold cells are counted in that
+# layout only.
+cdo_top_eco_DESIGN := cdo_top
+cdo_top_eco_LEVEL := cdo_top
+cdo_top_eco_DIR := $(ECO_TOP)
+cdo_top_eco_TILE := cdo_tile
+cdo_top_eco_LAYOUT := $(ECO_FINAL)/cdo_top.def $(ECO_FINAL)/cdo_top.spef
+cdo_top_eco_SYNTH := $(ECO)/synth/synth.v
+cdo_top_eco_BENCH := $(ECO)/src/tests/four_state/cdo_top_tb.sv
+cdo_top_eco_SCAN_DIR := $(TOP)
+cdo_top_eco_FIRST_DEF := $(TOP)/route/cdo_top.def
+cdo_top_eco_HOLD_STAGES := final
+cdo_top_eco_SPARE_USED := $(ECO)/derive/used.txt
+cdo_top_eco_FLAT_STAGE := final
+
+# 1.1 GHz tile and top
+# The top is synthesized from the patched RTL and simulated with the patched bench.
+cdo_tile_fast_BENCH := tests/four_state/cdo_tile_tb.sv
+cdo_top_fast_BENCH := $(ECO)/src/tests/four_state/cdo_top_tb.sv
+
+# Defaults of a level
+define check_level_defaults
+$(1)_LEVEL ?= $(1)
+$(1)_DIR ?= $(BUILD)/$(1)
+$(1)_SYNTH ?= $(BUILD)/$(1)/synth/synth.v
+$(1)_SCAN_DIR ?= $(BUILD)/$(1)
+$(1)_HOLD_STAGES ?= route final
+$(1)_FLAT_STAGE ?= $(FLAT_TOP_STAGE)
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_level_defaults,$(level))))
+TOP_CHECK_LEVELS := $(foreach level,$(CHECK_LEVELS),$(if $($(level)_TILE),$(level)))
+
+# Files of a level and of its tile
+# level_file takes a level, a stage folder and the file endings. A file of the patched copy of the sources is
+# made by applying the patches.
+level_file = $(addprefix $($(1)_DIR)/$(2)/$($(1)_LEVEL),$(3))
+tile_file = $(if $($(1)_TILE),$(call level_file,$($(1)_TILE),$(2),$(3)))
+tile_path = $(if $($(1)_TILE),$($($(1)_TILE)_DIR)/$(2))
+placed_odb = $($(1)_SCAN_DIR)/place/$($(1)_LEVEL).odb
+tile_placed_odb = $(if $($(1)_TILE),$(call placed_odb,$($(1)_TILE)))
+latest_def = $(or $(firstword $(foreach stage,$(2),$(wildcard $(call level_file,$(1),$(stage),.def)))),$(call level_file,$(1),$(lastword $(2)),.def))
+patched_source = $(if $(filter $(ECO)/src/%,$(1)),$(ECO)/src/applied,$(1))
+
+# Netlist simulations
+# The scan shift runs each level's latest netlist against the chain order written at stitching, in which a top
+# lists each tile chain that it threads. A level whose chains are stitched again on the clock tree takes the
+# order that the cts stage wrote. The four-state run takes the synthesized netlist and the latest one. A
+# top simulates with its tile's netlist in the tile instances. The bad cases of tests/cases are made once, from
+# the 1.0 GHz levels' netlists, and must fail with the expected lines: scan_bad before every tile's scan shift,
+# scan_bad_top before every top's, and scan_bad_reset before every four-state run.
+SIM_STAGES := final route cts place
+CHAIN_STAGES := cts place
+NETLIST_SIM := python3 scripts/netlist_sim.py
+sim_stage = $(firstword $(foreach stage,$(SIM_STAGES),$(if $(wildcard $(call level_file,$(1),$(stage),.v)),$(stage))) place)
+sim_netlist = $(call level_file,$(1),$(call sim_stage,$(1)),.v)
+tile_sim_netlist = $(if $($(1)_TILE),$(call sim_netlist,$($(1)_TILE)))
+tile_netlist = $(if $($(1)_TILE),--netlist $(call sim_netlist,$($(1)_TILE)))
+chain_stage = $(firstword $(foreach stage,$(CHAIN_STAGES),$(if $(wildcard $($(1)_SCAN_DIR)/$(stage)/chain_order.rpt),$(stage))) place)
+chain_order = $($(1)_SCAN_DIR)/$(call chain_stage,$(1))/chain_order.rpt
+scan_chains = --chains $(call chain_order,$(1)) $(if $($(1)_TILE),--tile-chains $(call chain_order,$($(1)_TILE)))
+chain_files = $(wildcard $(call chain_order,$(1)) $(dir $(call chain_order,$(1)))chains.rpt \
+    $(if $($(1)_TILE),$(call chain_order,$($(1)_TILE))))
+RESET_CASE := tests/cases/scan_bad_reset
+.PHONY: scan-shift four-state
 scan-shift: scan-shift-cdo_tile scan-shift-cdo_top
 four-state: four-state-cdo_tile four-state-cdo_top
-scan-shift-cdo_tile: $(TILE)/scan_shift/passed
-scan-shift-cdo_top: $(TOP)/scan_shift/passed
-four-state-cdo_tile: $(TILE)/four_state/passed
-four-state-cdo_top: $(TOP)/four_state/passed
 
-$(TILE)/scan_shift/inputs.sha: $(TILE)/place/cdo_tile.odb scripts/netlist_sim.py tests/cases/scan_bad/make_case.py \
-    tests/cases/scan_bad/expected.txt tools/sim.mk FORCE
-	$(call stamp,$(TILE_SIM_NETLIST) $(wildcard $(TILE_CHAIN_ORDER) $(TILE)/place/chains.rpt) \
-	    $(filter-out FORCE %.odb,$^),$(NETLIST_SIM_CMD))
+# Bad scan chains of a level
+define scan_cases
+$($(1)_DIR)/scan_shift/cases.sha: $(call placed_odb,$(1)) $(call tile_placed_odb,$(1)) scripts/netlist_sim.py $(2)/make_case.py \
+    $(2)/expected.txt tools/sim.mk FORCE
+	$$(call stamp,$$(call sim_netlist,$(1)) $$(call tile_sim_netlist,$(1)) $$(call chain_files,$(1)) \
+	    $$(filter-out FORCE %.odb,$$^),$$(NETLIST_SIM_CMD))
 
-$(TILE)/scan_shift/passed: $(TILE)/scan_shift/inputs.sha
-	@echo "== scan shift through the chains of $(TILE_SIM_NETLIST) (log $(@D)/scan_shift.log)"
+$($(1)_DIR)/scan_shift/cases.passed: $($(1)_DIR)/scan_shift/cases.sha
+	@echo "== scan shift on the bad case of $(2) (log $$(@D)/bad_case.log)"
+	rm -f $$@
+	python3 $(2)/make_case.py $$(call sim_netlist,$(1)) $$(call chain_order,$(1)) $$(@D)/bad_case
+	$$(NETLIST_SIM) scan-shift --simulator '$$(NETLIST_SIM_CMD)' --level $($(1)_DESIGN) \
+	    --netlist $$(@D)/bad_case/$$(notdir $$(call sim_netlist,$(1))) $$(call tile_netlist,$(1)) $$(call scan_chains,$(1)) \
+	    --work $$(@D)/bad_run --expect-failure $(2)/expected.txt 2>&1 | tee $$(@D)/bad_case.log
+	touch $$@
+endef
+$(eval $(call scan_cases,cdo_tile,tests/cases/scan_bad))
+$(eval $(call scan_cases,cdo_top,tests/cases/scan_bad_top))
+
+# Control flop that keeps its start state
+$(TILE)/four_state/cases.sha: $(call placed_odb,cdo_tile) rtl/cdo_pkg.sv $(cdo_tile_BENCH) scripts/netlist_sim.py \
+    $(RESET_CASE)/make_case.py $(RESET_CASE)/expected.txt tools/sim.mk FORCE
+	$(call stamp,$(call sim_netlist,cdo_tile) $(filter-out FORCE %.odb,$^),$(NETLIST_SIM_CMD))
+
+$(TILE)/four_state/cases.passed: $(TILE)/four_state/cases.sha
+	@echo "== four-state run on the bad case of $(RESET_CASE) (log $(@D)/bad_case.log)"
 	rm -f $@
-	$(NETLIST_SIM) scan-shift --simulator '$(NETLIST_SIM_CMD)' --level cdo_tile --netlist $(TILE_SIM_NETLIST) \
-	    --chains $(TILE_CHAIN_ORDER) --work $(@D)/run 2>&1 | tee $(@D)/scan_shift.log
-	@echo "== scan shift on the bad case of tests/cases/scan_bad (log $(@D)/bad_case.log)"
-	python3 tests/cases/scan_bad/make_case.py $(TILE_SIM_NETLIST) $(TILE_CHAIN_ORDER) $(@D)/bad_case
-	$(NETLIST_SIM) scan-shift --simulator '$(NETLIST_SIM_CMD)' --level cdo_tile --netlist $(@D)/bad_case/cdo_tile.v \
-	    --chains $(TILE_CHAIN_ORDER) --work $(@D)/bad_run \
-	    --expect-failure tests/cases/scan_bad/expected.txt 2>&1 | tee $(@D)/bad_case.log
+	python3 $(RESET_CASE)/make_case.py cdo_tile $(call sim_netlist,cdo_tile) $(@D)/bad_case
+	$(NETLIST_SIM) four-state --simulator '$(NETLIST_SIM_CMD)' --level cdo_tile \
+	    --netlist $(@D)/bad_case/$(notdir $(call sim_netlist,cdo_tile)) --source rtl/cdo_pkg.sv --bench $(cdo_tile_BENCH) \
+	    --work $(@D)/bad_run --expect-failure $(RESET_CASE)/expected.txt 2>&1 | tee $(@D)/bad_case.log
 	touch $@
 
-$(TOP)/scan_shift/inputs.sha: $(TOP)/place/cdo_top.odb $(TILE)/place/cdo_tile.odb scripts/netlist_sim.py \
-    tests/cases/scan_bad_top/make_case.py tests/cases/scan_bad_top/expected.txt tools/sim.mk FORCE
-	$(call stamp,$(TOP_SIM_NETLIST) $(TILE_SIM_NETLIST) $(wildcard $(TOP_CHAIN_ORDER) $(TOP)/place/chains.rpt $(TILE_CHAIN_ORDER)) \
-	    $(filter-out FORCE %.odb,$^),$(NETLIST_SIM_CMD))
+# Scan shift and four-state runs of a level
+define netlist_sim_level
+scan-shift-$(1): $($(1)_DIR)/scan_shift/passed
+four-state-$(1): $($(1)_DIR)/four_state/passed
+.PHONY: scan-shift-$(1) four-state-$(1)
 
-$(TOP)/scan_shift/passed: $(TOP)/scan_shift/inputs.sha
-	@echo "== scan shift through the chains of $(TOP_SIM_NETLIST) (log $(@D)/scan_shift.log)"
-	rm -f $@
-	$(NETLIST_SIM) scan-shift --simulator '$(NETLIST_SIM_CMD)' --level cdo_top --netlist $(TOP_SIM_NETLIST) \
-	    --netlist $(TILE_SIM_NETLIST) --chains $(TOP_CHAIN_ORDER) --tile-chains $(TILE_CHAIN_ORDER) \
-	    --work $(@D)/run 2>&1 | tee $(@D)/scan_shift.log
-	@echo "== scan shift on the bad case of tests/cases/scan_bad_top (log $(@D)/bad_case.log)"
-	python3 tests/cases/scan_bad_top/make_case.py $(TOP_SIM_NETLIST) $(TOP_CHAIN_ORDER) $(@D)/bad_case
-	$(NETLIST_SIM) scan-shift --simulator '$(NETLIST_SIM_CMD)' --level cdo_top --netlist $(@D)/bad_case/cdo_top.v \
-	    --netlist $(TILE_SIM_NETLIST) --chains $(TOP_CHAIN_ORDER) --tile-chains $(TILE_CHAIN_ORDER) --work $(@D)/bad_run \
-	    --expect-failure tests/cases/scan_bad_top/expected.txt 2>&1 | tee $(@D)/bad_case.log
-	touch $@
+$($(1)_DIR)/scan_shift/inputs.sha: $($(1)_LAYOUT) $(call placed_odb,$(1)) $(call tile_placed_odb,$(1)) scripts/netlist_sim.py \
+    tools/sim.mk FORCE
+	$$(call stamp,$$(call sim_netlist,$(1)) $$(call tile_sim_netlist,$(1)) $$(call chain_files,$(1)) \
+	    $$(filter-out FORCE %.odb,$$^),$$(NETLIST_SIM_CMD))
 
-$(TILE)/four_state/inputs.sha: $(TILE)/synth/synth.v $(TILE)/place/cdo_tile.odb rtl/cdo_pkg.sv tests/four_state/cdo_tile_tb.sv \
-    scripts/netlist_sim.py tests/cases/scan_bad_reset/make_case.py tests/cases/scan_bad_reset/expected.txt tools/sim.mk FORCE
-	$(call stamp,$(TILE_SIM_NETLIST) $(filter-out FORCE %.odb,$^),$(NETLIST_SIM_CMD))
+$($(1)_DIR)/scan_shift/passed: $($(1)_DIR)/scan_shift/inputs.sha $(if $($(1)_TILE),$(TOP),$(TILE))/scan_shift/cases.passed
+	@echo "== scan shift through the chains of $$(call sim_netlist,$(1)) (log $$(@D)/scan_shift.log)"
+	rm -f $$@
+	$$(NETLIST_SIM) scan-shift --simulator '$$(NETLIST_SIM_CMD)' --level $($(1)_DESIGN) --netlist $$(call sim_netlist,$(1)) \
+	    $$(call tile_netlist,$(1)) $$(call scan_chains,$(1)) --work $$(@D)/run 2>&1 | tee $$(@D)/scan_shift.log
+	touch $$@
 
-$(TILE)/four_state/passed: $(TILE)/four_state/inputs.sha
-	rm -f $@
-	for netlist in $(TILE)/synth/synth.v $(TILE_SIM_NETLIST); do \
-	    stage=$$(basename $$(dirname $$netlist)); \
-	    echo "== four-state run of $$netlist (log $(@D)/$$stage.log)"; \
-	    $(NETLIST_SIM) four-state --simulator '$(NETLIST_SIM_CMD)' --level cdo_tile --netlist $$netlist \
-	        --source rtl/cdo_pkg.sv --bench tests/four_state/cdo_tile_tb.sv --work $(@D)/$$stage 2>&1 | tee $(@D)/$$stage.log; \
+$($(1)_DIR)/four_state/inputs.sha: $($(1)_LAYOUT) $($(1)_SYNTH) $(call placed_odb,$(1)) $(call tile_placed_odb,$(1)) rtl/cdo_pkg.sv \
+    $(call patched_source,$($(1)_BENCH)) scripts/netlist_sim.py tools/sim.mk FORCE
+	$$(call stamp,$$(call sim_netlist,$(1)) $$(call tile_sim_netlist,$(1)) $($(1)_BENCH) \
+	    $$(filter-out FORCE %.odb $($(1)_BENCH),$$^),$$(NETLIST_SIM_CMD))
+
+$($(1)_DIR)/four_state/passed: $($(1)_DIR)/four_state/inputs.sha $(TILE)/four_state/cases.passed
+	rm -f $$@
+	for netlist in $($(1)_SYNTH) $$(call sim_netlist,$(1)); do \
+	    stage=$$$$(basename $$$$(dirname $$$$netlist)); \
+	    echo "== four-state run of $$$$netlist (log $$(@D)/$$$$stage.log)"; \
+	    $$(NETLIST_SIM) four-state --simulator '$$(NETLIST_SIM_CMD)' --level $($(1)_DESIGN) --netlist $$$$netlist \
+	        $$(call tile_netlist,$(1)) --source rtl/cdo_pkg.sv --bench $($(1)_BENCH) --work $$(@D)/$$$$stage 2>&1 \
+	        | tee $$(@D)/$$$$stage.log; \
 	done
-	@echo "== four-state run on the bad case of tests/cases/scan_bad_reset (log $(@D)/bad_case.log)"
-	python3 tests/cases/scan_bad_reset/make_case.py cdo_tile $(TILE_SIM_NETLIST) $(@D)/bad_case
-	$(NETLIST_SIM) four-state --simulator '$(NETLIST_SIM_CMD)' --level cdo_tile --netlist $(@D)/bad_case/cdo_tile.v \
-	    --source rtl/cdo_pkg.sv --bench tests/four_state/cdo_tile_tb.sv --work $(@D)/bad_run \
-	    --expect-failure tests/cases/scan_bad_reset/expected.txt 2>&1 | tee $(@D)/bad_case.log
-	touch $@
-
-$(TOP)/four_state/inputs.sha: $(TOP)/synth/synth.v $(TOP)/place/cdo_top.odb $(TILE)/place/cdo_tile.odb rtl/cdo_pkg.sv \
-    tests/four_state/cdo_top_tb.sv scripts/netlist_sim.py tools/sim.mk FORCE
-	$(call stamp,$(TOP_SIM_NETLIST) $(TILE_SIM_NETLIST) $(filter-out FORCE %.odb,$^),$(NETLIST_SIM_CMD))
-
-$(TOP)/four_state/passed: $(TOP)/four_state/inputs.sha
-	rm -f $@
-	for netlist in $(TOP)/synth/synth.v $(TOP_SIM_NETLIST); do \
-	    stage=$$(basename $$(dirname $$netlist)); \
-	    echo "== four-state run of $$netlist (log $(@D)/$$stage.log)"; \
-	    $(NETLIST_SIM) four-state --simulator '$(NETLIST_SIM_CMD)' --level cdo_top --netlist $$netlist \
-	        --netlist $(TILE_SIM_NETLIST) --source rtl/cdo_pkg.sv --bench tests/four_state/cdo_top_tb.sv \
-	        --work $(@D)/$$stage 2>&1 | tee $(@D)/$$stage.log; \
-	done
-	touch $@
+	touch $$@
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call netlist_sim_level,$(level))))
 
 # Project sign-off scripts
 # These measure what the sign-off command leaves to the project: the Vt mix and typical leakage, the top's
-# outline and pins, the clock arrival at the port registers and flat timing across the hierarchy. Each one first
-# runs its generated cases from tests/cases, where the good case must pass and the bad case must fail with
-# every line of its expected.txt. A check reads the latest layout that exists and never rebuilds it.
+# outline and pins, the clock arrival at the port registers, hold and spare cells and flat timing across the
+# hierarchy. Each one first runs its generated cases from tests/cases once, where the good case must pass and
+# the bad case must fail with every line of its expected.txt. A check reads the latest layout that exists and
+# never rebuilds it. The changed top's checks are the exception, as they build the change first.
 OPENROAD_CMD := openroad -exit -no_splash -no_init -threads $(THREADS)
 STA_CMD := sta -exit -no_splash -no_init -threads $(THREADS)
-latest_def = $(or $(firstword $(foreach stage,$(2),$(wildcard $(BUILD)/$(1)/$(stage)/$(1).def))),$(BUILD)/$(1)/$(lastword $(2))/$(1).def)
-.PHONY: vt-leakage-cdo_tile vt-leakage-cdo_top check-floorplan-cdo_top port-clocks-cdo_tile port-clocks-cdo_top flat-timing
 
 # Check that a case printed every expected line, and show its output on a miss
 # A third argument of -x matches whole lines, and a fourth names the case in the message.
@@ -128,103 +187,142 @@ endef
 
 # Vt mix and typical leakage
 # A routed level is counted twice: its first closed database (the route) and the recovered one (the final
-# layout). The top adds its tiles' leakage from the tile's own result, so the tile runs first.
+# layout). A top adds its tiles' leakage from its tile level's own result, so the tile runs first. A missing
+# database must fail the cases with status 2.
 VT_STAGES := final recover route cts place
-cdo_top_VT_DEPS := $(TILE)/vt_leakage/passed
-cdo_top_VT_FILES := $(TILE)/vt_leakage/result.tcl $(TILE)/views/cdo_tile.lef $(TILE)/views/cdo_tile_TT.lib
 VT_CASE := tests/cases/vt_leakage_bad
+vt_inputs = $(strip $(if $($(1)_TILE),VT_BLOCK_RESULTS='$($($(1)_TILE)_DESIGN) $(call tile_path,$(1),vt_leakage/result.tcl)') \
+    $(if $($(1)_FIRST_DEF),VT_FIRST_DEF=$($(1)_FIRST_DEF) VT_RECOVERED_DEF=$(call level_file,$(1),final,.def)))
+.PHONY: vt-leakage-cases
+vt-leakage-cases: $(TILE)/vt_leakage/cases.passed
+
+$(TILE)/vt_leakage/cases.sha: scripts/vt_leakage.tcl flow/platform.tcl flow/cdo_tile/settings.tcl $(VT_CASE)/make_case.py \
+    $(VT_CASE)/expected.txt $(VT_CASE)/expected_missing.txt FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TILE)/vt_leakage/cases.passed: $(TILE)/vt_leakage/cases.sha
+	@echo "== Vt mix check on the cases of $(VT_CASE)"
+	rm -f $@
+	python3 $(VT_CASE)/make_case.py $(@D)/case
+	LEVEL=cdo_tile VT_FIRST_DEF=$(@D)/case/good/first.def VT_RECOVERED_DEF=$(@D)/case/good/recovered.def \
+	    VT_OUT=$(@D)/case/good $(OPENROAD_CMD) scripts/vt_leakage.tcl > $(@D)/case/good.log 2>&1 \
+	    || { cat $(@D)/case/good.log; exit 1; }
+	$(call expect_failure,LEVEL=cdo_tile VT_FIRST_DEF=$(@D)/case/bad/first.def VT_RECOVERED_DEF=$(@D)/case/bad/recovered.def \
+	    VT_OUT=$(@D)/case/bad $(OPENROAD_CMD) scripts/vt_leakage.tcl,$(@D)/case/bad.log,$(VT_CASE)/expected.txt)
+	@echo "== Vt mix check with a missing database, which must fail with status 2"
+	if LEVEL=cdo_tile VT_FIRST_DEF=$(@D)/case/missing/first.def VT_RECOVERED_DEF=$(@D)/case/missing/recovered.def \
+	    VT_OUT=$(@D)/case/missing $(OPENROAD_CMD) scripts/vt_leakage.tcl > $(@D)/case/missing.log 2>&1; then \
+	    cat $(@D)/case/missing.log; echo "the missing database passed"; exit 1; else status=$$?; fi; \
+	cat $(@D)/case/missing.log; \
+	if [ $$status -ne 2 ]; then echo "the missing database ended with status $$status"; exit 1; fi; \
+	$(call expect_lines,$(@D)/case/missing.log,$(VT_CASE)/expected_missing.txt,,the missing case); \
+	echo "the missing database failed as expected"
+	touch $@
 
 define vt_leakage_level
-vt-leakage-$(1): $(BUILD)/$(1)/vt_leakage/passed
+vt-leakage-$(1): $($(1)_DIR)/vt_leakage/passed
+.PHONY: vt-leakage-$(1)
 
-$(BUILD)/$(1)/vt_leakage/inputs.sha: scripts/vt_leakage.tcl flow/platform.tcl flow/$(1)/settings.tcl \
-    $(VT_CASE)/make_case.py $(VT_CASE)/expected.txt $(VT_CASE)/expected_missing.txt $$($(1)_VT_DEPS) FORCE
-	$$(call stamp,$$(wildcard $$(foreach stage,$(VT_STAGES),$(BUILD)/$(1)/$$(stage)/$(1).def) $$($(1)_VT_FILES)) \
-	    $$(filter-out FORCE,$$^))
+$($(1)_DIR)/vt_leakage/inputs.sha: $($(1)_LAYOUT) scripts/vt_leakage.tcl flow/platform.tcl flow/$($(1)_LEVEL)/settings.tcl \
+    $(call tile_path,$(1),vt_leakage/passed) FORCE
+	$$(call stamp,$$(wildcard $(foreach stage,$(VT_STAGES),$(call level_file,$(1),$(stage),.def)) $($(1)_FIRST_DEF) \
+	    $(call tile_path,$(1),vt_leakage/result.tcl) $(call tile_file,$(1),views,.lef _TT.lib)) $$(filter-out FORCE,$$^))
 
-$(BUILD)/$(1)/vt_leakage/passed: $(BUILD)/$(1)/vt_leakage/inputs.sha
-	@echo "== Vt mix check on the cases of $(VT_CASE)"
-	rm -f $$@
-	python3 $(VT_CASE)/make_case.py $$(@D)/case
-	LEVEL=cdo_tile VT_FIRST_DEF=$$(@D)/case/good/first.def VT_RECOVERED_DEF=$$(@D)/case/good/recovered.def \
-	    VT_OUT=$$(@D)/case/good $(OPENROAD_CMD) scripts/vt_leakage.tcl > $$(@D)/case/good.log 2>&1 \
-	    || { cat $$(@D)/case/good.log; exit 1; }
-	$$(call expect_failure,LEVEL=cdo_tile VT_FIRST_DEF=$$(@D)/case/bad/first.def VT_RECOVERED_DEF=$$(@D)/case/bad/recovered.def \
-	    VT_OUT=$$(@D)/case/bad $(OPENROAD_CMD) scripts/vt_leakage.tcl,$$(@D)/case/bad.log,$(VT_CASE)/expected.txt)
-	@echo "== Vt mix check with a missing database, which must fail with status 2"
-	if LEVEL=cdo_tile VT_FIRST_DEF=$$(@D)/case/missing/first.def VT_RECOVERED_DEF=$$(@D)/case/missing/recovered.def \
-	    VT_OUT=$$(@D)/case/missing $(OPENROAD_CMD) scripts/vt_leakage.tcl > $$(@D)/case/missing.log 2>&1; then \
-	    cat $$(@D)/case/missing.log; echo "the missing database passed"; exit 1; else status=$$$$?; fi; \
-	cat $$(@D)/case/missing.log; \
-	if [ $$$$status -ne 2 ]; then echo "the missing database ended with status $$$$status"; exit 1; fi; \
-	$$(call expect_lines,$$(@D)/case/missing.log,$(VT_CASE)/expected_missing.txt,,the missing case); \
-	echo "the missing database failed as expected"
+$($(1)_DIR)/vt_leakage/passed: $($(1)_DIR)/vt_leakage/inputs.sha $(TILE)/vt_leakage/cases.passed
 	@echo "== Vt mix and typical leakage of $(1) (log $$(@D)/vt_leakage.log)"
-	LEVEL=$(1) $(OPENROAD_CMD) scripts/vt_leakage.tcl 2>&1 | tee $$(@D)/vt_leakage.log
+	rm -f $$@
+	LEVEL=$($(1)_LEVEL) LEVEL_DIR=$($(1)_DIR) VT_BUILD=$(BUILD) $(call vt_inputs,$(1)) \
+	    $$(OPENROAD_CMD) scripts/vt_leakage.tcl 2>&1 | tee $$(@D)/vt_leakage.log
 	touch $$@
 endef
-$(foreach level,cdo_tile cdo_top,$(eval $(call vt_leakage_level,$(level))))
+$(foreach level,$(CHECK_LEVELS),$(eval $(call vt_leakage_level,$(level))))
 
 # Top outline, tile array and pins
-TOP_FLOORPLAN_DEF ?= $(call latest_def,cdo_top,final route cts place)
-check-floorplan-cdo_top: $(TOP)/checks/top_floorplan.passed
+# The changed top keeps cdo_top's floorplan, so only the tops with a layout flow of their own are checked.
+TOP_FLOORPLAN_CASE := tests/cases/top_floorplan_bad
 
-$(TOP)/checks/top_floorplan.sha: scripts/check_top_floorplan.py scripts/check_floorplan.py flow/platform.tcl \
-    flow/cdo_top/settings.tcl tests/cases/top_floorplan_bad/make_case.py tests/cases/top_floorplan_bad/expected.txt FORCE
-	$(call stamp,$(wildcard $(TOP_FLOORPLAN_DEF) $(TILE)/views/cdo_tile.lef) $(filter-out FORCE,$^))
+$(TOP)/checks/top_floorplan_cases.sha: scripts/check_top_floorplan.py scripts/check_floorplan.py flow/platform.tcl \
+    flow/cdo_top/settings.tcl $(TOP_FLOORPLAN_CASE)/make_case.py $(TOP_FLOORPLAN_CASE)/expected.txt FORCE
+	$(call stamp,$(filter-out FORCE,$^))
 
-$(TOP)/checks/top_floorplan.passed: $(TOP)/checks/top_floorplan.sha
-	@echo "== top floorplan check on the cases of tests/cases/top_floorplan_bad"
+$(TOP)/checks/top_floorplan_cases.passed: $(TOP)/checks/top_floorplan_cases.sha
+	@echo "== top floorplan check on the cases of $(TOP_FLOORPLAN_CASE)"
 	rm -f $@
-	python3 tests/cases/top_floorplan_bad/make_case.py $(@D)/top_floorplan_case
+	python3 $(TOP_FLOORPLAN_CASE)/make_case.py $(@D)/top_floorplan_case
 	python3 scripts/check_top_floorplan.py --settings flow/cdo_top/settings.tcl --placed $(@D)/top_floorplan_case/good/top.def \
 	    > $(@D)/top_floorplan_case/good.log || { cat $(@D)/top_floorplan_case/good.log; exit 1; }
 	$(call expect_failure,python3 scripts/check_top_floorplan.py --settings flow/cdo_top/settings.tcl \
-	    --placed $(@D)/top_floorplan_case/bad/top.def,$(@D)/top_floorplan_case/bad.log,tests/cases/top_floorplan_bad/expected.txt)
-	@echo "== outline, tile array and pins of $(TOP_FLOORPLAN_DEF) (log $(@D)/top_floorplan.log)"
-	python3 scripts/check_top_floorplan.py --settings flow/cdo_top/settings.tcl --placed $(TOP_FLOORPLAN_DEF) 2>&1 \
-	    | tee $(@D)/top_floorplan.log
+	    --placed $(@D)/top_floorplan_case/bad/top.def,$(@D)/top_floorplan_case/bad.log,$(TOP_FLOORPLAN_CASE)/expected.txt)
 	touch $@
+
+define top_floorplan_level
+check-floorplan-$(1): $($(1)_DIR)/checks/top_floorplan.passed
+.PHONY: check-floorplan-$(1)
+
+$($(1)_DIR)/checks/top_floorplan.sha: scripts/check_top_floorplan.py scripts/check_floorplan.py flow/platform.tcl \
+    flow/$($(1)_LEVEL)/settings.tcl FORCE
+	$$(call stamp,$$(wildcard $$(call latest_def,$(1),final route cts place) $(call tile_file,$(1),views,.lef)) \
+	    $$(filter-out FORCE,$$^))
+
+$($(1)_DIR)/checks/top_floorplan.passed: $($(1)_DIR)/checks/top_floorplan.sha $(TOP)/checks/top_floorplan_cases.passed
+	@echo "== outline, tile array and pins of $$(call latest_def,$(1),final route cts place) (log $$(@D)/top_floorplan.log)"
+	rm -f $$@
+	python3 scripts/check_top_floorplan.py --settings flow/$($(1)_LEVEL)/settings.tcl \
+	    --placed $$(call latest_def,$(1),final route cts place) 2>&1 | tee $$(@D)/top_floorplan.log
+	touch $$@
+endef
+$(foreach level,cdo_top cdo_top_fast,$(eval $(call top_floorplan_level,$(level))))
 
 # Clock arrival at the port registers, one corner a session
 PORT_CLOCK_CORNERS := SS FF
-cdo_top_CLOCK_FILES := $(TILE)/views/cdo_tile.lef $(TILE)/views/cdo_tile_SS.lib $(TILE)/views/cdo_tile_FF.lib
+CLOCK_CASE := tests/cases/port_clocks_bad
+.PHONY: port-clocks-cases
+port-clocks-cases: $(TILE)/port_clocks/cases.passed
+
+$(TILE)/port_clocks/cases.sha: scripts/port_clocks.tcl flow/platform.tcl flow/cdo_tile/settings.tcl $(CLOCK_CASE)/make_case.py \
+    $(CLOCK_CASE)/expected.txt FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TILE)/port_clocks/cases.passed: $(TILE)/port_clocks/cases.sha
+	@echo "== port register clock check on the cases of $(CLOCK_CASE)"
+	rm -f $@
+	python3 $(CLOCK_CASE)/make_case.py $(@D)/case
+	LEVEL=cdo_tile CORNER=SS CLOCK_DEF=$(@D)/case/good/tile.def CLOCK_SDC=$(@D)/case/good/func.sdc CLOCK_OUT=$(@D)/case/good \
+	    $(OPENROAD_CMD) scripts/port_clocks.tcl > $(@D)/case/good.log 2>&1 || { cat $(@D)/case/good.log; exit 1; }
+	$(call expect_failure,LEVEL=cdo_tile CORNER=SS CLOCK_DEF=$(@D)/case/bad/tile.def CLOCK_SDC=$(@D)/case/bad/func.sdc \
+	    CLOCK_OUT=$(@D)/case/bad $(OPENROAD_CMD) scripts/port_clocks.tcl,$(@D)/case/bad.log,$(CLOCK_CASE)/expected.txt)
+	touch $@
 
 define port_clocks_level
-port-clocks-$(1): $(BUILD)/$(1)/port_clocks/passed
+port-clocks-$(1): $($(1)_DIR)/port_clocks/passed
+.PHONY: port-clocks-$(1)
 
-$(BUILD)/$(1)/port_clocks/inputs.sha: scripts/port_clocks.tcl flow/platform.tcl flow/$(1)/settings.tcl constraints/$(1)/func.sdc \
-    tests/cases/port_clocks_bad/make_case.py tests/cases/port_clocks_bad/expected.txt FORCE
-	$$(call stamp,$$(wildcard $$(call latest_def,$(1),final route cts) $(BUILD)/$(1)/final/$(1).spef $$($(1)_CLOCK_FILES)) \
-	    $$(filter-out FORCE,$$^))
+$($(1)_DIR)/port_clocks/inputs.sha: $($(1)_LAYOUT) scripts/port_clocks.tcl flow/platform.tcl flow/$($(1)_LEVEL)/settings.tcl \
+    constraints/$($(1)_LEVEL)/func.sdc FORCE
+	$$(call stamp,$$(wildcard $$(call latest_def,$(1),final route cts) $(call level_file,$(1),final,.spef) \
+	    $(call tile_file,$(1),views,.lef _SS.lib _FF.lib)) $$(filter-out FORCE,$$^))
 
-$(BUILD)/$(1)/port_clocks/passed: $(BUILD)/$(1)/port_clocks/inputs.sha
-	@echo "== port register clock check on the cases of tests/cases/port_clocks_bad"
+$($(1)_DIR)/port_clocks/passed: $($(1)_DIR)/port_clocks/inputs.sha $(TILE)/port_clocks/cases.passed
 	rm -f $$@
-	python3 tests/cases/port_clocks_bad/make_case.py $$(@D)/case
-	LEVEL=cdo_tile CORNER=SS CLOCK_DEF=$$(@D)/case/good/tile.def CLOCK_SDC=$$(@D)/case/good/func.sdc CLOCK_OUT=$$(@D)/case/good \
-	    $(OPENROAD_CMD) scripts/port_clocks.tcl > $$(@D)/case/good.log 2>&1 || { cat $$(@D)/case/good.log; exit 1; }
-	$$(call expect_failure,LEVEL=cdo_tile CORNER=SS CLOCK_DEF=$$(@D)/case/bad/tile.def CLOCK_SDC=$$(@D)/case/bad/func.sdc \
-	    CLOCK_OUT=$$(@D)/case/bad $(OPENROAD_CMD) scripts/port_clocks.tcl,$$(@D)/case/bad.log,tests/cases/port_clocks_bad/expected.txt)
 	status=0; \
 	for corner in $(PORT_CLOCK_CORNERS); do \
 	    echo "== clock arrival at the port registers of $(1) at $$$$corner (log $$(@D)/$$$$corner.log)"; \
-	    LEVEL=$(1) CORNER=$$$$corner $(OPENROAD_CMD) scripts/port_clocks.tcl 2>&1 | tee $$(@D)/$$$$corner.log || status=1; \
+	    LEVEL=$($(1)_LEVEL) LEVEL_DIR=$($(1)_DIR) CLOCK_BUILD=$(BUILD) CORNER=$$$$corner $$(OPENROAD_CMD) scripts/port_clocks.tcl \
+	        2>&1 | tee $$(@D)/$$$$corner.log || status=1; \
 	done; \
 	exit $$$$status
 	touch $$@
 endef
-$(foreach level,cdo_tile cdo_top,$(eval $(call port_clocks_level,$(level))))
+$(foreach level,$(CHECK_LEVELS),$(eval $(call port_clocks_level,$(level))))
 
 # Hold cells by what they fix
-# Each routed level is read twice, its first closed database (the route) and the final layout, from the DEF
-# that each stage writes beside its database. The cases of tests/cases/hold_cells_bad run first: the good case
-# must print every line of its expected_good.txt, the bad case must fail, and the cut-off DEF must fail with
-# status 2.
-HOLD_STAGES := route final
+# A routed level is read twice, its first closed database (the route) and the final layout, from the DEF that
+# each stage writes beside its database. The changed top has its final layout alone. The cases of
+# tests/cases/hold_cells_bad run first: the good case must print every line of its expected_good.txt, the bad
+# case must fail, and the cut-off DEF must fail with status 2.
 HOLD_CASE := tests/cases/hold_cells_bad
-cdo_top_HOLD_FILES := $(TILE)/views/cdo_tile.lef
-.PHONY: hold-cells-cases hold-cells-cdo_tile hold-cells-cdo_top
+hold_reports = { $(strip $(foreach stage,$(1),$(if $(filter-out $(firstword $(1)),$(stage)),echo;) cat $(2)/$(stage).rpt;)) }
+.PHONY: hold-cells-cases
 hold-cells-cases: $(TILE)/hold_cells/cases.passed
 
 $(TILE)/hold_cells/cases.sha: scripts/hold_cells.tcl scripts/check_layout.tcl flow/platform.tcl flow/cdo_tile/settings.tcl $(HOLD_CASE)/make_case.py \
@@ -245,32 +343,34 @@ $(TILE)/hold_cells/cases.passed: $(TILE)/hold_cells/cases.sha
 	touch $@
 
 define hold_cells_level
-hold-cells-$(1): $(BUILD)/$(1)/hold_cells/hold_cells.rpt
+hold-cells-$(1): $($(1)_DIR)/hold_cells/hold_cells.rpt
+.PHONY: hold-cells-$(1)
 
-$(BUILD)/$(1)/hold_cells/inputs.sha: scripts/hold_cells.tcl scripts/check_layout.tcl flow/platform.tcl flow/$(1)/settings.tcl FORCE
-	$$(call stamp,$$(wildcard $$(foreach stage,$(HOLD_STAGES),$(BUILD)/$(1)/$$(stage)/$(1).def) $$($(1)_HOLD_FILES)) \
-	    $$(filter-out FORCE,$$^))
+$($(1)_DIR)/hold_cells/inputs.sha: $($(1)_LAYOUT) scripts/hold_cells.tcl scripts/check_layout.tcl flow/platform.tcl \
+    flow/$($(1)_LEVEL)/settings.tcl FORCE
+	$$(call stamp,$$(wildcard $(foreach stage,$($(1)_HOLD_STAGES),$(call level_file,$(1),$(stage),.def)) \
+	    $(call tile_file,$(1),views,.lef)) $$(filter-out FORCE,$$^))
 
-$(BUILD)/$(1)/hold_cells/hold_cells.rpt: $(BUILD)/$(1)/hold_cells/inputs.sha $(TILE)/hold_cells/cases.passed
+$($(1)_DIR)/hold_cells/hold_cells.rpt: $($(1)_DIR)/hold_cells/inputs.sha $(TILE)/hold_cells/cases.passed
 	rm -f $$@
-	for stage in $(HOLD_STAGES); do \
+	for stage in $($(1)_HOLD_STAGES); do \
 	    echo "== hold cells of the $$$$stage layout of $(1) (log $$(@D)/$$$$stage.log)"; \
-	    LEVEL=$(1) HOLD_DEF=$(BUILD)/$(1)/$$$$stage/$(1).def HOLD_BUILD=$(BUILD) HOLD_REPORT=$$(@D)/$$$$stage.rpt \
-	        $(OPENROAD_CMD) scripts/hold_cells.tcl 2>&1 | tee $$(@D)/$$$$stage.log; \
+	    LEVEL=$($(1)_LEVEL) HOLD_DEF=$($(1)_DIR)/$$$$stage/$($(1)_LEVEL).def HOLD_BUILD=$(BUILD) HOLD_REPORT=$$(@D)/$$$$stage.rpt \
+	        $$(OPENROAD_CMD) scripts/hold_cells.tcl 2>&1 | tee $$(@D)/$$$$stage.log; \
 	done
-	{ cat $$(@D)/route.rpt; echo; cat $$(@D)/final.rpt; } > $$@
+	$$(call hold_reports,$($(1)_HOLD_STAGES),$$(@D)) > $$@
 endef
-$(foreach level,cdo_tile cdo_top,$(eval $(call hold_cells_level,$(level))))
+$(foreach level,$(CHECK_LEVELS),$(eval $(call hold_cells_level,$(level))))
 
 # Spare cells by kind and region
-# Each level's final layout is read from its DEF. The cases of tests/cases/spare_cells_bad run first: the good
-# tile and top must print every line of their expected files, each bad tile must fail with the lines of its own,
-# and the cut-off DEF must fail with status 2.
+# Each level's final layout is read from its DEF, with the list of spares in use where a metal-only change
+# took some. The cases of tests/cases/spare_cells_bad run first: the good tile and top must print every line of
+# their expected files, each bad tile must fail with the lines of its own, and the cut-off DEF must fail with
+# status 2.
 SPARE_CASE := tests/cases/spare_cells_bad
 SPARE_BAD_CASES := missing_kind unknown_kind wrong_master not_fixed output_net foreign_tie wrong_polarity tie_output \
     tie_load scan_flop no_spares
-cdo_top_SPARE_FILES := $(TILE)/views/cdo_tile.lef $(TILE)/views/cdo_tile_TT.lib
-.PHONY: spare-cells-cases spare-cells-cdo_tile spare-cells-cdo_top
+.PHONY: spare-cells-cases
 spare-cells-cases: $(TILE)/spare_cells/cases.passed
 
 $(TILE)/spare_cells/cases.sha: scripts/spare_cells.tcl scripts/check_layout.tcl flow/platform.tcl flow/cdo_tile/settings.tcl flow/cdo_top/settings.tcl \
@@ -303,134 +403,84 @@ $(TILE)/spare_cells/cases.passed: $(TILE)/spare_cells/cases.sha
 	touch $@
 
 define spare_cells_level
-spare-cells-$(1): $(BUILD)/$(1)/spare_cells/spare_cells.rpt
+spare-cells-$(1): $($(1)_DIR)/spare_cells/spare_cells.rpt
+.PHONY: spare-cells-$(1)
 
-$(BUILD)/$(1)/spare_cells/inputs.sha: scripts/spare_cells.tcl scripts/check_layout.tcl flow/platform.tcl flow/$(1)/settings.tcl FORCE
-	$$(call stamp,$$(wildcard $(BUILD)/$(1)/final/$(1).def $$($(1)_SPARE_FILES)) $$(filter-out FORCE,$$^))
+$($(1)_DIR)/spare_cells/inputs.sha: $($(1)_LAYOUT) scripts/spare_cells.tcl scripts/check_layout.tcl flow/platform.tcl \
+    flow/$($(1)_LEVEL)/settings.tcl FORCE
+	$$(call stamp,$$(wildcard $(call level_file,$(1),final,.def) $($(1)_SPARE_USED) $(call tile_file,$(1),views,.lef _TT.lib)) \
+	    $$(filter-out FORCE,$$^))
 
-$(BUILD)/$(1)/spare_cells/spare_cells.rpt $(BUILD)/$(1)/spare_cells/spare_cells.csv &: $(BUILD)/$(1)/spare_cells/inputs.sha \
+$($(1)_DIR)/spare_cells/spare_cells.rpt $($(1)_DIR)/spare_cells/spare_cells.csv &: $($(1)_DIR)/spare_cells/inputs.sha \
     $(TILE)/spare_cells/cases.passed
 	@echo "== spare cells of the final layout of $(1) (log $$(@D)/spare_cells.log)"
-	LEVEL=$(1) SPARE_BUILD=$(BUILD) $(OPENROAD_CMD) scripts/spare_cells.tcl 2>&1 | tee $$(@D)/spare_cells.log
+	LEVEL=$($(1)_LEVEL) SPARE_BUILD=$(BUILD) SPARE_DEF=$(call level_file,$(1),final,.def) SPARE_REPORT=$$(@D)/spare_cells.rpt \
+	    $(if $($(1)_SPARE_USED),SPARE_USED=$($(1)_SPARE_USED)) $$(OPENROAD_CMD) scripts/spare_cells.tcl 2>&1 \
+	    | tee $$(@D)/spare_cells.log
 endef
-$(foreach level,cdo_tile cdo_top,$(eval $(call spare_cells_level,$(level))))
+$(foreach level,$(CHECK_LEVELS),$(eval $(call spare_cells_level,$(level))))
 
 # Flat timing of the engine, one mode and corner a session
-# The top's routed netlist and parasitics are timed with every tile's own. A top that is only placed is timed
-# with FLAT_TOP_STAGE=place, on wires estimated from its placement. The good case of tests/cases/flat_timing_bad
-# must also print every line of its expected_good.txt.
-FLAT_TOP_STAGE ?= final
+# A top's routed netlist and parasitics are timed with every tile's own from the tile level's hand-off views. A
+# top that is only placed is timed with FLAT_TOP_STAGE=place, on wires estimated from its placement. The good
+# case of tests/cases/flat_timing_bad must also print every line of its expected_good.txt.
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
-FLAT := $(TOP)/flat_timing
-export FLAT_TOP_STAGE
-flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session).passed)
-
-$(FLAT)/inputs.sha: scripts/flat_timing.tcl flow/platform.tcl flow/cdo_top/settings.tcl $(wildcard constraints/cdo_top/*.sdc) \
-    tests/cases/flat_timing_bad/make_case.py tests/cases/flat_timing_bad/expected.txt \
-    tests/cases/flat_timing_bad/expected_good.txt FORCE
-	$(call stamp,$(wildcard $(addprefix $(TOP)/$(FLAT_TOP_STAGE)/cdo_top,.v .spef .def) \
-	    $(addprefix $(TILE)/handoff/cdo_tile,.v _SS.spef _FF.spef)) $(filter-out FORCE,$^),stage=$(FLAT_TOP_STAGE))
-
-flat_case = FLAT_TOP_STAGE=final FLAT_TOP_NETLIST=$(1)/cdo_top.v FLAT_TOP_SPEF=$(1)/cdo_top.spef \
+FLAT_CASE := tests/cases/flat_timing_bad
+flat_case = LEVEL=cdo_top FLAT_TOP_STAGE=final FLAT_TOP_NETLIST=$(1)/cdo_top.v FLAT_TOP_SPEF=$(1)/cdo_top.spef \
     FLAT_BLOCK_NETLIST=$(1)/cdo_tile.v FLAT_BLOCK_SPEF=$(1)/cdo_tile.spef FLAT_SDC=$(1)/func.sdc FLAT_OUT=$(1)/out CORNER=FF
+flat_inputs = LEVEL=$($(1)_LEVEL) LEVEL_DIR=$($(1)_DIR) FLAT_BUILD=$(BUILD) FLAT_TOP_STAGE=$($(1)_FLAT_STAGE) \
+    FLAT_BLOCK_LEVEL=$($(1)_TILE) FLAT_BLOCK_DESIGN=$($($(1)_TILE)_DESIGN)
+flat_session = $(word $(2),$(subst _, ,$(1)))
+.PHONY: flat-timing flat-timing-cases
+flat-timing: flat-timing-cdo_top
+flat-timing-cases: $(TOP)/flat_timing/cases.passed
 
-$(FLAT)/cases.passed: $(FLAT)/inputs.sha
-	@echo "== flat timing on the cases of tests/cases/flat_timing_bad"
+$(TOP)/flat_timing/cases.sha: scripts/flat_timing.tcl flow/platform.tcl flow/cdo_top/settings.tcl $(FLAT_CASE)/make_case.py \
+    $(FLAT_CASE)/expected.txt $(FLAT_CASE)/expected_good.txt FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TOP)/flat_timing/cases.passed: $(TOP)/flat_timing/cases.sha
+	@echo "== flat timing on the cases of $(FLAT_CASE)"
 	rm -f $@
-	python3 tests/cases/flat_timing_bad/make_case.py $(@D)/case
+	python3 $(FLAT_CASE)/make_case.py $(@D)/case
 	$(call flat_case,$(@D)/case/good) $(STA_CMD) scripts/flat_timing.tcl > $(@D)/case/good.log 2>&1 \
 	    || { cat $(@D)/case/good.log; exit 1; }
-	$(call expect_lines,$(@D)/case/good.log,tests/cases/flat_timing_bad/expected_good.txt)
+	$(call expect_lines,$(@D)/case/good.log,$(FLAT_CASE)/expected_good.txt)
 	@echo "the good case passed"
-	$(call expect_failure,$(call flat_case,$(@D)/case/bad) $(STA_CMD) scripts/flat_timing.tcl,$(@D)/case/bad.log,tests/cases/flat_timing_bad/expected.txt)
+	$(call expect_failure,$(call flat_case,$(@D)/case/bad) $(STA_CMD) scripts/flat_timing.tcl,$(@D)/case/bad.log,$(FLAT_CASE)/expected.txt)
 	touch $@
 
-$(FLAT)/estimate.done: $(FLAT)/inputs.sha
-	rm -f $@
-	if [ $(FLAT_TOP_STAGE) != final ]; then \
-	    echo "== wires of the $(FLAT_TOP_STAGE) cdo_top estimated from its placement (log $(@D)/estimate.log)"; \
-	    CORNER=SS FLAT_STEP=estimate FLAT_BUILD=$(BUILD) $(OPENROAD_CMD) scripts/flat_timing.tcl 2>&1 | tee $(@D)/estimate.log; \
+define flat_timing_level
+flat-timing-$(1): $(foreach session,$(FLAT_SESSIONS),$($(1)_DIR)/flat_timing/$(session).passed)
+.PHONY: flat-timing-$(1)
+
+$($(1)_DIR)/flat_timing/inputs.sha: $($(1)_LAYOUT) scripts/flat_timing.tcl flow/platform.tcl flow/$($(1)_LEVEL)/settings.tcl \
+    $(wildcard constraints/$($(1)_LEVEL)/*.sdc) FORCE
+	$$(call stamp,$$(wildcard $(call level_file,$(1),$($(1)_FLAT_STAGE),.v .spef .def) \
+	    $(call tile_file,$(1),handoff,.v _SS.spef _FF.spef)) $$(filter-out FORCE,$$^),stage=$($(1)_FLAT_STAGE))
+
+$($(1)_DIR)/flat_timing/estimate.done: $($(1)_DIR)/flat_timing/inputs.sha
+	rm -f $$@
+	if [ $($(1)_FLAT_STAGE) != final ]; then \
+	    echo "== wires of the $($(1)_FLAT_STAGE) $(1) estimated from its placement (log $$(@D)/estimate.log)"; \
+	    $(call flat_inputs,$(1)) CORNER=SS FLAT_STEP=estimate $$(OPENROAD_CMD) scripts/flat_timing.tcl 2>&1 \
+	        | tee $$(@D)/estimate.log; \
 	fi
-	touch $@
+	touch $$@
 
-$(FLAT)/%.passed: $(FLAT)/estimate.done $(FLAT)/cases.passed
-	@echo "== flat timing of the engine in $(word 1,$(subst _, ,$*)) mode at $(word 2,$(subst _, ,$*)) (log $(@D)/$*.log)"
-	rm -f $@
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) FLAT_BUILD=$(BUILD) $(STA_CMD) scripts/flat_timing.tcl 2>&1 \
-	    | tee $(@D)/$*.log
-	touch $@
+$(foreach session,$(FLAT_SESSIONS),$($(1)_DIR)/flat_timing/$(session).passed): $($(1)_DIR)/flat_timing/%.passed: \
+    $($(1)_DIR)/flat_timing/estimate.done $(TOP)/flat_timing/cases.passed
+	@echo "== flat timing of $(1) and its tiles in $$(call flat_session,$$*,1) mode at $$(call flat_session,$$*,2) (log $$(@D)/$$*.log)"
+	rm -f $$@
+	MODE=$$(call flat_session,$$*,1) CORNER=$$(call flat_session,$$*,2) $(call flat_inputs,$(1)) $$(STA_CMD) scripts/flat_timing.tcl \
+	    2>&1 | tee $$(@D)/$$*.log
+	touch $$@
+endef
+$(foreach level,$(TOP_CHECK_LEVELS),$(eval $(call flat_timing_level,$(level))))
 
-# Project checks on the changed layout
-# Each reads the changed top as the base checks read a final layout, with release 1.2's tile and the top's scan
-# order. The four-state run takes the patched bench, and the spare list marks the spares in use.
-ECO_CHECKS := $(ECO_TOP)/scan_shift/passed $(ECO_TOP)/four_state/passed $(ECO_TOP)/port_clocks/passed \
-    $(ECO_TOP)/hold_cells/hold_cells.rpt $(ECO_TOP)/spare_cells/spare_cells.rpt $(ECO_TOP)/vt_leakage/passed \
-    $(foreach session,$(FLAT_SESSIONS),$(ECO_TOP)/flat_timing/$(session).passed)
-eco-checks: $(ECO_CHECKS)
-
-$(ECO_TOP)/checks.sha: $(ECO_FINAL)/cdo_top.def $(ECO_FINAL)/cdo_top.spef $(ECO)/derive/edits.tcl scripts/netlist_sim.py \
-    scripts/port_clocks.tcl scripts/hold_cells.tcl scripts/spare_cells.tcl scripts/vt_leakage.tcl scripts/flat_timing.tcl \
-    scripts/check_layout.tcl tools/sim.mk flow/platform.tcl flow/cdo_top/settings.tcl $(wildcard constraints/cdo_top/*.sdc) FORCE
-	$(call stamp,$(ECO_FINAL)/cdo_top.v $(ECO)/synth/synth.v $(ECO)/src/tests/four_state/cdo_top_tb.sv $(TILE_SIM_NETLIST) \
-	    $(TOP_CHAIN_ORDER) $(TILE_CHAIN_ORDER) $(TILE)/views/cdo_tile.lef \
-	    $(addprefix $(TILE)/handoff/cdo_tile,.v _SS.spef _FF.spef) $(filter-out FORCE,$^),$(NETLIST_SIM_CMD))
-
-$(ECO_TOP)/scan_shift/passed: $(ECO_TOP)/checks.sha
-	@echo "== scan shift through the chains of $(ECO_FINAL)/cdo_top.v (log $(@D)/scan_shift.log)"
-	rm -f $@
-	mkdir -p $(@D)
-	$(NETLIST_SIM) scan-shift --simulator '$(NETLIST_SIM_CMD)' --level cdo_top --netlist $(ECO_FINAL)/cdo_top.v \
-	    --netlist $(TILE_SIM_NETLIST) --chains $(TOP_CHAIN_ORDER) --tile-chains $(TILE_CHAIN_ORDER) \
-	    --work $(@D)/run 2>&1 | tee $(@D)/scan_shift.log
-	touch $@
-
-$(ECO_TOP)/four_state/passed: $(ECO_TOP)/checks.sha
-	rm -f $@
-	mkdir -p $(@D)
-	for netlist in $(ECO)/synth/synth.v $(ECO_FINAL)/cdo_top.v; do \
-	    stage=$$(basename $$(dirname $$netlist)); \
-	    echo "== four-state run of $$netlist (log $(@D)/$$stage.log)"; \
-	    $(NETLIST_SIM) four-state --simulator '$(NETLIST_SIM_CMD)' --level cdo_top --netlist $$netlist \
-	        --netlist $(TILE_SIM_NETLIST) --source rtl/cdo_pkg.sv --bench $(ECO)/src/tests/four_state/cdo_top_tb.sv \
-	        --work $(@D)/$$stage 2>&1 | tee $(@D)/$$stage.log; \
-	done
-	touch $@
-
-$(ECO_TOP)/port_clocks/passed: $(ECO_TOP)/checks.sha
-	rm -f $@
-	mkdir -p $(@D)
-	for corner in $(PORT_CLOCK_CORNERS); do \
-	    echo "== clock arrival at the port registers of the changed cdo_top at $$corner (log $(@D)/$$corner.log)"; \
-	    LEVEL=cdo_top CORNER=$$corner CLOCK_DEF=$(ECO_FINAL)/cdo_top.def CLOCK_SPEF=$(ECO_FINAL)/cdo_top.spef \
-	        CLOCK_OUT=$(@D) $(OPENROAD_CMD) scripts/port_clocks.tcl 2>&1 | tee $(@D)/$$corner.log; \
-	done
-	touch $@
-
-$(ECO_TOP)/hold_cells/hold_cells.rpt: $(ECO_TOP)/checks.sha $(TILE)/hold_cells/cases.passed
-	@echo "== hold cells of the changed cdo_top (log $(@D)/final.log)"
-	mkdir -p $(@D)
-	LEVEL=cdo_top HOLD_DEF=$(ECO_FINAL)/cdo_top.def HOLD_REPORT=$@ $(OPENROAD_CMD) scripts/hold_cells.tcl 2>&1 \
-	    | tee $(@D)/final.log
-
-$(ECO_TOP)/spare_cells/spare_cells.rpt: $(ECO_TOP)/checks.sha $(TILE)/spare_cells/cases.passed
-	@echo "== spare cells of the changed cdo_top (log $(@D)/spare_cells.log)"
-	mkdir -p $(@D)
-	LEVEL=cdo_top SPARE_DEF=$(ECO_FINAL)/cdo_top.def SPARE_USED=$(ECO)/derive/used.txt SPARE_REPORT=$@ \
-	    $(OPENROAD_CMD) scripts/spare_cells.tcl 2>&1 | tee $(@D)/spare_cells.log
-
-$(ECO_TOP)/vt_leakage/passed: $(ECO_TOP)/checks.sha $(TILE)/vt_leakage/passed
-	@echo "== Vt mix and typical leakage of the changed cdo_top (log $(@D)/vt_leakage.log)"
-	rm -f $@
-	mkdir -p $(@D)
-	LEVEL=cdo_top VT_FIRST_DEF=$(TOP)/route/cdo_top.def VT_RECOVERED_DEF=$(ECO_FINAL)/cdo_top.def VT_OUT=$(@D) \
-	    $(OPENROAD_CMD) scripts/vt_leakage.tcl 2>&1 | tee $(@D)/vt_leakage.log
-	touch $@
-
-$(ECO_TOP)/flat_timing/%.passed: $(ECO_TOP)/checks.sha $(FLAT)/cases.passed
-	@echo "== flat timing of the engine with the changed top in $(word 1,$(subst _, ,$*)) mode at $(word 2,$(subst _, ,$*)) (log $(@D)/$*.log)"
-	rm -f $@
-	mkdir -p $(@D)
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) FLAT_BUILD=$(BUILD) FLAT_TOP_NETLIST=$(ECO_FINAL)/cdo_top.v \
-	    FLAT_TOP_SPEF=$(ECO_FINAL)/cdo_top.spef FLAT_OUT=$(@D) $(STA_CMD) scripts/flat_timing.tcl 2>&1 | tee $(@D)/$*.log
-	touch $@
-
+# Project checks of the changed layout and of the 1.1 GHz grade
+LEVEL_CHECKS := scan-shift four-state port-clocks hold-cells spare-cells vt-leakage
+.PHONY: eco-checks fast-checks
+eco-checks: $(foreach check,$(LEVEL_CHECKS) flat-timing,$(check)-cdo_top_eco)
+fast-checks: $(foreach level,cdo_tile_fast cdo_top_fast,$(foreach check,$(LEVEL_CHECKS),$(check)-$(level))) \
+    flat-timing-cdo_top_fast check-floorplan-cdo_top_fast

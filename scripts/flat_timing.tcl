@@ -7,14 +7,23 @@ proc setting {name default} {
     }
     return $default
 }
-set top cdo_top
-set block cdo_tile
+set level [setting LEVEL cdo_top]
 source flow/platform.tcl
 set block_lefs {}
-source flow/$top/settings.tcl
+source flow/$level/settings.tcl
 set corner $::env(CORNER)
 set mode [setting MODE func]
 set stage [setting FLAT_TOP_STAGE final]
+
+# Name the top and block modules
+# A module is named after its level unless the level's settings set design. The tile's hand-off views lie in
+# the block level's folder, and FLAT_BLOCK_DESIGN names its module where the two names differ.
+if {![info exists design]} {
+    set design $level
+}
+set top $design
+set block_level [setting FLAT_BLOCK_LEVEL cdo_tile]
+set block [setting FLAT_BLOCK_DESIGN $block_level]
 
 # Take every build file from the folder that make names
 # The settings name the tile's views under build/, so they are read from the same folder instead.
@@ -23,22 +32,23 @@ set block_lefs [lmap lef $block_lefs {regsub {^build/} $lef $build/}]
 foreach name [array names block_liberty] {
     set block_liberty($name) [regsub {^build/} $block_liberty($name) $build/]
 }
-set out_dir [setting FLAT_OUT $build/$top/flat_timing]
-set estimate_spef $out_dir/${top}_$stage.spef
-set top_netlist [setting FLAT_TOP_NETLIST $build/$top/$stage/$top.v]
-set top_spef [setting FLAT_TOP_SPEF [expr {$stage eq "final" ? "$build/$top/final/$top.spef" : $estimate_spef}]]
-set block_netlist [setting FLAT_BLOCK_NETLIST $build/$block/handoff/$block.v]
-set block_spef [setting FLAT_BLOCK_SPEF $build/$block/handoff/${block}_$corner.spef]
-set sdc_file [setting FLAT_SDC constraints/$top/$mode.sdc]
+set level_dir [setting LEVEL_DIR $build/$level]
+set out_dir [setting FLAT_OUT $level_dir/flat_timing]
+set estimate_spef $out_dir/${level}_$stage.spef
+set top_netlist [setting FLAT_TOP_NETLIST $level_dir/$stage/$level.v]
+set top_spef [setting FLAT_TOP_SPEF [expr {$stage eq "final" ? "$level_dir/final/$level.spef" : $estimate_spef}]]
+set block_netlist [setting FLAT_BLOCK_NETLIST $build/$block_level/handoff/$block_level.v]
+set block_spef [setting FLAT_BLOCK_SPEF $build/$block_level/handoff/${block_level}_$corner.spef]
+set sdc_file [setting FLAT_SDC constraints/$level/$mode.sdc]
 file mkdir $out_dir
 
 # Estimate the wires of a top that is not routed yet
 # This step runs in OpenROAD, which reads the placement, and the timing below runs in sta. The kit has one set
 # of extraction rules, so one estimate serves both corners.
 if {[setting FLAT_STEP time] eq "estimate"} {
-    set def_file [setting FLAT_TOP_DEF $build/$top/$stage/$top.def]
+    set def_file [setting FLAT_TOP_DEF $level_dir/$stage/$level.def]
     if {$stage eq "final" || ![file exists $def_file]} {
-        puts "flat_timing: FAIL no placed $top to estimate wires from ($def_file)"
+        puts "flat_timing: FAIL no placed $level to estimate wires from ($def_file)"
         exit 2
     }
     suppress_message STA 1212

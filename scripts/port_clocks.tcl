@@ -11,7 +11,23 @@ set sdc_file constraints/$level/func.sdc
 if {[info exists ::env(CLOCK_SDC)]} {
     set sdc_file $::env(CLOCK_SDC)
 }
-set out_dir build/$level/port_clocks
+
+# Take the build files from the folder that make names
+# The settings name the blocks' views under build/, so they are read from the same folder instead. A level
+# whose layout stands elsewhere, as the changed top does, gives its folder in LEVEL_DIR.
+set build build
+if {[info exists ::env(CLOCK_BUILD)]} {
+    set build $::env(CLOCK_BUILD)
+}
+set block_lefs [lmap lef $block_lefs {regsub {^build/} $lef $build/}]
+foreach name [array names block_liberty] {
+    set block_liberty($name) [lmap lib $block_liberty($name) {regsub {^build/} $lib $build/}]
+}
+set level_dir $build/$level
+if {[info exists ::env(LEVEL_DIR)]} {
+    set level_dir $::env(LEVEL_DIR)
+}
+set out_dir $level_dir/port_clocks
 if {[info exists ::env(CLOCK_OUT)]} {
     set out_dir $::env(CLOCK_OUT)
 }
@@ -26,8 +42,8 @@ if {[info exists ::env(CLOCK_DEF)]} {
 } else {
     set def_file ""
     foreach stage {final route cts} {
-        if {[file exists build/$level/$stage/$level.def]} {
-            set def_file build/$level/$stage/$level.def
+        if {[file exists $level_dir/$stage/$level.def]} {
+            set def_file $level_dir/$stage/$level.def
             break
         }
     }

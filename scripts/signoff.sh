@@ -39,7 +39,22 @@ step "sign-off of the changed cdo_top" signoff_step build/signoff/cdo_top_eco.lo
     signoff/cdo_top_eco.toml --out build/signoff/cdo_top_eco -j "$CORES" --record
 step "project checks on the changed cdo_top" make eco-checks THREADS="$THREADS"
 
-# Collect the hand-off views, the tile's from release 1.2 and the top's from the change
+# Build the 1.1 GHz grade in the 1.0 GHz grade's outlines, and sign it off
+step "cdo_tile_fast to GDS and its views" make cdo_tile_fast-final tile-fast-handoff tile-views-fast THREADS="$THREADS"
+step "sign-off of cdo_tile_fast" signoff_step build/signoff/cdo_tile_fast.log \
+    signoff/cdo_tile_fast.toml --out build/signoff/cdo_tile_fast -j "$CORES" --record
+step "slack of the first closed cdo_tile_fast" signoff_step build/signoff/cdo_tile_fast_first.log \
+    signoff/cdo_tile_fast.toml --only slack -D stage=route --out build/signoff/cdo_tile_fast_first -j "$CORES"
+step "cdo_top_fast to GDS and its views" make cdo_top_fast-final top-fast-handoff THREADS="$THREADS"
+step "sign-off of cdo_top_fast" signoff_step build/signoff/cdo_top_fast.log \
+    signoff/cdo_top_fast.toml --out build/signoff/cdo_top_fast -j "$CORES" --record
+step "slack of the first closed cdo_top_fast" signoff_step build/signoff/cdo_top_fast_first.log \
+    signoff/cdo_top_fast.toml --only slack -D stage=route --out build/signoff/cdo_top_fast_first -j "$CORES"
+step "project checks on the 1.1 GHz grade" make fast-checks THREADS="$THREADS"
+step "worst paths by pipeline stage of both grades" make stage-paths THREADS="$THREADS"
+
+# Collect the hand-off views of both grades
+# The 1.0 GHz tile's come from release 1.2 and its top's from the change.
 step "hand-off folders" make handoff THREADS="$THREADS"
 
 summarize

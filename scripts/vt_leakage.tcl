@@ -7,7 +7,23 @@ set block_lefs {}
 source flow/$level/settings.tcl
 set slvt_most 0.32
 set rvt_least 0.35
-set out_dir build/$level/vt_leakage
+
+# Take the build files from the folder that make names
+# The settings name the blocks' views under build/, so they are read from the same folder instead. A level
+# whose layout stands elsewhere, as the changed top does, gives its folder in LEVEL_DIR.
+set build build
+if {[info exists ::env(VT_BUILD)]} {
+    set build $::env(VT_BUILD)
+}
+set block_lefs [lmap lef $block_lefs {regsub {^build/} $lef $build/}]
+foreach corner [array names block_liberty] {
+    set block_liberty($corner) [lmap lib $block_liberty($corner) {regsub {^build/} $lib $build/}]
+}
+set level_dir $build/$level
+if {[info exists ::env(LEVEL_DIR)]} {
+    set level_dir $::env(LEVEL_DIR)
+}
+set out_dir $level_dir/vt_leakage
 if {[info exists ::env(VT_OUT)]} {
     set out_dir $::env(VT_OUT)
 }
@@ -103,7 +119,7 @@ if {[info exists ::env(VT_COUNT_DEF)]} {
 set databases {}
 set stage_defs [dict create]
 foreach stage {place cts route recover final} {
-    dict set stage_defs $stage build/$level/$stage/$level.def
+    dict set stage_defs $stage $level_dir/$stage/$level.def
 }
 if {[info exists ::env(VT_FIRST_DEF)] || [info exists ::env(VT_RECOVERED_DEF)]} {
     foreach {label variable} {first VT_FIRST_DEF recovered VT_RECOVERED_DEF} {
@@ -175,6 +191,16 @@ foreach {label def_file} $databases {
 # Take each block's leakage from its own run
 # A block's timing view carries no leakage, so the figure that the block's own run wrote is used instead:
 # the block's first closed database for this level's first one, and its recovered database otherwise.
+# VT_BLOCK_RESULTS pairs a block with the result file of its level, where the level is not named after
+# the block's module.
+set block_results {}
+if {[info exists ::env(VT_BLOCK_RESULTS)]} {
+    set block_results $::env(VT_BLOCK_RESULTS)
+    if {[llength $block_results] % 2} {
+        puts "vt_leakage: FAIL VT_BLOCK_RESULTS is no list of blocks and result files ($block_results)"
+        exit 2
+    }
+}
 foreach {label def_file} $databases {
     set blocks [set ::count_${label}::blocks]
     set leakage [set ::count_${label}::leakage]
@@ -185,7 +211,10 @@ foreach {label def_file} $databases {
     set figure [expr {$label eq "first" ? "first_leakage_w" : "leakage_w"}]
     set block_leakage 0.0
     foreach name [lsort -unique $blocks] {
-        set result build/$name/vt_leakage/result.tcl
+        set result $build/$name/vt_leakage/result.tcl
+        if {[dict exists $block_results $name]} {
+            set result [dict get $block_results $name]
+        }
         if {[namespace exists ::block_result]} {
             namespace delete ::block_result
         }
