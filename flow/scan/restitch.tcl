@@ -1,20 +1,12 @@
 # Scan chain restitching on the clock tree
 
 set block [ord::get_db_block]
+source flow/scan/chain_procs.tcl
 if {[info exists tile_chain_runs]} {
     error "scan: chains that thread tile chains cannot be stitched again on the tree"
 }
 
-# Look up drivers, loads and repeaters
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
+# Count loads and look up repeaters
 proc load_count {net} {
     set count [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
@@ -44,15 +36,6 @@ proc repeater_pin {inst output} {
 proc is_scan_flop {inst} {
     set master [$inst getMaster]
     return [expr {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"}]
-}
-
-proc first_sync_stage {inst} {
-    foreach pattern $::sync_first_stages {
-        if {[string match $pattern [$inst getName]]} {
-            return 1
-        }
-    }
-    return 0
 }
 
 # Follow a clock pin back through the tree to its clock gate or port
@@ -169,36 +152,6 @@ proc leaf_crossings {order} {
         set previous $leaf
     }
     return $crossings
-}
-
-# Find the flop nearest a point, as its position in the list
-proc nearest_flop {flops here_x here_y} {
-    set best 0
-    set best_distance -1
-    set position 0
-    foreach inst $flops {
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-            set best $position
-            set best_distance $distance
-        }
-        incr position
-    }
-    return $best
-}
-
-# Order flops by nearest neighbour from a point
-proc nearest_from {flops here_x here_y} {
-    set order {}
-    while {[llength $flops]} {
-        set best [nearest_flop $flops $here_x $here_y]
-        set inst [lindex $flops $best]
-        lappend order $inst
-        set flops [lreplace $flops $best $best]
-        lassign [$inst getLocation] here_x here_y
-    }
-    return $order
 }
 
 proc pin_point {pin} {
@@ -372,11 +325,5 @@ dict for {index clock} $scan_chains {
 puts "scan: $total_after of $total_links links between clock leaves, $total_before before restitching"
 
 # Write the chain report and the order of every chain, a flop a line from scan_in
-set report_file [open $stage_dir/chains.rpt w]
-puts $report_file [format "%-5s %-10s %6s  %s  %s" chain clock flops first last]
-puts $report_file [join $report "\n"]
-close $report_file
-set order_file [open $stage_dir/chain_order.rpt w]
-puts $order_file "chain position instance"
-puts $order_file [join $order_lines "\n"]
-close $order_file
+write_chain_reports [format "%-5s %-10s %6s  %s  %s" chain clock flops first last] $report "chain position instance" \
+    $order_lines
