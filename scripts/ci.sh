@@ -14,10 +14,10 @@ step "bench of the patched cdo_top" signoff_step build/ci/eco_function.log \
     signoff/cdo_top_eco.toml --only lock,design,bench --out build/signoff/ci_eco_function -j "$CORES"
 step "GDS layer comparison on its cases" make build/eco/gds_layers/cases.passed
 
-step "lock of cdo_tile_fast" signoff_step build/ci/tile_fast_lock.log \
-    signoff/cdo_tile_fast.toml --only lock --out build/signoff/ci_tile_fast_lock -j "$CORES"
-step "lock of cdo_top_fast" signoff_step build/ci/top_fast_lock.log \
-    signoff/cdo_top_fast.toml --only lock --out build/signoff/ci_top_fast_lock -j "$CORES"
+step "lock and design of cdo_tile_fast" signoff_step build/ci/tile_fast_lock.log \
+    signoff/cdo_tile_fast.toml --only lock,design --out build/signoff/ci_tile_fast_lock -j "$CORES"
+step "lock and design of cdo_top_fast" signoff_step build/ci/top_fast_lock.log \
+    signoff/cdo_top_fast.toml --only lock,design --out build/signoff/ci_top_fast_lock -j "$CORES"
 
 step "bench, coverage and mutants of cdo_top" signoff_step build/ci/top_function.log \
     signoff/cdo_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function -j "$CORES"
