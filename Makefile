@@ -274,6 +274,7 @@ $(BUILD)/stage_paths/cases.passed: scripts/stage_paths.tcl scripts/check_layout.
 define stage_reading
 $(BUILD)/$(1)/stage_paths/$(2).rpt: $(BUILD)/$(1)/$(3)/$(1).def scripts/stage_paths.tcl $(BUILD)/stage_paths/cases.passed
 	@echo "== worst paths by stage of $(1), $(2) (log $$(@D)/$(2).log)"
+	mkdir -p $$(@D)
 	LEVEL=$(1) STAGE_DEF=$$< $(if $(filter final%,$(2)),STAGE_SPEF=$(BUILD)/$(1)/final/$(1).spef) \
 	    $(if $(filter %_909,$(2)),STAGE_PERIOD_PS=909) STAGE_OUT=$$@ $$(OPENROAD_CMD) scripts/stage_paths.tcl \
 	    > $$(@D)/$(2).log 2>&1 || { cat $$(@D)/$(2).log; exit 1; }
