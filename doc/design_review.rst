@@ -14,7 +14,9 @@ synthesized top, and added the power-up rule. MC-1 to MC-4 were found in
 release 1.1. The first three prepare the layouts for metal-only changes in
 release 1.2, and MC-4 asks that release 1.1's gains be kept. ECO-1 is the
 functional change of release 1.3, made on release 1.2's layouts by metal alone,
-and ECO-2 to ECO-4 were found in release 1.2 and settled with it.
+and ECO-2 to ECO-4 were found in release 1.2 and settled with it. R-5 to R-7
+were found in release 1.3 and are settled in release 1.4, which adds the
+1.1 GHz grade.
 MC-2 changes the register map, and its CTRL revision field is the only RTL
 change of that release. The specification and the interface specification
 describe the design with all fixes in place.
@@ -22,7 +24,7 @@ describe the design with all fixes in place.
 A test marked *exists* is part of the repository. A run marked *run* has been
 made and is recorded in runs/. A run marked *planned* belongs to a layout stage
 that has not been run yet. A row marked *partly run* has one run recorded and
-another still planned. Results are recorded in runs/, not here.
+another still planned. A row marked *open* is not settled. Results are recorded in runs/, not here.
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +344,30 @@ another still planned. Results are recorded in runs/, not here.
        release 1.2's DEF digests.
      - rebuild of both levels, release 1.3 run (digest check of the change)
      - run
+   * - R-5
+     - The change of release 1.3 re-cut V4 and M5 only because nets that just
+       lose a pin are routed again whole (``_09132_`` had crossed M5).
+     - minor
+     - The integration notes, Changes after tape-out, say so and give the fix
+       for the next metal-only change of either grade: keep such a net's wires
+       and cut only the dead branch. Release 1.3 does not change.
+     - none (a note for the next change)
+     - exists
+   * - R-6
+     - The Makefile's checks of the changed top were copies of the base rules
+       with other inputs.
+     - minor
+     - Every project check is one macro over per-level variables, used by the
+       1.0 GHz levels, the changed top and the 1.1 GHz levels.
+     - the project checks of all five levels, release 1.4 run
+     - run
+   * - R-7
+     - One brief of release 1.3 for work done in parallel pointed to the
+       statement of work's Style and Tools paragraphs instead of quoting them.
+     - minor
+     - Not settled. Of the three briefs of release 1.4, two quoted both
+       paragraphs in full. The third was passed as the name of a file that
+       held the whole brief, both paragraphs included, so it named a file
+       again.
+     - none (a rule for the work)
+     - open

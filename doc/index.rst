@@ -3,7 +3,8 @@ Erromango-CDO documents
 =======================
 
 Erromango-CDO is the coarse-grid Dirac operator engine of a multigrid lattice
-QCD accelerator, built in ASAP7 from 16 hardened tiles and a top level. These
+QCD accelerator, built in ASAP7 from 16 hardened tiles and a top level, in a
+1.0 GHz and a 1.1 GHz grade that fill the same place on the die. These
 documents describe it for the block owner and for chip integration.
 
 .. list-table::
@@ -21,7 +22,8 @@ documents describe it for the block owner and for chip integration.
        handshake, and the outcome wherever requests or resets meet
    * - `Integration notes <integration.rst>`__
      - the outline and pins, start-up, clocks, port timing budgets, tile
-       placement, scan chains, power feed and the hand-off views
+       placement, scan chains, power feed, the hand-off views, changes after
+       tape-out and what differs between the speed grades
    * - `Threshold and leakage report <threshold.rst>`__
      - the threshold mix, TT leakage and slack of each level's first closed
        and signed-off databases, and how the recovery stage works

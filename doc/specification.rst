@@ -387,7 +387,8 @@ Clocks and modes
      - west edge, at the south strip
 
 The two modes are ``func`` and ``shift``. In shift, scan_en is 1. ``cdo_tile``
-has clk only.
+has clk only. In the 1.1 GHz grade clk has a 0.909 ns period in func, and the
+rest of the table holds (The 1.1 GHz grade).
 
 The clk root wire runs from its pin along the south strip and up the spine to
 the middle of the tile rows, through trunk buffers at most 150 um apart. From

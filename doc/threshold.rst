@@ -68,8 +68,52 @@ extracted layout.
      - 6.30 uW own, 106.81 uW with the tiles
      - +22.8 ps
      - +16.0 ps
+   * - cdo_tile_fast
+     - first closed
+     - 15,267
+     - 53.3%
+     - 35.7%
+     - 11.1%
+     - 18.03 uW
+     - +40.5 ps
+     - +11.2 ps
+   * - cdo_tile_fast
+     - signed off
+     - 15,275
+     - 71.9%
+     - 24.6%
+     - 3.5%
+     - 8.69 uW
+     - +11.5 ps
+     - +12.1 ps
+   * - cdo_top_fast
+     - first closed
+     - 24,763
+     - 78.1%
+     - 11.8%
+     - 10.1%
+     - 45.90 uW own, 334.30 uW with the tiles
+     - +21.7 ps
+     - +8.2 ps
+   * - cdo_top_fast
+     - signed off
+     - 24,766
+     - 86.6%
+     - 12.7%
+     - 0.7%
+     - 10.12 uW own, 149.11 uW with the tiles
+     - +21.7 ps
+     - +16.4 ps
 
-The figures come from the release 1.2 run of ``make signoff``
+The 1.1 GHz levels' rows come from the release 1.4 run of ``make signoff``
+(runs/016), at a 0.909 ns clock, and their tiles' leakage is the fast tile's.
+The fast tile starts with more LVT and SLVT, because synthesis maps for the
+shorter clock, and keeps 3.5% SLVT after recovery, most of it in the
+accumulation loop (P4) and the carry-propagate add (P3), which have no stage
+to borrow from. Its signed-off leakage is 38% over the 1.0 GHz tile's. The
+fast top keeps its tiles' share: 139.0 of its 149.1 uW are the 16 tiles.
+
+The 1.0 GHz rows come from the release 1.2 run of ``make signoff``
 (commit 800ecfb, runs/014): the shares and leakage from the project's threshold
 check (``make vt-leakage-cdo_tile vt-leakage-cdo_top``), the signed-off
 databases' slack from the whole sign-off runs (rows 101 and 102), and the first

@@ -4,6 +4,8 @@ Runs
 Each row is one run of the flow or of the sign-off command. WNS, TNS and hold
 are at SS for setup and FF for hold unless the note says otherwise, in ps.
 Overflow is global-route overflow in tracks, DRC the router's violation count.
+cdo_tile_f and cdo_top_f are the 1.1 GHz levels cdo_tile_fast and cdo_top_fast, cdo_top_e the changed top
+cdo_top_eco, and engine_f the 1.1 GHz engine.
 Records of the runs that decided something are listed under the table. Rows 30
 and 31 were added after the release rows and ran before them.
 
@@ -132,6 +134,34 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 120  cdo_top    sign-off, release +22.8   0         +16.0   628       0     3,368      --release of cdo_top on the a1ee1de run: SIGNOFF PASS, 31 passed (015)
 121  cdo_tile   sign-off, release +12.2   0         +12.2   0         0     2,536      --release of cdo_tile on the a1ee1de run: SIGNOFF PASS, 28 passed (015)
 122  all        CI                n/a     n/a       n/a     n/a       n/a   n/a        .ci/run from a clean clone of c0183a1, empty HOME: 15 steps in 315 s (015)
+123  cdo_tile_f placement         +3.0    0         +30.9   n/a       n/a   2,528      0.909 ns synthesis in the 1.0 GHz outline, 66.7% of the core (016)
+124  cdo_tile_f route, final      +12.0   0         +12.3   0         0     2,598      attempt 1: routed +25.6 / +11.8; SLVT 10.9% to 4.8%, 70 hold cells (016)
+125  cdo_tile_f sign-off, whole   +12.2   0         +11.9   0         0     2,598      attempt 1: 28 passed, record missing (no row yet); PASS with --record after
+126  cdo_top_f  route, final      +6.0    0         +13.7   1,292     0     n/a        attempt 1, 1.0 GHz settings: routed -15.5 setup on vec_data[25] (016)
+127  cdo_top_f  route, final      +28.2   0         +2.1    1,384     0     n/a        attempt 2, setup margin 45: routed hold -1.5 at FF on res_ready (016)
+128  cdo_top_f  route, final      +24.6   0         +6.9    1,218     0     n/a        attempt 3, setup margin 30: port clock 36.9 ps at SS, fails (016)
+129  cdo_top_f  sign-off, whole   +25.1   0         +10.0   n/a       0     3,427      attempt 3: 31 passed, record missing (no row yet)
+130  cdo_top_f  route, final      +33.1   0         +13.6   1,218     0     n/a        attempt 4, late bound 5 ps at the tree: port clock 28.5 ps (016)
+131  cdo_tile_f route, final      +11.4   0         +12.1   1         0     2,595      tile attempt 2, chains stitched again on the tree: 52 hold cells (016)
+132  cdo_top_f  route, final      +31.8   0         +10.9   1,275     0     n/a        attempt 4 on tile 2: routed hold -2.0 at FF, port clock 43.9 ps (016)
+133  cdo_top_f  route, final      +22.0   0         +16.5   n/a       0     n/a        attempt 5, leaf swap after routing, hold 22/16 ps: routed +22.0 / +8.6 (016)
+134  cdo_tile_f sign-off, whole   +11.5   0         +12.1   1         0     2,595      tile attempt 2: SIGNOFF PASS, 28 passed, --record (row not kept)
+135  cdo_top_f  sign-off, whole   +21.7   0         +16.4   n/a       0     3,377      attempt 5: SIGNOFF PASS, 31 passed, --record (row not kept)
+136  all        make signoff      n/a     n/a       n/a     n/a       n/a   n/a        release 1.4 run of 67d935a, fresh clone: 26 passed, 0 failed in 111 min (016)
+137  cdo_tile   sign-off, whole   +12.2   0         +12.2   0         0     2,536      SIGNOFF PASS, 27 passed, --record, release 1.2's DEF digest (016)
+138  cdo_top    sign-off, whole   +22.8   0         +16.0   628       0     3,368      SIGNOFF PASS, 30 passed, --record, release 1.2's DEF digest (016)
+139  cdo_top_e  sign-off, whole   +22.8   0         +16.0   n/a       0     3,368      changed top: SIGNOFF PASS, 31 passed, --record, DEF 26fe57ae (016)
+140  cdo_tile_f sign-off, whole   +11.5   0         +12.1   1         0     2,595      SIGNOFF PASS, 28 passed, --record, frozen pins and outline pass (016)
+141  cdo_top_f  sign-off, whole   +21.7   0         +16.4   1,275     0     3,377      SIGNOFF PASS, 31 passed, --record, frozen and levels pass (016)
+142  cdo_tile_f sign-off, slack   +40.5   0         +11.2   n/a       n/a   n/a        first closed database (route stage), --only slack (016)
+143  cdo_top_f  sign-off, slack   +21.7   0         +8.2    n/a       n/a   n/a        first closed database (route stage), --only slack (016)
+144  engine_f   flat timing       +11.5   0         +12.1   n/a       n/a   n/a        func SS setup, FF hold; shift +37.0 SS, +12.1 FF; all pass (016)
+145  cdo_tile   sign-off, release +12.2   0         +12.2   0         0     2,536      --release on the 67d935a run: SIGNOFF PASS, 28 passed (016)
+146  cdo_top_e  sign-off, release +22.8   0         +16.0   n/a       0     3,368      --release on the 67d935a run: SIGNOFF PASS, 32 passed (016)
+147  cdo_top    sign-off, release +22.8   0         +16.0   628       0     3,368      --release on the 67d935a run: SIGNOFF PASS, 31 passed (016)
+148  cdo_tile_f sign-off, release +11.5   0         +12.1   1         0     2,595      --release on the 67d935a run: SIGNOFF PASS, 29 passed (016)
+149  cdo_top_f  sign-off, release +21.7   0         +16.4   1,275     0     3,377      --release on the 67d935a run: SIGNOFF PASS, 32 passed (016)
+150  all        CI                n/a     n/a       n/a     n/a       n/a   n/a        .ci/run from a clean clone of 67d935a, empty HOME: 17 steps in 421 s (016)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records
@@ -152,8 +182,10 @@ Records
 - 013_spare_cells_revision.rst: spare cells in both levels, the CTRL revision field and the release 1.2 runs
 - 014_release_1_2_gains.rst: attempts at release 1.1's gains, and the release 1.2 runs of 56fabbf and 800ecfb
 - 015_release_1_3_eco.rst: release 1.3, the metal-only change of the top, its attempts and the run of a1ee1de
+- 016_release_1_4_fast_grade.rst: release 1.4, the 1.1 GHz grade, its feasibility reading, attempts and release run
 
-Pictures: cdo_tile_final.png from the 1.2 run of a8ded7b (runs/013), with its spare groups framed, and
+Pictures: cdo_tile_fast_final.png and cdo_top_fast_final.png from the 1.4 run of 67d935a (runs/016);
+cdo_tile_final.png from the 1.2 run of a8ded7b (runs/013), with its spare groups framed, and
 cdo_top_final.png from the 1.3 run of a1ee1de (runs/015), the changed top with its four groups in use framed
 wide; cdo_tile_placed.png and cdo_top_placed.png from the
 release 1.1 run (runs/012), without spares.

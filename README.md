@@ -1,7 +1,8 @@
 # Erromango-CDO
 
 Erromango-CDO is the coarse-grid Dirac operator engine of a multigrid lattice
-QCD accelerator, built in ASAP7 for 1.0 GHz at the SS corner. For each lattice
+QCD accelerator, built in ASAP7 in two speed grades, 1.0 GHz and 1.1 GHz at
+the SS corner. For each lattice
 site it applies the nine-term coarse stencil of dense complex N x N link
 matrices (N from 24 to 64) to three right-hand sides at once, with exact
 fixed-point products and sums and FP32 results rounded to nearest even. The
@@ -10,6 +11,77 @@ spine in `cdo_top`, which holds the lane input registers, the vector broadcast,
 the global stall, the result collector and the configuration registers.
 
 <img src="runs/cdo_top_final.png" alt="The routed cdo_top: two columns of eight tiles about the spine" width="200">
+<img src="runs/cdo_top_fast_final.png" alt="The routed cdo_top_fast, the 1.1 GHz grade in the same outline" width="200">
+
+## Release 1.4
+
+Release 1.4 is commit 67d935a. It adds the 1.1 GHz grade of the engine:
+`cdo_tile_fast` and `cdo_top_fast`, the same modules with release 1.3's
+function, closed at a 0.909 ns core clock in the 1.0 GHz grade's outlines and
+pins, so that either grade fills the same place on the die. The 1.0 GHz grade
+stays release 1.3 and is rebuilt beside it. Every figure below comes from one
+`make signoff` run of that commit from a fresh clone into an empty build
+folder, with the locked files beside it and `THREADS=8` (runs/016, rows 136 to 150 of
+[runs/index.rst](runs/index.rst)). The run rebuilt release 1.2's layouts with
+their digests, applied release 1.3's change, built the 1.1 GHz grade, and gave
+SIGNOFF PASS with `--record` on `cdo_tile`, `cdo_top`, `cdo_top_eco`,
+`cdo_tile_fast` and `cdo_top_fast`, the lock check included. Every own check
+of the project passed on all five levels, flat timing of both engines too
+(`signoff: 26 passed, 0 failed`, in 111 minutes). `signoff run --release` then passed on all five.
+
+What the 1.1 GHz grade is:
+
+- The same RTL: the tile's own sources and the top's patched copies of
+  release 1.3, with the patched bench. The revision reads 0x13 in both
+  grades, and a system tells the grades apart by the part.
+- Its own settings (`flow/cdo_tile_fast`, `flow/cdo_top_fast`), which source
+  the 1.0 GHz grade's, and its own constraints, which differ only in the
+  period and what follows from it: clk at 0.909 ns, the tile's port share of
+  250 ps (the top gets 659 ps), the top's scan chain ends at 454.5 ps and the
+  one-cycle bounds at 909 ps. The port budgets of the top stay in nanoseconds.
+- The 1.0 GHz grade's floorplan scripts, so the die, rows, tiles, strips and
+  pins are the same. Sign-off's frozen check proves it on both levels against
+  the rebuilt 1.0 GHz final DEFs.
+- The same stage scripts and make rules. The tile's chains are stitched again
+  on the clock tree, leaf by leaf. The top moves the leaf buffers of late port
+  registers one flavour down after routing, and repairs hold to 22 ps at the
+  tree and route.
+
+| figure | limit or goal | cdo_tile (1.0 GHz) | cdo_tile_fast (1.1 GHz) | cdo_top_eco (1.0 GHz) | cdo_top_fast (1.1 GHz) | source |
+|---|---|---|---|---|---|---|
+| clk period in func | | 1.0 ns | 0.909 ns | 1.0 ns | 0.909 ns | limits |
+| setup at SS, func / shift | slack >= 0 | +12.2 / +97.4 ps | +11.5 / +71.0 ps | +22.8 / +37.6 ps | +21.7 / +37.0 ps | sign-off, whole runs |
+| hold at FF | slack >= 0 | +12.2 ps | +12.1 ps | +16.0 ps | +16.4 ps | sign-off, whole runs |
+| first closed database, setup SS / hold FF | slack >= 0 | +44.5 / +10.8 ps | +40.5 / +11.2 ps | +61.0 / +9.3 ps | +21.7 / +8.2 ps | sign-off `--only slack` on the route stage |
+| flat timing, func setup SS / hold FF | slack >= 0 | | | +12.2 / +12.2 ps | +11.5 / +12.1 ps | flat timing |
+| flat timing, shift setup SS / hold FF | slack >= 0 | | | +37.6 / +12.2 ps | +37.0 / +12.1 ps | flat timing |
+| synthesized / placed cells | reported | 12,838 / 14,629 | 13,288 / 15,275 | 15,317 / 23,508 | 15,731 / 24,766 | sign-off size, threshold check |
+| cell area / die area | tile 3,900, top 84,500 um2 | 2,535.9 / 3,880.9 um2 | 2,594.6 / 3,880.9 um2 | 3,368.1 / 83,572.6 um2 | 3,376.6 / 83,572.6 um2 | sign-off placement, goals |
+| RVT / LVT / SLVT, first closed | SLVT <= 32% | 63.9 / 28.7 / 7.3% | 53.3 / 35.7 / 11.1% | 80.1 / 9.3 / 10.6% | 78.1 / 11.8 / 10.1% | threshold check |
+| RVT / LVT / SLVT, signed off | SLVT <= 32%, RVT >= 35% | 80.6 / 17.2 / 2.3% | 71.9 / 24.6 / 3.5% | 91.4 / 8.6 / 0.1% | 86.6 / 12.7 / 0.7% | threshold check |
+| TT leakage, first closed / signed off | reported | 13.01 / 6.28 uW | 18.03 / 8.69 uW | 254.41 / 106.81 uW with the tiles | 334.30 / 149.11 uW with the tiles | threshold check |
+| power on the workload at TT, at the grade's clock | reported | 8.33 mW | 9.44 mW | 145.81 mW | 164.91 mW | sign-off power |
+| static IR drop, VDD / VSS | tile 1.0%, top 2.0% | 0.38 / 0.41% | 0.31 / 0.29% | 0.64 / 0.71% | 0.76 / 1.13% | sign-off ir |
+| hold cells, final | reported | 54, all on scan links | 52, all on scan links | 1,096 | 2,242: 1,135 port inputs, 1,040 scan links, 54 functional, 13 tile boundary | hold cell count |
+| spare cells | about 2% of placed cells | 286 in 26 groups | 286 in 26 groups | 528 in 48 groups, 6 in use | 550 in 50 groups | spare-cell check |
+| shift cycles a pattern | reported | 777 | 777 | 4,885 | 4,885 | scan shift check |
+| port registers from the mean, clk, SS | project bound 30 ps | 4.0 ps | 5.6 ps | 21.2 ps | 23.9 ps | port-register clock check |
+| paths that bound the grade at SS | | P2 (+12.2 ps), P3 (+14.8 ps), P4 (+16.5 ps) | P2 (+11.5 ps), P4 (+12.6 ps), P3 (+19.2 ps) | drain merge P6 (+22.8 ps), tile inputs (+23.7 ps), result FIFO (+25.5 ps) | drain merge P6 (+21.7 ps), port inputs (+31.9 ps), tile inputs and result FIFO (+33.7 ps) | stage path reading (1.0 GHz levels: see runs/016) |
+
+The feasibility reading, the attempts (one for the first tile, a second with
+its chains stitched on the tree, five for the top) and the paths that bound
+the grade are in runs/016. The integration notes, Speed grades, say what
+differs between the grades and what does not.
+
+### Rebuilding releases 1.3 to 1.0
+
+Release 1.3 is commit a1ee1de, 1.2 commit 800ecfb, 1.1 commit 1ed9b2a and 1.0
+commit f3d14dc. Clone the repository, check out the commit, make `build/` a
+link to an empty folder and run `make signoff THREADS=8`. Release 1.4's own run
+rebuilds the 1.0 GHz grade, release 1.3's change included, and the change
+stops unless the rebuilt DEFs have the digests in `eco/release_1_2.sha256`.
+The figures of each release are in runs/015, runs/014, runs/012 and runs/009
+and in the README of each commit.
 
 ## Release 1.3
 
@@ -69,15 +141,6 @@ command counts the VIA12 on each newly connected cell pin as a change of M1,
 so the change's configuration excepts the 15 touched nets whose VIA12s
 changed, with that reason, and the project's GDS layer comparison shows that
 M1's merged mask is the same.
-
-### Rebuilding releases 1.2, 1.1 and 1.0
-
-Release 1.2 is commit 800ecfb, 1.1 commit 1ed9b2a and 1.0 commit f3d14dc.
-Clone the repository, check out the commit, make `build/` a link to an empty
-folder and run `make signoff THREADS=8`. Release 1.3's own run rebuilds
-release 1.2's final layouts too, and its change stops unless their DEFs have
-the digests in `eco/release_1_2.sha256`. The figures of each release are in
-runs/014, runs/012 and runs/009 and in the README of each commit.
 
 ## Release 1.2
 
@@ -214,6 +277,55 @@ its top had less setup slack than release 1.0. Its figures stay in runs/011.
 
 ## Status
 
+Release 1.4 is signed off by its `make signoff` run (see Release 1.4 above).
+`signoff run --release` on the same layouts, in the same clone, gave SIGNOFF
+PASS on all five levels (rows 145 to 149). CI (`.ci/run`) passed from a clean
+clone of commit 67d935a with an empty HOME: 17 steps in 421 s, the 1.1 GHz
+configurations' lock and design checks among them (row 150). The rows of
+[signoff/pending](signoff/pending) are the two release 1.1 gains under
+`gains:`, with their figures. No sign-off check fails, and no row names a
+1.1 GHz level.
+
+What stays open or thin in release 1.4:
+
+- One of the three briefs for work done in parallel was again passed as the
+  name of a file that held the whole brief, the statement of work's Style and
+  Tools paragraphs included, instead of quoting them (review row R-7, open).
+- The fast top has 2,242 hold cells against the 1.0 GHz top's 1,096: 1,135
+  on port inputs and 1,040 on scan links inside a clock-gate group. Its tree
+  and route repair hold to 22 ps to cover the link inputs' loss between
+  global route and the extracted wires, and its chains are not stitched again
+  on the tree, because they thread the tiles' chains, which the re-stitch
+  refuses.
+- The fast top's port registers stay within the project's 30 ps of the mean
+  (23.9 ps at SS) only after recovery moves six leaf buffers of the clock
+  tree from RVT to LVT on the extracted wires, and one of them on to SLVT, so
+  its tree mixes flavours. Its routed database reads +8.2 ps of hold
+  at FF in sign-off.
+- The fast top's settings (setup margin 30 ps, hold 22 ps at the tree and
+  route and 16 ps at recovery, a 5 ps late bound at the tree and a 20 ps bound
+  after routing) were each set from one reading of its paths (runs/016). A
+  change of either fast level may need them read again.
+- The readings of the 1.0 GHz levels by pipeline stage at 1.0 ns were taken
+  with the same script outside the release run. Only the 0.909 ns readings
+  are part of `make stage-paths`.
+- In a clean clone without the locked files beside it, CI's lock check of the
+  fast configurations has nothing to compare (N/A) and passes on their design
+  check. The lock is compared in the release run, where the locked files stand
+  beside the clone.
+- The fast tile's cell and GDS name is `cdo_tile`, as in the 1.0 GHz grade, so
+  a die takes one grade of the engine and not both.
+- Still listed in signoff/pending under `gains:`: the 1.0 GHz tile's 54 hold
+  cells against 51 (the fast tile, stitched again on the tree, has 52) and
+  4,885 shift cycles a pattern against 4,884 (both tops).
+- The surviving mutant of release 1.2 stays (A1 of revision bit 3's AO21 stuck
+  at 0), and the bench's register-port reset run still stalls at a 0.7 ns
+  period, which no configured run uses.
+- The duplicates tool lists, among this release's additions, the stage path
+  case's DEF writer against those of three other bad cases, the scan output
+  reconnection at the end of both stitches, and the level set-up lines of the
+  port clock and threshold scripts. They were left as they are.
+
 Release 1.3 is signed off by its `make signoff` run (see Release 1.3 above).
 `signoff run --release` on the same layouts, in the same clone, gave SIGNOFF
 PASS on cdo_top_eco, cdo_top and cdo_tile (rows 119 to 121). CI (`.ci/run`) passed
@@ -312,12 +424,16 @@ Make `build/` a link to a folder outside the checkout (for example under
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the patches of release 1.3 on a copy with the patched bench, the GDS layer comparison on its cases, bench, coverage and mutants of cdo_top, the tile's flow through placement with its checks and equivalence proof, the hold-cell and spare-cell checks and the spare flop clock filter on their cases, the tile's scan shift and four-state runs, the top's floorplan with its feed points, and the early sign-off of both levels |
+| `make ci` | the test command: model tests, the patches of release 1.3 on a copy with the patched bench, the GDS layer comparison on its cases, the lock and design checks of the 1.1 GHz configurations, bench, coverage and mutants of cdo_top, the tile's flow through placement with its checks and equivalence proof, the hold-cell and spare-cell checks and the spare flop clock filter on their cases, the tile's scan shift and four-state runs, the top's floorplan with its feed points, and the early sign-off of both levels |
 | `make cdo_tile-final tile-handoff` | the tile from RTL to GDS through threshold recovery, and its hand-off views |
 | `make cdo_top-final top-handoff` | the top from RTL to GDS on the routed tile's views, and its hand-off views |
 | `make LEVEL-route` | a level's first closed database, before threshold recovery |
-| `make handoff` | the hand-off folder of each level in build/handoff, with a manifest |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level, the project's own checks, release 1.3's metal-only change with its sign-off and checks, and the hand-off folders (68 minutes at `THREADS=8` in the 1.3 release run) |
+| `make handoff` | the hand-off folder of each level of both grades in build/handoff, with a manifest |
+| `make signoff` | every level of both grades from a clean checkout to GDS, the whole sign-off run of each level, the project's own checks, release 1.3's metal-only change with its sign-off and checks, the readings by pipeline stage, and the hand-off folders (111 minutes at `THREADS=8` in the 1.4 release run) |
+| `make cdo_tile_fast-final tile-fast-handoff` | the 1.1 GHz tile from RTL to GDS, and its hand-off views |
+| `make cdo_top_fast-final top-fast-handoff` | the 1.1 GHz top on the 1.1 GHz tile's views |
+| `make fast-checks` | the project's own checks on both 1.1 GHz levels: scan shift, four-state runs, Vt mix and leakage, port-register clocks, hold cells, spare cells, the top's outline and pins, and flat timing of the 1.1 GHz engine |
+| `make stage-paths` | the worst paths at SS by pipeline stage, with their cells by flavour, of the 1.1 GHz layouts and of the 1.0 GHz final layouts at 0.909 ns |
 | `make eco` | release 1.3's change on release 1.2's rebuilt top: the patched sources, the derived patch, the spare connections and routing, the GDS and its layer comparison with release 1.2's |
 | `make eco-checks` | the project's own checks on the changed top: scan shift, four-state runs with the patched bench, port-register clocks, hold cells, spare cells in use, Vt mix and flat timing |
 | `make hold-cells-LEVEL` | counts the hold cells of a level's first closed and final layouts by what they fix |
@@ -334,13 +450,14 @@ changes. Runs repeat exactly at a fixed thread count.
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; `cdo_pkg.sv` holds RHS_LANES |
 | eco/ | release 1.3's patches of the RTL, bench and four-state bench, and the digests of release 1.2's final DEFs |
-| designs/ | the tile's design file and the changed top's, which names the patched copies |
+| designs/ | the tile's design file, the changed top's, which names the patched copies, and those of the 1.1 GHz levels |
 | tb/ | the self-checking top-level testbench |
 | model/ | the bit-exact reference model and the case generator |
 | tests/ | generated cases (tests/cases), netlist simulation benches |
-| constraints/ | SDC of each level by mode (func, shift) |
-| flow/ | floorplan scripts, stage scripts and settings of each level, and the metal-only change's scripts in flow/eco |
-| scripts/ | the project's own checks, the hand-off folder and the CI and sign-off steps |
+| constraints/ | SDC of each level of both grades by mode (func, shift) |
+| flow/ | floorplan scripts, stage scripts and settings of each level (the 1.1 GHz levels in flow/cdo_tile_fast and flow/cdo_top_fast), and the metal-only change's scripts in flow/eco |
+| scripts/ | the project's own checks, the stage path reading, the hand-off folder and the CI and sign-off steps |
+| mk/ | the make rules of the project's own checks, one macro a check over every level |
 | signoff/ | sign-off configurations, the locked limits, the feed points and the pending list |
 | doc/ | specification, interface, integration notes, threshold and leakage report, review table |
 | runs/ | the table of runs, run records, report excerpts and pictures |
