@@ -144,7 +144,7 @@ $(1)-final: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$
     $(BUILD)/$(1)/final/port_slack_SS.rpt $(BUILD)/$(1)/final/port_slack_FF.rpt
 .PHONY: $(1)-cts $(1)-route $(1)-recover $(1)-final
 
-$(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(1).odb flow/stages/cts.tcl $(FLOW_CORNERS) \
+$(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(1).odb flow/stages/cts.tcl $(FLOW_CORNERS) $(wildcard flow/scan/*.tcl) \
     $$($(1)_FLOW_FILES) $(wildcard constraints/$(1)/*.sdc) $$($(1)_LAYOUT_DEPS) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$(ROUTER_CMD))
 
@@ -256,18 +256,12 @@ $(BUILD)/stage_paths/cases.passed: scripts/stage_paths.tcl scripts/check_layout.
 	    $(OPENROAD_CMD) scripts/stage_paths.tcl > $(@D)/case/good.log 2>&1 || { cat $(@D)/case/good.log; exit 1; }
 	$(call expect_lines,$(@D)/case/good.log $(@D)/case/good.rpt,$(STAGE_CASE)/expected_good.txt)
 	@echo "the good case passed"
-	for case in bad:expected missing:expected_missing untimed:expected_untimed; do \
-	    name=$${case%%:*}; sdc=$(@D)/case/tile.sdc; def=$(@D)/case/$$name/tile.def; \
-	    if [ $$name = untimed ]; then sdc=$(@D)/case/untimed.sdc; def=$(@D)/case/good/tile.def; fi; \
-	    echo "== stage path report on the $$name case, which must end with status 2"; \
-	    if LEVEL=cdo_tile STAGE_SDC=$$sdc STAGE_DEF=$$def STAGE_OUT=$(@D)/case/$$name.rpt \
-	        $(OPENROAD_CMD) scripts/stage_paths.tcl > $(@D)/case/$$name.log 2>&1; then \
-	        cat $(@D)/case/$$name.log; echo "the $$name case passed"; exit 1; else status=$$?; fi; \
-	    cat $(@D)/case/$$name.log; \
-	    if [ $$status -ne 2 ]; then echo "the $$name case ended with status $$status"; exit 1; fi; \
-	    $(call expect_lines,$(@D)/case/$$name.log,$(STAGE_CASE)/$${case#*:}.txt,,the $$name case); \
-	    echo "the $$name case failed as expected"; \
-	done
+	$(call expect_status_2,LEVEL=cdo_tile STAGE_SDC=$(@D)/case/tile.sdc STAGE_DEF=$(@D)/case/bad/tile.def STAGE_OUT=$(@D)/case/bad.rpt \
+	    $(OPENROAD_CMD) scripts/stage_paths.tcl,$(@D)/case/bad.log,$(STAGE_CASE)/expected.txt,stage path report on the bad case,the bad case)
+	$(call expect_status_2,LEVEL=cdo_tile STAGE_SDC=$(@D)/case/tile.sdc STAGE_DEF=$(@D)/case/missing/tile.def STAGE_OUT=$(@D)/case/missing.rpt \
+	    $(OPENROAD_CMD) scripts/stage_paths.tcl,$(@D)/case/missing.log,$(STAGE_CASE)/expected_missing.txt,stage path report on the missing case,the missing case)
+	$(call expect_status_2,LEVEL=cdo_tile STAGE_SDC=$(@D)/case/untimed.sdc STAGE_DEF=$(@D)/case/good/tile.def STAGE_OUT=$(@D)/case/untimed.rpt \
+	    $(OPENROAD_CMD) scripts/stage_paths.tcl,$(@D)/case/untimed.log,$(STAGE_CASE)/expected_untimed.txt,stage path report on the untimed case,the untimed case)
 	touch $@
 
 # Arguments: level, reading (place, final or final_909), and its stage

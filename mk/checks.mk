@@ -175,15 +175,19 @@ define expect_failure
 	echo "the bad case failed as expected"
 endef
 
-# A check given a cut-off DEF must fail with status 2, the status of a check that cannot run
-define expect_cutoff
-	@echo "== $(4) on a cut-off DEF, which must fail with status 2"
-	if $(1) > $(2) 2>&1; then cat $(2); echo "the cut-off DEF passed"; exit 1; else status=$$?; fi; \
+# Run a case that cannot run, which must end with status 2 and print every expected line
+# The fourth argument says what is run, and the fifth names the case in the messages.
+define expect_status_2
+	@echo "== $(4), which must fail with status 2"
+	if $(1) > $(2) 2>&1; then cat $(2); echo "$(5) passed"; exit 1; else status=$$?; fi; \
 	cat $(2); \
-	if [ $$status -ne 2 ]; then echo "the cut-off DEF ended with status $$status"; exit 1; fi; \
-	$(call expect_lines,$(2),$(3),,the cut-off DEF); \
-	echo "the cut-off DEF failed as expected"
+	if [ $$status -ne 2 ]; then echo "$(5) ended with status $$status"; exit 1; fi; \
+	$(call expect_lines,$(2),$(3),,$(5)); \
+	echo "$(5) failed as expected"
 endef
+
+# A check given a cut-off DEF must fail with status 2, the status of a check that cannot run
+expect_cutoff = $(call expect_status_2,$(1),$(2),$(3),$(4) on a cut-off DEF,the cut-off DEF)
 
 # Vt mix and typical leakage
 # A routed level is counted twice: its first closed database (the route) and the recovered one (the final
@@ -196,7 +200,7 @@ vt_inputs = $(strip $(if $($(1)_TILE),VT_BLOCK_RESULTS='$($($(1)_TILE)_DESIGN) $
 .PHONY: vt-leakage-cases
 vt-leakage-cases: $(TILE)/vt_leakage/cases.passed
 
-$(TILE)/vt_leakage/cases.sha: scripts/vt_leakage.tcl flow/platform.tcl flow/cdo_tile/settings.tcl $(VT_CASE)/make_case.py \
+$(TILE)/vt_leakage/cases.sha: scripts/vt_leakage.tcl scripts/check_layout.tcl flow/platform.tcl flow/cdo_tile/settings.tcl $(VT_CASE)/make_case.py \
     $(VT_CASE)/expected.txt $(VT_CASE)/expected_missing.txt FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
@@ -209,21 +213,15 @@ $(TILE)/vt_leakage/cases.passed: $(TILE)/vt_leakage/cases.sha
 	    || { cat $(@D)/case/good.log; exit 1; }
 	$(call expect_failure,LEVEL=cdo_tile VT_FIRST_DEF=$(@D)/case/bad/first.def VT_RECOVERED_DEF=$(@D)/case/bad/recovered.def \
 	    VT_OUT=$(@D)/case/bad $(OPENROAD_CMD) scripts/vt_leakage.tcl,$(@D)/case/bad.log,$(VT_CASE)/expected.txt)
-	@echo "== Vt mix check with a missing database, which must fail with status 2"
-	if LEVEL=cdo_tile VT_FIRST_DEF=$(@D)/case/missing/first.def VT_RECOVERED_DEF=$(@D)/case/missing/recovered.def \
-	    VT_OUT=$(@D)/case/missing $(OPENROAD_CMD) scripts/vt_leakage.tcl > $(@D)/case/missing.log 2>&1; then \
-	    cat $(@D)/case/missing.log; echo "the missing database passed"; exit 1; else status=$$?; fi; \
-	cat $(@D)/case/missing.log; \
-	if [ $$status -ne 2 ]; then echo "the missing database ended with status $$status"; exit 1; fi; \
-	$(call expect_lines,$(@D)/case/missing.log,$(VT_CASE)/expected_missing.txt,,the missing case); \
-	echo "the missing database failed as expected"
+	$(call expect_status_2,LEVEL=cdo_tile VT_FIRST_DEF=$(@D)/case/missing/first.def VT_RECOVERED_DEF=$(@D)/case/missing/recovered.def \
+	    VT_OUT=$(@D)/case/missing $(OPENROAD_CMD) scripts/vt_leakage.tcl,$(@D)/case/missing.log,$(VT_CASE)/expected_missing.txt,Vt mix check with a missing database,the missing database)
 	touch $@
 
 define vt_leakage_level
 vt-leakage-$(1): $($(1)_DIR)/vt_leakage/passed
 .PHONY: vt-leakage-$(1)
 
-$($(1)_DIR)/vt_leakage/inputs.sha: $($(1)_LAYOUT) scripts/vt_leakage.tcl flow/platform.tcl flow/$($(1)_LEVEL)/settings.tcl \
+$($(1)_DIR)/vt_leakage/inputs.sha: $($(1)_LAYOUT) scripts/vt_leakage.tcl scripts/check_layout.tcl flow/platform.tcl flow/$($(1)_LEVEL)/settings.tcl \
     $(call tile_path,$(1),vt_leakage/passed) FORCE
 	$$(call stamp,$$(wildcard $(foreach stage,$(VT_STAGES),$(call level_file,$(1),$(stage),.def)) $($(1)_FIRST_DEF) \
 	    $(call tile_path,$(1),vt_leakage/result.tcl) $(call tile_file,$(1),views,.lef _TT.lib)) $$(filter-out FORCE,$$^))
@@ -279,7 +277,7 @@ CLOCK_CASE := tests/cases/port_clocks_bad
 .PHONY: port-clocks-cases
 port-clocks-cases: $(TILE)/port_clocks/cases.passed
 
-$(TILE)/port_clocks/cases.sha: scripts/port_clocks.tcl flow/platform.tcl flow/cdo_tile/settings.tcl $(CLOCK_CASE)/make_case.py \
+$(TILE)/port_clocks/cases.sha: scripts/port_clocks.tcl scripts/check_layout.tcl flow/platform.tcl flow/cdo_tile/settings.tcl $(CLOCK_CASE)/make_case.py \
     $(CLOCK_CASE)/expected.txt FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
@@ -297,7 +295,7 @@ define port_clocks_level
 port-clocks-$(1): $($(1)_DIR)/port_clocks/passed
 .PHONY: port-clocks-$(1)
 
-$($(1)_DIR)/port_clocks/inputs.sha: $($(1)_LAYOUT) scripts/port_clocks.tcl flow/platform.tcl flow/$($(1)_LEVEL)/settings.tcl \
+$($(1)_DIR)/port_clocks/inputs.sha: $($(1)_LAYOUT) scripts/port_clocks.tcl scripts/check_layout.tcl flow/platform.tcl flow/$($(1)_LEVEL)/settings.tcl \
     constraints/$($(1)_LEVEL)/func.sdc FORCE
 	$$(call stamp,$$(wildcard $$(call latest_def,$(1),final route cts) $(call level_file,$(1),final,.spef) \
 	    $(call tile_file,$(1),views,.lef _SS.lib _FF.lib)) $$(filter-out FORCE,$$^))
@@ -435,7 +433,7 @@ flat_session = $(word $(2),$(subst _, ,$(1)))
 flat-timing: flat-timing-cdo_top
 flat-timing-cases: $(TOP)/flat_timing/cases.passed
 
-$(TOP)/flat_timing/cases.sha: scripts/flat_timing.tcl flow/platform.tcl flow/cdo_top/settings.tcl $(FLAT_CASE)/make_case.py \
+$(TOP)/flat_timing/cases.sha: scripts/flat_timing.tcl scripts/check_layout.tcl flow/platform.tcl flow/cdo_top/settings.tcl $(FLAT_CASE)/make_case.py \
     $(FLAT_CASE)/expected.txt $(FLAT_CASE)/expected_good.txt FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
@@ -454,7 +452,7 @@ define flat_timing_level
 flat-timing-$(1): $(foreach session,$(FLAT_SESSIONS),$($(1)_DIR)/flat_timing/$(session).passed)
 .PHONY: flat-timing-$(1)
 
-$($(1)_DIR)/flat_timing/inputs.sha: $($(1)_LAYOUT) scripts/flat_timing.tcl flow/platform.tcl flow/$($(1)_LEVEL)/settings.tcl \
+$($(1)_DIR)/flat_timing/inputs.sha: $($(1)_LAYOUT) scripts/flat_timing.tcl scripts/check_layout.tcl flow/platform.tcl flow/$($(1)_LEVEL)/settings.tcl \
     $(wildcard constraints/$($(1)_LEVEL)/*.sdc) FORCE
 	$$(call stamp,$$(wildcard $(call level_file,$(1),$($(1)_FLAT_STAGE),.v .spef .def) \
 	    $(call tile_file,$(1),handoff,.v _SS.spef _FF.spef)) $$(filter-out FORCE,$$^),stage=$($(1)_FLAT_STAGE))

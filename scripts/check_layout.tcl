@@ -8,6 +8,15 @@ proc setting {name default} {
     return $default
 }
 
+# Read the blocks' views from the build folder that make names
+# The settings name them under build/.
+proc rebase_block_views {build} {
+    set ::block_lefs [lmap lef $::block_lefs {regsub {^build/} $lef $build/}]
+    foreach name [array names ::block_liberty] {
+        set ::block_liberty($name) [lmap lib $::block_liberty($name) {regsub {^build/} $lib $build/}]
+    }
+}
+
 # Read the kit, the block abstracts and a layout
 # The router's own database cannot be read here, so the layout is read from the DEF written beside it. A file
 # that is missing or cannot be read ends the check with status 2.

@@ -1,12 +1,7 @@
 # Flat timing of the engine
 
 # Read the mode, corner and inputs
-proc setting {name default} {
-    if {[info exists ::env($name)]} {
-        return $::env($name)
-    }
-    return $default
-}
+source scripts/check_layout.tcl
 set level [setting LEVEL cdo_top]
 source flow/platform.tcl
 set block_lefs {}
@@ -28,10 +23,7 @@ set block [setting FLAT_BLOCK_DESIGN $block_level]
 # Take every build file from the folder that make names
 # The settings name the tile's views under build/, so they are read from the same folder instead.
 set build [setting FLAT_BUILD build]
-set block_lefs [lmap lef $block_lefs {regsub {^build/} $lef $build/}]
-foreach name [array names block_liberty] {
-    set block_liberty($name) [regsub {^build/} $block_liberty($name) $build/]
-}
+rebase_block_views $build
 set level_dir [setting LEVEL_DIR $build/$level]
 set out_dir [setting FLAT_OUT $level_dir/flat_timing]
 set estimate_spef $out_dir/${level}_$stage.spef

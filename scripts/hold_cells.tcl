@@ -7,7 +7,7 @@ source scripts/check_layout.tcl
 set block_lefs {}
 source flow/$level/settings.tcl
 set build [setting HOLD_BUILD build]
-set block_lefs [lmap lef $block_lefs {regsub {^build/} $lef $build/}]
+rebase_block_views $build
 set def_file [setting HOLD_DEF $build/$level/final/$level.def]
 set report_file [setting HOLD_REPORT $build/$level/hold_cells/[file tail [file dirname $def_file]].rpt]
 file mkdir [file dirname $report_file]

@@ -3,6 +3,7 @@
 # Read the level, corner and settings
 set level $::env(LEVEL)
 source flow/platform.tcl
+source scripts/check_layout.tcl
 set block_lefs {}
 source flow/$level/settings.tcl
 set corner $::env(CORNER)
@@ -15,18 +16,9 @@ if {[info exists ::env(CLOCK_SDC)]} {
 # Take the build files from the folder that make names
 # The settings name the blocks' views under build/, so they are read from the same folder instead. A level
 # whose layout stands elsewhere, as the changed top does, gives its folder in LEVEL_DIR.
-set build build
-if {[info exists ::env(CLOCK_BUILD)]} {
-    set build $::env(CLOCK_BUILD)
-}
-set block_lefs [lmap lef $block_lefs {regsub {^build/} $lef $build/}]
-foreach name [array names block_liberty] {
-    set block_liberty($name) [lmap lib $block_liberty($name) {regsub {^build/} $lib $build/}]
-}
-set level_dir $build/$level
-if {[info exists ::env(LEVEL_DIR)]} {
-    set level_dir $::env(LEVEL_DIR)
-}
+set build [setting CLOCK_BUILD build]
+rebase_block_views $build
+set level_dir [setting LEVEL_DIR $build/$level]
 set out_dir $level_dir/port_clocks
 if {[info exists ::env(CLOCK_OUT)]} {
     set out_dir $::env(CLOCK_OUT)

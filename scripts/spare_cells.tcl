@@ -7,10 +7,7 @@ source scripts/check_layout.tcl
 set block_lefs {}
 source flow/$level/settings.tcl
 set build [setting SPARE_BUILD build]
-set block_lefs [lmap lef $block_lefs {regsub {^build/} $lef $build/}]
-foreach corner [array names block_liberty] {
-    set block_liberty($corner) [lmap lib $block_liberty($corner) {regsub {^build/} $lib $build/}]
-}
+rebase_block_views $build
 set def_file [setting SPARE_DEF $build/$level/final/$level.def]
 set report_file [setting SPARE_REPORT $build/$level/spare_cells/spare_cells.rpt]
 set list_file [file rootname $report_file].csv

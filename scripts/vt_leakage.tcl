@@ -3,6 +3,7 @@
 # Read the level and its settings
 set level $::env(LEVEL)
 source flow/platform.tcl
+source scripts/check_layout.tcl
 set block_lefs {}
 source flow/$level/settings.tcl
 set slvt_most 0.32
@@ -11,18 +12,9 @@ set rvt_least 0.35
 # Take the build files from the folder that make names
 # The settings name the blocks' views under build/, so they are read from the same folder instead. A level
 # whose layout stands elsewhere, as the changed top does, gives its folder in LEVEL_DIR.
-set build build
-if {[info exists ::env(VT_BUILD)]} {
-    set build $::env(VT_BUILD)
-}
-set block_lefs [lmap lef $block_lefs {regsub {^build/} $lef $build/}]
-foreach corner [array names block_liberty] {
-    set block_liberty($corner) [lmap lib $block_liberty($corner) {regsub {^build/} $lib $build/}]
-}
-set level_dir $build/$level
-if {[info exists ::env(LEVEL_DIR)]} {
-    set level_dir $::env(LEVEL_DIR)
-}
+set build [setting VT_BUILD build]
+rebase_block_views $build
+set level_dir [setting LEVEL_DIR $build/$level]
 set out_dir $level_dir/vt_leakage
 if {[info exists ::env(VT_OUT)]} {
     set out_dir $::env(VT_OUT)

@@ -9,6 +9,33 @@ proc net_driver {net} {
     return ""
 }
 
+# Follow a clock pin back through clock gates and buffers to its port
+# With at_gate set, the walk stops at the first clock gate and returns that gate's name instead.
+proc clock_port {iterm {at_gate 0}} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set input [$driver findITerm CLK]
+        if {$input ne "NULL" && $at_gate} {
+            return [$driver getName]
+        }
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
 proc first_sync_stage {inst} {
     foreach pattern $::sync_first_stages {
         if {[string match $pattern [$inst getName]]} {
@@ -16,6 +43,20 @@ proc first_sync_stage {inst} {
         }
     }
     return 0
+}
+
+# Keep a first synchronizer stage off the end of a chain
+# Its output may be metastable in function mode, so it must never drive the scan output. The last flop that is
+# no first stage moves to the end.
+proc sync_stage_off_end {index order} {
+    set last [expr {[llength $order] - 1}]
+    while {$last >= 0 && [first_sync_stage [lindex $order $last]]} {
+        incr last -1
+    }
+    if {$last < 0} {
+        error "scan: chain $index holds only first synchronizer stages"
+    }
+    return [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 }
 
 # Find the flop nearest a point, as its position in the list

@@ -38,31 +38,13 @@ proc is_scan_flop {inst} {
     return [expr {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"}]
 }
 
-# Follow a clock pin back through the tree to its clock gate or port
+# Name a flop's clock branch, the clock gate or port that its clock comes from
 proc clock_branch {inst} {
     set name [$inst getName]
-    if {[info exists ::flop_branches($name)]} {
-        return $::flop_branches($name)
+    if {![info exists ::flop_branches($name)]} {
+        set ::flop_branches($name) [clock_port [$inst findITerm CLK] 1]
     }
-    set branch ""
-    set net [[$inst findITerm CLK] getNet]
-    while {$net ne "NULL" && $branch eq ""} {
-        foreach bterm [$net getBTerms] {
-            set branch [$bterm getName]
-        }
-        set driver [net_driver $net]
-        if {$branch ne "" || $driver eq ""} {
-            break
-        }
-        if {[$driver findITerm CLK] ne "NULL"} {
-            set branch [$driver getName]
-            break
-        }
-        set input [$driver findITerm A]
-        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-    }
-    set ::flop_branches($name) $branch
-    return $branch
+    return $::flop_branches($name)
 }
 
 # Name the clock leaf, the net at the clock pin
@@ -258,16 +240,8 @@ dict for {index clock} $scan_chains {
     set flops [traced_chain $index]
     set order [leaf_order $flops $in_port $out_port]
 
-    # Keep a first synchronizer stage off the end of the chain
-    # Its output may be metastable in function mode, so it must never drive the scan output.
-    set last [expr {[llength $order] - 1}]
-    while {$last >= 0 && [first_sync_stage [lindex $order $last]]} {
-        incr last -1
-    }
-    if {$last < 0} {
-        error "scan: chain $index holds only first synchronizer stages"
-    }
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    # Keep a first synchronizer stage off the end
+    set order [sync_stage_off_end $index $order]
 
     # Find the pin that takes the last flop towards scan_out
     # The walk back from the port passes only repeaters that feed nothing else. QN is also the flop's functional

@@ -3,33 +3,6 @@
 set block [ord::get_db_block]
 source flow/scan/chain_procs.tcl
 
-# Follow a clock pin back through clock gates and buffers to its port
-# With at_gate set, the walk stops at the first clock gate and returns that gate's name instead.
-proc clock_port {iterm {at_gate 0}} {
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver [net_driver $net]
-        if {$driver eq ""} {
-            return ""
-        }
-        set input [$driver findITerm CLK]
-        if {$input ne "NULL" && $at_gate} {
-            return [$driver getName]
-        }
-        if {$input eq "NULL"} {
-            set input [$driver findITerm A]
-        }
-        if {$input eq "NULL"} {
-            return ""
-        }
-        set net [$input getNet]
-    }
-    return ""
-}
-
 # Group the scan flops by clock port
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -185,16 +158,8 @@ dict for {index flops} $chain_flops {
         set order [branch_order $flops $in_port $out_port]
     }
 
-    # Keep a first synchronizer stage off the end of the chain
-    # Its output may be metastable in function mode, so it must never drive the scan output.
-    set last [expr {[llength $order] - 1}]
-    while {$last >= 0 && [first_sync_stage [lindex $order $last]]} {
-        incr last -1
-    }
-    if {$last < 0} {
-        error "scan: chain $index holds only first synchronizer stages"
-    }
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    # Keep a first synchronizer stage off the end
+    set order [sync_stage_off_end $index $order]
 
     # Join scan_in, each QN to the next SI, and the last QN towards scan_out
     set net [$in_port getNet]
