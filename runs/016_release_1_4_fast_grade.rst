@@ -339,6 +339,16 @@ cdo_top_eco 32, cdo_tile_fast 29 and cdo_top_fast 32 (rows 145 to 149). The 1.0 
 steps of the make run. CI (``.ci/run``) passed from a clean clone of 67d935a
 with an empty HOME: 17 steps in 421 s, beside the release run.
 
+After the release, commit 62a6643 moved repeated code into shared pieces: the
+rebasing of block views in the check scripts, the clock-branch walk and the
+synchronizer rule of the two stitches, and the run of a case that must end
+with status 2. It also adds flow/scan to the clock tree stage's stamp, which
+had missed the re-stitch. Rerun on the release's layouts in the working build,
+the tile's and top's placed DEFs, the fast tile's tree DEF and chain order, and
+the final DEFs of cdo_tile, cdo_top and the change kept their digests, and the
+threshold, port clock, hold cell, spare cell and fast flat timing checks and
+their case sets printed the same as in the release run.
+
 Open items
 ----------
 

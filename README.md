@@ -28,6 +28,9 @@ SIGNOFF PASS with `--record` on `cdo_tile`, `cdo_top`, `cdo_top_eco`,
 `cdo_tile_fast` and `cdo_top_fast`, the lock check included. Every own check
 of the project passed on all five levels, flat timing of both engines too
 (`signoff: 26 passed, 0 failed`, in 111 minutes). `signoff run --release` then passed on all five.
+The commits after it change documents and records, and one (62a6643) makes the check scripts, the two
+stitches and the status-2 case runs share their code. Rerun on the same layouts, it gave the same placed,
+tree and final DEFs and the same output of every case set and level check (runs/016).
 
 What the 1.1 GHz grade is:
 
