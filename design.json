@@ -4,11 +4,11 @@
     "rtl/cdo_pkg.sv",
     "rtl/cdo_clock_gate.sv",
     "rtl/cdo_collector.sv",
-    "rtl/cdo_config_regs.sv",
+    "build/eco/src/rtl/cdo_config_regs.sv",
     "rtl/cdo_drain_merge.sv",
     "rtl/cdo_fp32_convert.sv",
     "rtl/cdo_lane_register.sv",
-    "rtl/cdo_reg_port.sv",
+    "build/eco/src/rtl/cdo_reg_port.sv",
     "rtl/cdo_reset_sync.sv",
     "rtl/cdo_result_fifo.sv",
     "rtl/cdo_revision_bit.sv",
@@ -22,8 +22,8 @@
     "rtl/cdo_tile_multiplier.sv",
     "rtl/cdo_tile_partial_products.sv",
     "rtl/cdo_tile_product_sum.sv",
-    "rtl/cdo_top.sv",
-    "rtl/cdo_vector_fifo.sv"
+    "build/eco/src/rtl/cdo_top.sv",
+    "build/eco/src/rtl/cdo_vector_fifo.sv"
   ],
   "inc": [],
   "clocks": [
@@ -54,7 +54,7 @@
     "top": "cdo_tb",
     "files": [
       "tb/cdo_tb_monitor.sv",
-      "tb/cdo_tb.sv"
+      "build/eco/src/tb/cdo_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -72,7 +72,8 @@
       "+test=reg_reset",
       "+test=scale_corners",
       "+test=registers",
-      "+test=rates"
+      "+test=rates",
+      "+test=reset_access"
     ],
     "timescale": "1ns/1ps"
   },

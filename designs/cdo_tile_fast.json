@@ -29,7 +29,7 @@
       "rtl/cdo_drain_merge.sv",
       "rtl/cdo_fp32_convert.sv",
       "rtl/cdo_lane_register.sv",
-      "rtl/cdo_reg_port.sv",
+      "build/eco/src/rtl/cdo_reg_port.sv",
       "rtl/cdo_reset_sync.sv",
       "rtl/cdo_result_fifo.sv",
       "rtl/cdo_revision_bit.sv",

@@ -8,7 +8,7 @@
     "rtl/cdo_drain_merge.sv",
     "rtl/cdo_fp32_convert.sv",
     "rtl/cdo_lane_register.sv",
-    "rtl/cdo_reg_port.sv",
+    "build/eco/src/rtl/cdo_reg_port.sv",
     "rtl/cdo_reset_sync.sv",
     "rtl/cdo_result_fifo.sv",
     "rtl/cdo_revision_bit.sv",
@@ -72,7 +72,8 @@
       "+test=reg_reset",
       "+test=scale_corners",
       "+test=registers",
-      "+test=rates"
+      "+test=rates",
+      "+test=reset_access"
     ],
     "timescale": "1ns/1ps"
   },
