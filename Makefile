@@ -17,15 +17,28 @@ include tools/tools.mk
 TILE_RTL ?= rtl/cdo_pkg.sv rtl/cdo_clock_gate.sv $(sort $(wildcard rtl/cdo_tile*.sv))
 TOP_RTL ?= rtl/cdo_pkg.sv $(filter-out rtl/cdo_pkg.sv rtl/cdo_tile%,$(sort $(wildcard rtl/cdo_*.sv)))
 
-# Patched sources of release 1.3
-# The RTL, testbench, model and four-state changes are patches in eco/, applied to a copy in build/eco/src.
-# A file that no patch touches is read from its own place.
+# Patched sources of the top
+# The top's RTL, testbench and four-state changes since release 1.2 are patches in eco/, applied in this order to
+# a copy in build/eco/src: release 1.3's, then the register port mend of release 1.5. A file that no patch
+# touches is read from its own place. Both grades' tops are built from the copy.
 ECO := $(BUILD)/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(addprefix eco/,rtl.patch tb.patch four_state.patch reg_port_rtl.patch reg_port_tb.patch reg_port_four_state.patch)
 ECO_CHANGED := $(shell sed -n 's|^+++ b/||p' $(ECO_PATCHES))
 ECO_COPIED := rtl tb model tests/four_state
 eco_source = $(if $(filter $(1),$(ECO_CHANGED)),$(ECO)/src/$(1),$(1))
 ECO_TOP_RTL := $(foreach file,$(TOP_RTL),$(call eco_source,$(file)))
+.PHONY: eco-sources
+eco-sources: $(ECO)/src/applied
+
+$(ECO)/src/inputs.sha: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO)/src/applied: $(ECO)/src/inputs.sha
+	@echo "== patches of eco/ on a copy of $(ECO_COPIED)"
+	rm -rf $(@D)/rtl $(@D)/tb $(@D)/model $(@D)/tests
+	cp -r --parents $(ECO_COPIED) $(@D)
+	for patch in $(ECO_PATCHES); do echo "== $$patch"; patch -d $(@D) -p1 --no-backup-if-mismatch < $$patch; done
+	touch $@
 
 # Levels with a layout flow
 # A level is a module at one grade. The 1.1 GHz grade's levels are the same modules, closed at a shorter clock
@@ -41,8 +54,9 @@ cdo_top_TILE := cdo_tile
 cdo_top_fast_TILE := cdo_tile_fast
 cdo_tile_RTL := $(TILE_RTL)
 cdo_tile_fast_RTL := $(TILE_RTL)
-cdo_top_RTL := $(TOP_RTL)
+cdo_top_RTL := $(ECO_TOP_RTL)
 cdo_top_fast_RTL := $(ECO_TOP_RTL)
+cdo_top_SOURCE_DEPS := $(ECO)/src/applied
 cdo_top_fast_SOURCE_DEPS := $(ECO)/src/applied
 
 TILE := $(BUILD)/cdo_tile
@@ -328,16 +342,13 @@ HANDOFF := $(BUILD)/handoff
 handoff: $(foreach level,cdo_tile cdo_top cdo_tile_fast cdo_top_fast,$(HANDOFF)/$(level)/MANIFEST.txt)
 .PHONY: handoff
 
-$(HANDOFF)/cdo_tile/MANIFEST.txt: $(TILE_HANDOFF) $(TILE)/final/cdo_tile.gds $(TILE)/vt_leakage/passed \
-    $(TILE)/spare_cells/spare_cells.rpt scripts/handoff.py
-	python3 scripts/handoff.py --level cdo_tile --build $(BUILD) --out $(@D)
-
-# The 1.1 GHz grade's levels hand off their own final layouts
 define handoff_folder
 $(HANDOFF)/$(1)/MANIFEST.txt: $$($(2)_HANDOFF) $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/vt_leakage/passed \
     $(BUILD)/$(1)/spare_cells/spare_cells.rpt scripts/handoff.py
 	python3 scripts/handoff.py --level $(1) --build $(BUILD) --out $$(@D)
 endef
+$(eval $(call handoff_folder,cdo_tile,TILE))
+$(eval $(call handoff_folder,cdo_top,TOP))
 $(eval $(call handoff_folder,cdo_tile_fast,TILE_FAST))
 $(eval $(call handoff_folder,cdo_top_fast,TOP_FAST))
 
@@ -456,166 +467,5 @@ ci-flow: $(TILE)/synth/synth.v $(TILE)/place/cdo_tile.odb checks check-floorplan
 
 clean:
 	rm -rf $(BUILD)/cdo_tile $(BUILD)/cdo_top
-
-# Metal-only change of the top
-# Release 1.3 changes cdo_top by metal alone, on release 1.2's final layouts. The rest of this Makefile rebuilds
-# those layouts unchanged, and the change refuses to start unless their DEFs have the digests in
-# eco/release_1_2.sha256. The RTL, testbench, model and four-state changes are patched copies
-# in build/eco/src (ECO_TOP_RTL, above). The changed layout stands in build/eco/cdo_top/final, beside links to the tile and to the
-# base top's scan order, so that the project's checks read it as they read a level's final layout.
-ECO_TOP := $(ECO)/cdo_top
-ECO_FINAL := $(ECO_TOP)/final
-ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
-ECO_SCRIPTS := flow/eco/derive.py flow/eco/netlist_logic.py scripts/netlist_sim.py
-ECO_RUN := LEVEL=cdo_top LEVEL_DIR=$(ECO_TOP) ECO_BASE_DIR=$(TOP)/final
-.PHONY: eco eco-sources eco-checks
-
-eco: $(ECO_FINAL)/cdo_top.gds $(ECO_FINAL)/cdo_top.png $(ECO_FINAL)/layers.rpt
-eco-sources: $(ECO)/src/applied
-
-# Apply the patches to a copy of the sources
-$(ECO)/src/inputs.sha: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) FORCE
-	$(call stamp,$(filter-out FORCE,$^))
-
-$(ECO)/src/applied: $(ECO)/src/inputs.sha
-	@echo "== patches of eco/ on a copy of $(ECO_COPIED)"
-	rm -rf $(@D)/rtl $(@D)/tb $(@D)/model $(@D)/tests
-	cp -r --parents $(ECO_COPIED) $(@D)
-	for patch in $(ECO_PATCHES); do echo "== $$patch"; patch -d $(@D) -p1 --no-backup-if-mismatch < $$patch; done
-	touch $@
-
-# Synthesize the patched RTL as the top was
-$(eval $(call synth_level,$(ECO)/synth,cdo_top,$(ECO_TOP_RTL),constraints/cdo_top/func.sdc,cdo_tile,$(ECO)/src/applied))
-
-# Check that the rebuilt layouts are release 1.2's
-$(ECO)/base.sha: $(TILE)/final/cdo_tile.def $(TOP)/final/cdo_top.def eco/release_1_2.sha256 FORCE
-	$(call stamp,$(filter-out FORCE,$^))
-
-$(ECO)/base.checked: $(ECO)/base.sha
-	@echo "== digests of the rebuilt release 1.2 layouts"
-	mkdir -p $(@D)
-	sha256sum -c eco/release_1_2.sha256 || { echo "eco: FAIL the rebuilt layouts are not release 1.2's, so the change does not start"; exit 1; }
-	mkdir -p $(ECO_TOP)
-	ln -sfn ../cdo_tile $(ECO)/cdo_tile
-	ln -sfn ../../cdo_top/place $(ECO_TOP)/place
-	touch $@
-
-# Read the slack of every pin of the base
-$(ECO_FINAL)/slack.sha: $(ECO)/base.checked flow/eco/slack.tcl $(FLOW_CORNERS) $(wildcard constraints/cdo_top/*.sdc) FORCE
-	$(call stamp,$(TOP)/final/cdo_top.odb $(TOP)/final/cdo_top.spef $(filter-out FORCE %.checked,$^),$(ROUTER_CMD))
-
-$(ECO_FINAL)/slack.rpt: $(ECO_FINAL)/slack.sha
-	@echo "== pin slack of release 1.2's cdo_top (log $(@D)/slack.log)"
-	$(ECO_RUN) $(ROUTER_CMD) flow/eco/slack.tcl 2>&1 | tee $(@D)/slack.log
-
-# Derive the patch and bind it to spares
-$(ECO)/derive/inputs.sha: $(ECO)/synth/synth.v $(ECO_FINAL)/slack.rpt $(ECO_SCRIPTS) flow/eco/bind.py FORCE
-	$(call stamp,$(TOP)/final/cdo_top.v $(TOP)/final/cdo_top.def $(filter-out FORCE,$^))
-
-$(ECO)/derive/patch.json: $(ECO)/derive/inputs.sha
-	@echo "== patch of spare gates (log $(@D)/derive.log)"
-	mkdir -p $(@D)
-	python3 flow/eco/derive.py --base $(TOP)/final/cdo_top.v --new $(ECO)/synth/synth.v --top cdo_top \
-	    $(addprefix --liberty ,$(ECO_LIBERTY)) --block cdo_tile --hold scan_en=0 --ignore 'scan_out*' --ignore '*/scan_en' \
-	    --ignore '*/scan_in*' --slack $(ECO_FINAL)/slack.rpt --out $@ 2>&1 | tee $(@D)/derive.log
-
-$(ECO)/derive/edits.tcl: $(ECO)/derive/patch.json
-	@echo "== spares for the patch (log $(@D)/bind.log)"
-	python3 flow/eco/bind.py --patch $(ECO)/derive/patch.json --def $(TOP)/final/cdo_top.def --out $(@D)/bound.json --tcl $@ \
-	    --used $(@D)/used.txt 2>&1 | tee $(@D)/bind.log
-
-# Change the layout
-# The spares are connected on release 1.2's database, the touched nets are routed with every other net held,
-# spliced back into the DEF and timed on extracted wires.
-$(ECO_FINAL)/inputs.sha: $(ECO)/derive/edits.tcl flow/eco/apply.tcl flow/eco/route.tcl flow/eco/splice.py flow/eco/rerouted.py \
-    flow/eco/finish.tcl flow/eco/timing.tcl flow/stages/common.tcl flow/stages/extract.tcl $(FLOW_CORNERS) flow/cdo_top/settings.tcl $(wildcard constraints/cdo_top/*.sdc) \
-    $(cdo_top_LAYOUT_DEPS) FORCE
-	$(call stamp,$(TOP)/final/cdo_top.odb $(TOP)/final/cdo_top.def $(filter-out FORCE,$^),$(ROUTER_CMD) $(EXTRACT_CMD))
-
-$(ECO_FINAL)/cdo_top.def $(ECO_FINAL)/cdo_top.odb $(ECO_FINAL)/cdo_top.v $(ECO_FINAL)/cdo_top.spef &: $(ECO_FINAL)/inputs.sha
-	@echo "== spare connections on release 1.2's cdo_top (log $(@D)/apply.log)"
-	$(ECO_RUN) ECO_EDITS=$(ECO)/derive/edits.tcl $(ROUTER_CMD) flow/eco/apply.tcl 2>&1 | tee $(@D)/apply.log
-	@echo "== routing of the touched nets (log $(@D)/route.log)"
-	$(ECO_RUN) $(ROUTER_CMD) flow/eco/route.tcl 2>&1 | tee $(@D)/route.log
-	python3 flow/eco/splice.py $(@D)/cdo_top_edited.def $(@D)/cdo_top_routed.def --touched $(@D)/touched.rpt \
-	    --out $(@D)/cdo_top.def
-	python3 flow/eco/rerouted.py $(TOP)/final/cdo_top.def $(@D)/cdo_top.def --touched $(@D)/touched.rpt \
-	    --report $(@D)/rerouted.rpt
-	@echo "== timing of the changed cdo_top (log $(@D)/final.log)"
-	$(ECO_RUN) $(ROUTER_CMD) flow/eco/finish.tcl 2>&1 | tee $(@D)/final.log
-	for mode in func shift; do \
-	    for corner in SS TT FF; do \
-	        echo "== timing of the changed cdo_top in $$mode mode at $$corner (log $(@D)/timing_$${mode}_$$corner.log)"; \
-	        $(ECO_RUN) MODE=$$mode CORNER=$$corner $(ROUTER_CMD) flow/eco/timing.tcl > $(@D)/timing_$${mode}_$$corner.log 2>&1 \
-	            || { tail -5 $(@D)/timing_$${mode}_$$corner.log; exit 1; }; \
-	        grep '^eco: ' $(@D)/timing_$${mode}_$$corner.log; \
-	    done; \
-	done
-
-$(ECO_FINAL)/cdo_top.gds: $(ECO_FINAL)/cdo_top.def flow/stream.py flow/platform.tcl flow/cdo_top/settings.tcl $(cdo_top_GDS_DEPS)
-	@echo "== GDS of the changed cdo_top (log $(@D)/stream.log)"
-	$(PYTHON_EXE) flow/stream.py cdo_top $(@D) 2>&1 | tee $(@D)/stream.log
-
-$(ECO_FINAL)/cdo_top.png: $(ECO_FINAL)/cdo_top.def $(ECO)/derive/edits.tcl flow/picture.tcl
-	@echo "== picture of $(@D)/cdo_top.def"
-	LEVEL=cdo_top QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(@D)/cdo_top.def PICTURE_USED=$(ECO)/derive/used.txt PICTURE_PNG=$@ \
-	    openroad -exit -no_splash -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
-
-# Compare the GDS of release 1.2 and the change layer by layer
-# The cases of tests/cases/gds_layers run first: the good one must pass with its lines and the bad one fail.
-GDS_CASE := tests/cases/gds_layers
-$(ECO)/gds_layers/cases.passed: scripts/compare_gds_layers.py $(wildcard $(GDS_CASE)/*)
-	@echo "== GDS layer comparison on the cases of $(GDS_CASE)"
-	rm -f $@
-	$(PYTHON_EXE) $(GDS_CASE)/make_case.py $(@D)/case
-	$(PYTHON_EXE) scripts/compare_gds_layers.py $(@D)/case/base.gds $(@D)/case/good.gds > $(@D)/case/good.log 2>&1 \
-	    || { cat $(@D)/case/good.log; exit 1; }
-	$(call expect_lines,$(@D)/case/good.log,$(GDS_CASE)/expected_good.txt)
-	@echo "the good case passed"
-	$(call expect_failure,$(PYTHON_EXE) scripts/compare_gds_layers.py $(@D)/case/base.gds $(@D)/case/bad.gds,$(@D)/case/bad.log,$(GDS_CASE)/expected_bad.txt)
-	touch $@
-
-$(ECO_FINAL)/layers.rpt: $(TOP)/final/cdo_top.gds $(ECO_FINAL)/cdo_top.gds scripts/compare_gds_layers.py $(ECO)/gds_layers/cases.passed
-	@echo "== layers of release 1.2's and the changed cdo_top GDS (log $(@D)/layers.log)"
-	$(PYTHON_EXE) scripts/compare_gds_layers.py $(TOP)/final/cdo_top.gds $(ECO_FINAL)/cdo_top.gds --report $@ 2>&1 \
-	    | tee $(@D)/layers.log
-
-# Hand-off views of the changed top
-# They are written from the changed database as release 1.2's were from its own. The tile's stay release 1.2's.
-ECO_HANDOFF := $(addprefix $(ECO_TOP)/handoff/cdo_top,.lef _func.sdc _shift.sdc .v _SS.lib _TT.lib _FF.lib _SS.spef _TT.spef _FF.spef)
-eco-handoff: $(HANDOFF)/cdo_top/MANIFEST.txt
-.PHONY: eco-handoff
-
-$(ECO_TOP)/handoff/inputs.sha: $(ECO_FINAL)/cdo_top.odb constraints/cdo_top/func.sdc constraints/cdo_top/shift.sdc \
-    flow/stages/handoff.tcl flow/stages/handoff_model.tcl $(FLOW_COMMON) $(cdo_top_LAYOUT_DEPS) FORCE
-	$(call stamp,$(ECO_FINAL)/cdo_top.v $(ECO_FINAL)/cdo_top.spef $(filter-out FORCE,$^),$(ROUTER_CMD))
-
-$(ECO_TOP)/handoff/model.sdc: $(ECO_TOP)/handoff/inputs.sha
-	mkdir -p $(@D)
-	grep -v '^set_driving_cell' constraints/cdo_top/func.sdc > $@
-
-$(ECO_TOP)/handoff/cdo_top.lef $(ECO_TOP)/handoff/cdo_top_func.sdc &: $(ECO_TOP)/handoff/inputs.sha
-	@echo "== hand-off abstract and function mode constraints of the changed cdo_top"
-	LEVEL=cdo_top LEVEL_DIR=$(ECO_TOP) MODE=func $(ROUTER_CMD) flow/stages/handoff.tcl 2>&1 | tee $(@D)/handoff.log
-
-$(ECO_TOP)/handoff/cdo_top_shift.sdc: $(ECO_TOP)/handoff/inputs.sha
-	@echo "== hand-off shift mode constraints of the changed cdo_top"
-	LEVEL=cdo_top LEVEL_DIR=$(ECO_TOP) MODE=shift $(ROUTER_CMD) flow/stages/handoff.tcl 2>&1 | tee $(@D)/handoff_shift.log
-
-$(ECO_TOP)/handoff/cdo_top_%.lib: $(ECO_TOP)/handoff/model.sdc
-	@echo "== hand-off timing view of the changed cdo_top at $*"
-	LEVEL=cdo_top LEVEL_DIR=$(ECO_TOP) CORNER=$* $(ROUTER_CMD) flow/stages/handoff_model.tcl 2>&1 | tee $(@D)/lib_$*.log
-
-$(ECO_TOP)/handoff/cdo_top.v: $(ECO_TOP)/handoff/inputs.sha
-	cp $(ECO_FINAL)/cdo_top.v $@
-
-$(ECO_TOP)/handoff/cdo_top_%.spef: $(ECO_TOP)/handoff/inputs.sha
-	cp $(ECO_FINAL)/cdo_top.spef $@
-
-# Hand-off folder of the top
-# Release 1.3 hands the top off from its metal-only change.
-$(HANDOFF)/cdo_top/MANIFEST.txt: $(ECO_HANDOFF) $(ECO_FINAL)/cdo_top.gds $(ECO_TOP)/vt_leakage/passed \
-    $(ECO_TOP)/spare_cells/spare_cells.rpt scripts/handoff.py
-	python3 scripts/handoff.py --level cdo_top --build $(ECO) --out $(@D)
 
 include mk/checks.mk

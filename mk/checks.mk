@@ -3,34 +3,12 @@
 # Levels checked
 # A level's layout stands in its own folder, in files named after the level, and it takes the settings and
 # constraints of that name. The Makefile names the module and the tile of each level with a layout flow. The
-# changed top stands in build/eco/cdo_top with cdo_top's names and settings, and takes release 1.2's tile and
-# cdo_top's scan order and first closed database. The 1.1 GHz grade keeps the 1.0 GHz grade's modules, which
-# the simulations and flat timing link by their module names.
-CHECK_LEVELS := cdo_tile cdo_top cdo_top_eco cdo_tile_fast cdo_top_fast
+# 1.1 GHz grade keeps the 1.0 GHz grade's modules, which the simulations and flat timing link by their module
+# names. Both tops are synthesized from the patched RTL and simulated with the patched four-state bench.
+CHECK_LEVELS := cdo_tile cdo_top cdo_tile_fast cdo_top_fast
 FLAT_TOP_STAGE ?= final
-
-# 1.0 GHz tile and top
 cdo_tile_BENCH := tests/four_state/cdo_tile_tb.sv
-cdo_top_BENCH := tests/four_state/cdo_top_tb.sv
-
-# Changed top
-# Its checks make the change first. Its folder holds the final layout alone, so hold cells are counted in that
-# layout only.
-cdo_top_eco_DESIGN := cdo_top
-cdo_top_eco_LEVEL := cdo_top
-cdo_top_eco_DIR := $(ECO_TOP)
-cdo_top_eco_TILE := cdo_tile
-cdo_top_eco_LAYOUT := $(ECO_FINAL)/cdo_top.def $(ECO_FINAL)/cdo_top.spef
-cdo_top_eco_SYNTH := $(ECO)/synth/synth.v
-cdo_top_eco_BENCH := $(ECO)/src/tests/four_state/cdo_top_tb.sv
-cdo_top_eco_SCAN_DIR := $(TOP)
-cdo_top_eco_FIRST_DEF := $(TOP)/route/cdo_top.def
-cdo_top_eco_HOLD_STAGES := final
-cdo_top_eco_SPARE_USED := $(ECO)/derive/used.txt
-cdo_top_eco_FLAT_STAGE := final
-
-# 1.1 GHz tile and top
-# The top is synthesized from the patched RTL and simulated with the patched bench.
+cdo_top_BENCH := $(ECO)/src/tests/four_state/cdo_top_tb.sv
 cdo_tile_fast_BENCH := tests/four_state/cdo_tile_tb.sv
 cdo_top_fast_BENCH := $(ECO)/src/tests/four_state/cdo_top_tb.sv
 
@@ -155,7 +133,7 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call netlist_sim_level,$(level))))
 # outline and pins, the clock arrival at the port registers, hold and spare cells and flat timing across the
 # hierarchy. Each one first runs its generated cases from tests/cases once, where the good case must pass and
 # the bad case must fail with every line of its expected.txt. A check reads the latest layout that exists and
-# never rebuilds it. The changed top's checks are the exception, as they build the change first.
+# never rebuilds it.
 OPENROAD_CMD := openroad -exit -no_splash -no_init -threads $(THREADS)
 STA_CMD := sta -exit -no_splash -no_init -threads $(THREADS)
 
@@ -195,8 +173,7 @@ expect_cutoff = $(call expect_status_2,$(1),$(2),$(3),$(4) on a cut-off DEF,the 
 # database must fail the cases with status 2.
 VT_STAGES := final recover route cts place
 VT_CASE := tests/cases/vt_leakage_bad
-vt_inputs = $(strip $(if $($(1)_TILE),VT_BLOCK_RESULTS='$($($(1)_TILE)_DESIGN) $(call tile_path,$(1),vt_leakage/result.tcl)') \
-    $(if $($(1)_FIRST_DEF),VT_FIRST_DEF=$($(1)_FIRST_DEF) VT_RECOVERED_DEF=$(call level_file,$(1),final,.def)))
+vt_inputs = $(strip $(if $($(1)_TILE),VT_BLOCK_RESULTS='$($($(1)_TILE)_DESIGN) $(call tile_path,$(1),vt_leakage/result.tcl)'))
 .PHONY: vt-leakage-cases
 vt-leakage-cases: $(TILE)/vt_leakage/cases.passed
 
@@ -223,7 +200,7 @@ vt-leakage-$(1): $($(1)_DIR)/vt_leakage/passed
 
 $($(1)_DIR)/vt_leakage/inputs.sha: $($(1)_LAYOUT) scripts/vt_leakage.tcl scripts/check_layout.tcl flow/platform.tcl flow/$($(1)_LEVEL)/settings.tcl \
     $(call tile_path,$(1),vt_leakage/passed) FORCE
-	$$(call stamp,$$(wildcard $(foreach stage,$(VT_STAGES),$(call level_file,$(1),$(stage),.def)) $($(1)_FIRST_DEF) \
+	$$(call stamp,$$(wildcard $(foreach stage,$(VT_STAGES),$(call level_file,$(1),$(stage),.def)) \
 	    $(call tile_path,$(1),vt_leakage/result.tcl) $(call tile_file,$(1),views,.lef _TT.lib)) $$(filter-out FORCE,$$^))
 
 $($(1)_DIR)/vt_leakage/passed: $($(1)_DIR)/vt_leakage/inputs.sha $(TILE)/vt_leakage/cases.passed
@@ -236,7 +213,6 @@ endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call vt_leakage_level,$(level))))
 
 # Top outline, tile array and pins
-# The changed top keeps cdo_top's floorplan, so only the tops with a layout flow of their own are checked.
 TOP_FLOORPLAN_CASE := tests/cases/top_floorplan_bad
 
 $(TOP)/checks/top_floorplan_cases.sha: scripts/check_top_floorplan.py scripts/check_floorplan.py flow/platform.tcl \
@@ -315,7 +291,7 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call port_clocks_level,$(level))))
 
 # Hold cells by what they fix
 # A routed level is read twice, its first closed database (the route) and the final layout, from the DEF that
-# each stage writes beside its database. The changed top has its final layout alone. The cases of
+# each stage writes beside its database. The cases of
 # tests/cases/hold_cells_bad run first: the good case must print every line of its expected_good.txt, the bad
 # case must fail, and the cut-off DEF must fail with status 2.
 HOLD_CASE := tests/cases/hold_cells_bad
@@ -361,8 +337,7 @@ endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call hold_cells_level,$(level))))
 
 # Spare cells by kind and region
-# Each level's final layout is read from its DEF, with the list of spares in use where a metal-only change
-# took some. The cases of tests/cases/spare_cells_bad run first: the good tile and top must print every line of
+# Each level's final layout is read from its DEF. The cases of tests/cases/spare_cells_bad run first: the good tile and top must print every line of
 # their expected files, each bad tile must fail with the lines of its own, and the cut-off DEF must fail with
 # status 2.
 SPARE_CASE := tests/cases/spare_cells_bad
@@ -406,14 +381,14 @@ spare-cells-$(1): $($(1)_DIR)/spare_cells/spare_cells.rpt
 
 $($(1)_DIR)/spare_cells/inputs.sha: $($(1)_LAYOUT) scripts/spare_cells.tcl scripts/check_layout.tcl flow/platform.tcl \
     flow/$($(1)_LEVEL)/settings.tcl FORCE
-	$$(call stamp,$$(wildcard $(call level_file,$(1),final,.def) $($(1)_SPARE_USED) $(call tile_file,$(1),views,.lef _TT.lib)) \
+	$$(call stamp,$$(wildcard $(call level_file,$(1),final,.def) $(call tile_file,$(1),views,.lef _TT.lib)) \
 	    $$(filter-out FORCE,$$^))
 
 $($(1)_DIR)/spare_cells/spare_cells.rpt $($(1)_DIR)/spare_cells/spare_cells.csv &: $($(1)_DIR)/spare_cells/inputs.sha \
     $(TILE)/spare_cells/cases.passed
 	@echo "== spare cells of the final layout of $(1) (log $$(@D)/spare_cells.log)"
 	LEVEL=$($(1)_LEVEL) SPARE_BUILD=$(BUILD) SPARE_DEF=$(call level_file,$(1),final,.def) SPARE_REPORT=$$(@D)/spare_cells.rpt \
-	    $(if $($(1)_SPARE_USED),SPARE_USED=$($(1)_SPARE_USED)) $$(OPENROAD_CMD) scripts/spare_cells.tcl 2>&1 \
+	    $$(OPENROAD_CMD) scripts/spare_cells.tcl 2>&1 \
 	    | tee $$(@D)/spare_cells.log
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call spare_cells_level,$(level))))
@@ -476,9 +451,8 @@ $(foreach session,$(FLAT_SESSIONS),$($(1)_DIR)/flat_timing/$(session).passed): $
 endef
 $(foreach level,$(TOP_CHECK_LEVELS),$(eval $(call flat_timing_level,$(level))))
 
-# Project checks of the changed layout and of the 1.1 GHz grade
+# Project checks of the 1.1 GHz grade
 LEVEL_CHECKS := scan-shift four-state port-clocks hold-cells spare-cells vt-leakage
-.PHONY: eco-checks fast-checks
-eco-checks: $(foreach check,$(LEVEL_CHECKS) flat-timing,$(check)-cdo_top_eco)
+.PHONY: fast-checks
 fast-checks: $(foreach level,cdo_tile_fast cdo_top_fast,$(foreach check,$(LEVEL_CHECKS),$(check)-$(level))) \
     flat-timing-cdo_top_fast check-floorplan-cdo_top_fast

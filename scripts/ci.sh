@@ -9,10 +9,7 @@ source "$(dirname "$0")/steps.sh"
 
 step "model tests" python3 -m pytest -q model/test_model.py
 
-step "patches of the metal-only change on a copy" make eco-sources
-step "bench of the patched cdo_top" signoff_step build/ci/eco_function.log \
-    signoff/cdo_top_eco.toml --only lock,design,bench --out build/signoff/ci_eco_function -j "$CORES"
-step "GDS layer comparison on its cases" make build/eco/gds_layers/cases.passed
+step "patches of eco/ on a copy of the sources" make eco-sources
 
 step "lock and design of cdo_tile_fast" signoff_step build/ci/tile_fast_lock.log \
     signoff/cdo_tile_fast.toml --only lock,design --out build/signoff/ci_tile_fast_lock -j "$CORES"

@@ -29,16 +29,6 @@ step "hold cells by what they fix" make hold-cells-cdo_tile hold-cells-cdo_top T
 step "spare cells by kind and region" make spare-cells-cdo_tile spare-cells-cdo_top THREADS="$THREADS"
 step "flat timing of the engine" make flat-timing THREADS="$THREADS"
 
-# Record the digests of the final layouts, which the metal-only change starts from
-step "digests of the final layouts" bash -c \
-    'sha256sum build/cdo_tile/final/cdo_tile.def build/cdo_top/final/cdo_top.def | tee build/signoff/final_layouts.sha256'
-
-# Change the top by metal alone, and sign the change off
-step "metal-only change of cdo_top" make eco THREADS="$THREADS"
-step "sign-off of the changed cdo_top" signoff_step build/signoff/cdo_top_eco.log \
-    signoff/cdo_top_eco.toml --out build/signoff/cdo_top_eco -j "$CORES" --record
-step "project checks on the changed cdo_top" make eco-checks THREADS="$THREADS"
-
 # Build the 1.1 GHz grade in the 1.0 GHz grade's outlines, and sign it off
 step "cdo_tile_fast to GDS and its views" make cdo_tile_fast-final tile-fast-handoff tile-views-fast THREADS="$THREADS"
 step "sign-off of cdo_tile_fast" signoff_step build/signoff/cdo_tile_fast.log \
@@ -54,7 +44,6 @@ step "project checks on the 1.1 GHz grade" make fast-checks THREADS="$THREADS"
 step "worst paths by pipeline stage of both grades" make stage-paths THREADS="$THREADS"
 
 # Collect the hand-off views of both grades
-# The 1.0 GHz tile's come from release 1.2 and its top's from the change.
 step "hand-off folders" make handoff THREADS="$THREADS"
 
 summarize
