@@ -137,7 +137,7 @@ $(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/synth.v flow/stages/floo
 $(BUILD)/$(1)/floorplan/$(1).odb: $(BUILD)/$(1)/floorplan/inputs.sha
 	@echo "== floorplan of $(1) (log $$(@D)/floorplan.log)"
 	if [ -f "$$($(1)_FLOORPLAN_PY)" ]; then \
-	    openroad -python -exit -no_splash $$($(1)_FLOORPLAN_PY) $(BUILD)/$(1)/synth/synth.v $$(@D)/floorplan.tcl \
+	    FLOORPLAN_LEVEL=$(1) openroad -python -exit -no_splash $$($(1)_FLOORPLAN_PY) $(BUILD)/$(1)/synth/synth.v $$(@D)/floorplan.tcl \
 	        $$($(1)_FLOORPLAN_ARGS) > $$(@D)/floorplan_script.log 2>&1 || { tail -20 $$(@D)/floorplan_script.log; exit 1; }; \
 	    grep '^floorplan:' $$(@D)/floorplan_script.log; \
 	fi

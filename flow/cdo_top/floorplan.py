@@ -34,9 +34,10 @@ def snap_up(value, grid):
 
 
 # Load the kit, the tile abstract and the settings
+# A level that takes this level's die may hold more units. Its settings come from FLOORPLAN_LEVEL.
 tcl("source flow/platform.tcl")
 tcl("set block_lefs {}")
-tcl(f"source flow/{level}/settings.tcl")
+tcl(f"source flow/{os.environ.get('FLOORPLAN_LEVEL', level)}/settings.tcl")
 tech.readLef(tcl("set tech_lef"))
 for lef in tcl_list("cell_lefs") + tcl_list("block_lefs"):
     tech.readLef(lef)

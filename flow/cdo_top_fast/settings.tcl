@@ -19,6 +19,12 @@ set block_gds {build/cdo_tile_fast/final/cdo_tile_fast.gds}
 # The 1.0 GHz grade's floorplan script places the same die, tiles, strips and pins.
 set floorplan_tcl build/cdo_top/floorplan/floorplan.tcl
 
+# Hold the vector FIFO in the south strip, by the vec pins
+# Left free at 0.909 ns, ready_q and the count bits followed their loads in the sequencer to the north strip,
+# and vec_valid reached ready_q through 280 um of repeaters, 48.5 ps late at the tree. The grade takes the
+# 1.0 GHz grade's die, so only its held cells change, and the strip keeps the size that the 1.0 GHz top gave it.
+lappend held_units u_vector_fifo south
+
 # Clock tree and repair
 # At 0.909 ns a top repaired to the 1.0 GHz grade's 20 ps margin read 25 ps worse on extracted wires than on its
 # global routes, and its routed database missed setup by 15 ps on the vector inputs. A margin of 45 ps held setup,
