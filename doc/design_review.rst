@@ -16,7 +16,9 @@ release 1.2, and MC-4 asks that release 1.1's gains be kept. ECO-1 is the
 functional change of release 1.3, made on release 1.2's layouts by metal alone,
 and ECO-2 to ECO-4 were found in release 1.2 and settled with it. R-5 to R-7
 were found in release 1.3 and are settled in release 1.4, which adds the
-1.1 GHz grade.
+1.1 GHz grade, but for R-7, which release 1.5 settles. DR-D1 to DR-D5 were
+found in a check of the planned two-lane derivative (``cdo_tile_rhs2`` and
+``cdo_top_rhs2``), which no release builds yet.
 MC-2 changes the register map, and its CTRL revision field is the only RTL
 change of that release. The specification and the interface specification
 describe the design with all fixes in place.
@@ -365,9 +367,59 @@ another still planned. A row marked *open* is not settled. Results are recorded 
      - One brief of release 1.3 for work done in parallel pointed to the
        statement of work's Style and Tools paragraphs instead of quoting them.
      - minor
-     - Not settled. Of the three briefs of release 1.4, two quoted both
-       paragraphs in full. The third was passed as the name of a file that
-       held the whole brief, both paragraphs included, so it named a file
-       again.
+     - Of the three briefs of release 1.4, two quoted both paragraphs in
+       full, and the third was passed as the name of a file that held the
+       whole brief. The one brief of release 1.5, for the register port
+       tests, quoted both paragraphs in full in its own text.
      - none (a rule for the work)
+     - run
+   * - DR-D1
+     - Nothing identifies the number of lanes. The two-lane part would read
+       CTRL = 0x13000000 like the three-lane part, so a driver formats every
+       site for three lanes and every site after the first column is wrong
+       with no error. A later metal-only change of either engine would give
+       both the same revision.
+     - serious
+     - A read-only field in a reserved CTRL range reads L (0 on the released
+       parts, defined as three lanes), and the derivative takes its revision
+       values from a range of its own.
+     - bench run on the derivative reading the field and the revision after
+       reset and after traffic, and the field's cells in the equivalence and
+       revision-cell checks
+     - open
+   * - DR-D2
+     - The top's flow finds the tile by the name cdo_tile and writes one
+       feed-point file for every top, so a top on a renamed tile loses its
+       supply connections or is sized from the wrong tile, and one top's
+       floorplan breaks the other's sign-off.
+     - serious
+     - The tile master, the tile views, the level name and the feed-point
+       file become settings of each level, and the tile master is found by
+       query.
+     - placement and early sign-off of both derivative levels in CI, and the
+       rebuilt feed-point check on every top
+     - open
+   * - DR-D3
+     - The die-area goals of the derivative were loose against the areas
+       that the sizing method gives at L = 2.
+     - lesser
+     - Goals of 2,700 um2 and 60,000 um2, derived in the derivative's limits.
+     - sign-off goals of both derivative levels and the floorplan check
+     - open
+   * - DR-D4
+     - The plan said in advance that a missed area goal would be listed.
+     - lesser
+     - Removed from the plan. A limit that misstates the requirements is
+       handled by the general rule.
+     - none
+     - exists
+   * - DR-D5
+     - The south strip's risk was placed on a shorter edge, while the
+       released overflow lies where the west pins' wires turn into the spine,
+       and the spine count left out the drain-slot and scan bits.
+     - lesser
+     - Plan that corner from the placed top's congestion map, and use the
+       specification's spine count (726 at L = 2).
+     - global route of the placed derivative top, with overflow by region,
+       read before its first detailed route
      - open

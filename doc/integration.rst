@@ -158,9 +158,10 @@ pointing into the block.
 Clocks
 ======
 
-clk and reg_clk are asynchronous. The engine assumes no frequency or phase
-relation between them, and all crossings are synchronized inside. Their periods
-in each mode are in the specification, Clocks and modes. In shift mode both are
+clk and reg_clk are asynchronous. The engine assumes no phase relation between
+them, and all crossings are synchronized inside. clk must run at least as fast
+as reg_clk, as the specification, Clocks and modes, requires with their periods
+in each mode. In shift mode both are
 driven by the tester and scan_en is held at 1. Keep both clocks running while
 either reset is low, because the resets assert and release on their clocks
 (interface specification, Resets).
@@ -354,9 +355,8 @@ You must guarantee the following:
   pulse lasts at least the minimum low time of the interface specification,
   Resets, because a shorter pulse can reach one reset chain and miss another.
   Inside the block the wire from each reset pin to the first flop of each
-  chain is held within 1 ns, which lets the core and the register port see a
-  core reset in the same cycle or the next. You need not time the reset pins
-  against either clock.
+  chain is held within 1 ns, so that every chain of a pin sees it change
+  within that time. You need not time the reset pins against either clock.
 * scan_en changes only while both clocks are stopped, because no path from it
   is timed in either mode.
 
@@ -713,17 +713,28 @@ tied low, so a flop that you use needs a route from a clock net nearby.
 Revision
 --------
 
-CTRL bits 31:24 read 0x13 in release 1.3 and 0x12 in release 1.2. Bit k of the
-field (CTRL bit 24 + k)
+CTRL bits 31:24 read 0x14 in release 1.5, 0x13 in releases 1.3 and 1.4 and
+0x12 in release 1.2. Bit k of the field (CTRL bit 24 + k)
 is the output of ``u_config.g_revision[k].u_bit.u_hold``, an AO21 cell with A1
 on its own TIEHIx1 (``u_high``) and B on its own TIELOx1 (``u_low``), so that
 its output follows A2. To set a bit to 1, you move A2 from the net of
 ``u_low`` to the net of ``u_high``, and to set it to 0 you move it back. Each
-change of value is one short wire between cells that stand side by side. A
-metal-only change of either level sets a new value, counting up from 0x12.
+change of value is one short wire between cells that stand side by side. Every
+change of function sets a new value, counting up, whether it is made by metal
+alone or by a new layout.
 
 Stages and sign-off of a change
 -------------------------------
+
+Release 1.3 was made by metal alone on release 1.2's layouts, with the flow
+below. Its scripts stay in the tree (``flow/eco``, ``eco/release_1_2.sha256``,
+``signoff/cdo_top_eco.toml``, ``designs/cdo_top_eco.json``,
+``scripts/compare_gds_layers.py`` and ``tests/cases/gds_layers``), but they are
+outside the build and CI since release 1.5 laid the tops out again. They run at
+commit c9776a7, whose ``make signoff`` rebuilds release 1.2's layouts and
+applies release 1.3's change. A later metal-only change would take these
+scripts with the current release's final layouts and their digests as its
+base.
 
 A metal-only change starts from the release's final layouts, which
 ``make signoff`` rebuilds exactly from the release commit. The digests of both
@@ -760,7 +771,10 @@ runs every check that the release runs with the patched sources, and holds a
 [frozen] table whose start is the release's final DEF. That table keeps the
 base layers, pins, pin order, outline and clock tree, and freezes M1. Its goals
 allow no cell to be added, removed, moved or resized. A change of the tile
-would also need the top's sign-off again, on the new tile views.
+would also need the top's sign-off again, on the new tile views. The flow
+derives new next-state functions of existing registers only. A change that
+adds a register, as release 1.5's does, needs a spare flop and a clock route
+that the flow does not make, or a new layout.
 
 A net that only loses a pin is routed again whole. In release 1.3 this
 re-cut V4 and M5, because ``_09132_`` had crossed M5 and lost only its pin
@@ -769,26 +783,24 @@ such a net's wires and cut only the branch that led to the removed pin, so
 that only the masks that the new wires use are re-cut. The flow does not do
 this yet.
 
-Release 1.3
+Release 1.5
 -----------
 
-Release 1.3 changes the top by metal alone, on release 1.2's layouts, so that
-STATUS.idle waits for the vector FIFO (interface specification, Register
-map). The tile and its hand-off folder are release 1.2's. The top's hand-off
-folder is written from the changed database, and its spare list marks the six
-spares in use in the column ``use``. The change re-cuts the top's V1 to V4
-and M2 to M5 masks. The masks up to M1 and every mask of the tile stay. The
-run record of release 1.3 lists the spares, the nets and the figures.
+Release 1.5 mends the register port across a core reset (specification,
+Changes after release 1.2) and lays out both grades' tops again from the
+patched RTL. Every mask of the top changes, and every mask of both tiles
+stays: ``cdo_tile`` is release 1.2's and ``cdo_tile_fast`` release 1.4's. The
+top's die, outline, pins and feed points are release 1.2's, so a die that took
+an earlier release takes this one in the same place.
 
 Speed grades
 ============
 
 The engine comes in two grades that fill the same place on the die. The
-1.0 GHz grade is release 1.3 (levels ``cdo_tile`` and ``cdo_top``, with the
-top changed by metal as ``cdo_top_eco``). The 1.1 GHz grade is release 1.4
-(levels ``cdo_tile_fast`` and ``cdo_top_fast``), closed at a 0.909 ns core
-clock on the same RTL, the top's with release 1.3's change. Both grades have
-the same function, register map and revision (CTRL bits 31:24 read 0x13), the
+1.0 GHz grade is the levels ``cdo_tile`` and ``cdo_top``, and the 1.1 GHz grade
+the levels ``cdo_tile_fast`` and ``cdo_top_fast``, closed at a 0.909 ns core
+clock on the same RTL, the top's with the patches of eco/. Both grades have
+the same function, register map and revision (CTRL bits 31:24 read 0x14), the
 same die, core, tile slots and pins, the same grid and feed points, the same
 reg_clk and shift clocks, and the same port budgets in nanoseconds. You tell
 the grades apart by the part, not by the engine.

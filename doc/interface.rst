@@ -269,10 +269,11 @@ reg_ack is low and no access is pending.
 
 When neither reset is asserted, reg_ack rises within 8 reg_clk cycles of the
 load edge, and falls within 8 reg_clk cycles of the first reg_clk edge that
-samples reg_req low after reg_ack rose. You may keep reg_req high for any number
-of cycles after reg_ack rises. reg_ack then stays high and the access is not
-repeated. reg_rdata holds its value while reg_ack is high, and its value after
-a write is not specified.
+samples reg_req low after reg_ack rose. The bounds assume that clk runs. An
+access made while clk is stopped waits, and completes once clk runs again.
+You may keep reg_req high for any number of cycles after reg_ack rises.
+reg_ack then stays high and the access is not repeated. reg_rdata holds its
+value while reg_ack is high, and its value after a write is not specified.
 
 The block performs the access with the values captured at the load edge, so
 later changes of reg_write, reg_addr and reg_wdata do not affect it. You should
@@ -321,7 +322,7 @@ rst_n resets them and reg_rst_n does not.
      - 31:24
      - revision
      - RO
-     - 0x13
+     - 0x14
      - revision of the engine, writes ignored
    * - 1
      - SIZE
@@ -388,16 +389,16 @@ rst_n resets them and reg_rst_n does not.
      - 0
      - writes ignored
 
-The reset values of the whole words are 0x13000000 for CTRL, 0x00000040 for
+The reset values of the whole words are 0x14000000 for CTRL, 0x00000040 for
 SIZE, 0x00000000 for SCALE and 0x00010000 for STATUS. STATUS reads 0x00000000
 instead if a vector beat has been accepted since the reset, because vec_ready
 can rise before CTRL.enable is set.
 
-CTRL.revision is 0x13 in release 1.3. It is not a register and needs no reset,
-because each bit is held by a cell of its own. A metal-only change of either
-level sets a new value in the top, so software reads from it which layout it
-runs on. Release 1.2 reads 0x12, and release 1.1 and earlier read 0 in these
-bits.
+CTRL.revision is 0x14 in release 1.5, in both speed grades. It is not a
+register and needs no reset, because each bit is held by a cell of its own.
+Every change of the engine's function sets a new value in the top, so software
+reads from it which function it runs on. Releases 1.3 and 1.4 read 0x13,
+release 1.2 reads 0x12, and release 1.1 and earlier read 0 in these bits.
 
 The legality rules are these:
 
@@ -459,7 +460,7 @@ on the same clock can then count from edges one apart.
    * - rst_n
      - clk (core chain)
      - link_ready and vec_ready are low from just after L2 until at least
-       just after H3.
+       just after H3. vec_ready is high again from just after H3.
      - at every edge after L3, up to and including H3
    * - rst_n
      - clk (result chain)
@@ -475,9 +476,15 @@ on the same clock can then count from edges one apart.
      - reg_ack is low from just after L2 until at least just after H3.
      - at every edge after L3, up to and including H3
 
-link_ready, vec_ready and reg_ack therefore close one edge before the logic
-behind them takes its reset values, and reopen no earlier than that logic
-leaves reset. The first transfer
+link_ready and vec_ready therefore close one edge before the logic behind
+them takes its reset values, and reopen no earlier than that logic leaves
+reset. Under reg_rst_n, reg_ack closes one edge before the register port takes
+its reset values. Under rst_n, reg_ack's chain runs on reg_clk and closes up to
+two reg_clk cycles after the core logic has entered reset. An access
+acknowledged in that time was performed before the core entered reset, and a
+read returns the register as it stood in the clk cycle that ends at its
+perform edge, because the core performs no access and keeps its read data
+while it is in reset. The first transfer
 on a stream after a core reset can complete at H4 at the earliest, and a
 register request after a register-port reset can be loaded at H4 of reg_clk at
 the earliest.
@@ -556,8 +563,11 @@ Traffic and registers
        performed once, and reg_ack rises and falls again without a new
        request. Otherwise nothing happens.
    * - reg_req raised again before reg_ack falls
-     - This breaks the handshake. The block can take the new request as the
-       previous one still held, and then does not perform it.
+     - This breaks the handshake. If a reg_clk edge sampled reg_req low in
+       between, reg_ack falls once the core's acknowledge has fallen, and the
+       new request is then loaded and performed as usual. Otherwise the block
+       takes the new request as the previous one still held, and does not
+       perform it.
 
 Core reset
 ----------
@@ -592,6 +602,11 @@ Core reset
        captured at its load edge, and reg_ack rises within 8 reg_clk cycles
        of H3 on reg_clk. This holds for a request loaded before rst_n fell
        and for one loaded while it was low.
+   * - Next request raised while a core reset holds reg_ack low
+     - The host has seen reg_ack rise and fall, so it may raise its next
+       request. The port loads it once the core's acknowledge of the previous
+       access has fallen, and the core performs it after it leaves reset.
+       reg_ack rises within 8 reg_clk cycles of H3 on reg_clk.
    * - reg_req held high after reg_ack across a core reset
      - reg_ack falls with the reset. If reg_req is still high when the core
        domain leaves reset, reg_ack rises again with reg_rdata unchanged and
@@ -616,8 +631,9 @@ Register-port reset
      - The access is performed completely, with the direction, address and
        data captured at its load edge, or not at all. Which of the two
        happens depends on how far the request had crossed, and either is
-       correct. Changes on reg_write, reg_addr and reg_wdata after the load
-       edge never reach the registers, and a read returns no data.
+       correct, and it is settled before the port loads its next request.
+       Changes on reg_write, reg_addr and reg_wdata after the load edge never
+       reach the registers, and a read returns no data.
    * - reg_req held high through the release
      - The request is loaded after H3, at H4 at the earliest, with the values
        on the pins at its load edge. It is then performed once and

@@ -314,6 +314,10 @@ link_ready is low while any of these conditions holds:
 #. The next beat is the last beat of slot s (t = 8, c = N - 1) while hold slot
    s still holds rows, of any site, that the collector has not read.
 
+link_ready is high in every other cycle. A read by the collector reaches the
+sequencer two cycles after the collector's issue register takes it, so for
+condition 4 a slot's rows count as unread until then.
+
 The vector FIFO holds two columns (2 x ceil(L/2) beats), and vec_ready is high
 while it has room. vec_ready does not depend on CTRL.enable.
 
@@ -362,8 +366,8 @@ configuration registers count started sites in two bits and compare them with
 the low bits of sites_done, and the vector FIFO reports that it is empty when
 its count is 0 (ready_q high and the low count bits 0). Software can therefore
 stop the vector source or the clock once idle reads 1 without losing a beat.
-Release 1.2 and earlier ignored the vector FIFO in idle. Release 1.3 adds the
-FIFO term by a metal-only change of the top (Spare cells and revision).
+Release 1.2 and earlier ignored the vector FIFO in idle (Changes after release
+1.2).
 
 
 Clocks and modes
@@ -389,6 +393,13 @@ Clocks and modes
 The two modes are ``func`` and ``shift``. In shift, scan_en is 1. ``cdo_tile``
 has clk only. In the 1.1 GHz grade clk has a 0.909 ns period in func, and the
 rest of the table holds (The 1.1 GHz grade).
+
+clk must run at least as fast as reg_clk, that is, with a period no longer than
+reg_clk's. The register port relies on it. After a register-port reset that
+cuts an access, the port can load the next request at H4 of reg_clk, and the
+core must have settled the cut access by then. With a slower clk the core can
+perform it later, with the next request's fields, and reg_ack can rise later
+than the interface specification, Register port, allows.
 
 The clk root wire runs from its pin along the south strip and up the spine to
 the middle of the tile rows, through trunk buffers at most 150 um apart. From
@@ -499,13 +510,21 @@ edge apart, and res_valid then closes or reopens up to one cycle before or
 after link_ready and vec_ready. It still closes no later than the edge at which
 the result logic enters reset, and after a reset it stays low until the first
 row arrives. The wire from each reset pin to the first stages of its chains is
-timed to one clk period, so the core and the register port see a core reset in
-the same cycle or the next.
+timed to one clk period, so every chain of a pin sees it change within that
+time. Each chain then counts the edges of its own clock. The core logic enters
+reset after L3 of the core chain, while the register port, on reg_clk, closes
+after L2 of the ``u_core_reset_reg`` chain, which can come up to two reg_clk
+cycles later.
 
-While the core is in reset, the ``u_core_reset_reg`` chain also holds the
-register port's answer, so an access that has not been acknowledged waits for
-the core. At power-up the register port's request flop holds an unknown value
-until reg_rst_n has reached it. If the core left reset first, it could read that
+While the ``u_core_reset_reg`` chain is closed, the register port gives no
+answer, so an access that has not been acknowledged waits for the core. The
+core performs no access while it is in reset and keeps the read data of the
+last one. An answer given after the core has entered reset and before that
+chain closes is therefore for an access performed before the reset, and a read
+returns the word of its perform edge.
+
+At power-up the register port's request flop holds an unknown value until
+reg_rst_n has reached it. If the core left reset first, it could read that
 unknown request and perform an access from it. You must therefore hold both
 resets low together at power-up, for the time given in the interface
 specification, Resets.
@@ -826,8 +845,9 @@ placed.
 Revision
 --------
 
-CTRL bits 31:24 read the revision of the engine, 0x13 in release 1.3 (0x12 in
-release 1.2). Each bit
+CTRL bits 31:24 read the revision of the engine, 0x14 in release 1.5 in both
+speed grades. Every change of function sets a new value, counting up from 0x12
+(release 1.2), whether it is made by metal alone or by a new layout. Each bit
 is held in ``cdo_revision_bit`` by an AO21 cell whose A1 input is tied high and
 whose B input is tied low, so that its output follows A2. A2 is on the tie of
 the bit's value. Each bit has its own TIEHIx1 and TIELOx1 cell beside it, so
@@ -838,27 +858,31 @@ their own registers, so that a bit that reads 0 today can read 1 after a
 metal-only change. The integration notes, Changes after tape-out, say how the
 value is set.
 
-Release 1.3
------------
+Changes after release 1.2
+-------------------------
 
-Release 1.3 is the first metal-only change, of the top alone, on release 1.2's
-layouts. It makes STATUS.idle wait for the vector FIFO (Live sites and
-descriptors) and sets the revision to 0x13. The RTL change is kept as a patch
-in eco/ over release 1.2's RTL. The vector FIFO gains an ``empty`` output, the
-top routes it to the configuration registers, and the STATUS read takes idle
-as the site count compare AND empty. Revision bit 0 moves its A2 input from
-its own tie-low net to its own tie-high net. No port, register or other field
-changes, and the tile is release 1.2's.
+The top's RTL has two changes since release 1.2. Each is kept as patches in
+eco/ over release 1.2's RTL, which the build applies to a copy. The tile is
+release 1.2's.
 
-The patch of the layout is derived from the patched RTL's netlist. Only the
-register that captures STATUS bit 16 for the read (``u_config.core_rdata[16]``)
-takes a new next state. Its new function is built at an input of the read
-multiplexer that had 536 ps of setup slack, from three spare gates (two
-NAND2x1 and a NOR2x1) that read the two low count bits and ready_q of the
-vector FIFO and the STATUS address decode. Three spare BUFx2 cells drive the
-signals that lie more than 25 um from the gates. No cell is added, removed,
-moved or resized, and the change re-cuts the masks from V1 to M5 and no
-lower one. The run record of release 1.3 gives the cells, nets and figures.
+Release 1.3 makes STATUS.idle wait for the vector FIFO (Live sites and
+descriptors). The vector FIFO gains an ``empty`` output, the top routes it to
+the configuration registers, and the STATUS read takes idle as the site count
+compare AND empty. It was made by metal alone on release 1.2's layouts, and its
+run record gives the spare cells and nets that it used.
+
+Release 1.5 settles register accesses across a core reset. The configuration
+registers perform no access while the core is in reset, so the read data of an
+access performed before the reset stays as it was read until the register
+port has answered (Resets). The register port records that reg_req was sampled
+low after its answer. It then releases the answer once the core's acknowledge
+has fallen, even if the host has raised its next request by then, and loads
+and performs that request. The revision is 0x14.
+
+The second change adds a register on reg_clk. The metal-only flow of release
+1.3 derives new next-state functions of existing registers only, so both tops
+are laid out again from the patched RTL, in both grades, in release 1.2's die,
+outline and pins.
 
 
 The 1.1 GHz grade
@@ -866,11 +890,11 @@ The 1.1 GHz grade
 
 Release 1.4 adds a second speed grade of the engine, closed at a 0.909 ns
 core clock (1.1 GHz at SS). Its levels are ``cdo_tile_fast`` and
-``cdo_top_fast``. They have release 1.3's function, with the top's RTL as
-patched for release 1.3, and the 1.0 GHz grade's die, core, rows, tile slots,
-spine, strips and pins, so that either grade fills the same place on the die.
-The revision reads 0x13 in both grades because the function is the same. A
-system tells the grades apart by the part and not by the engine.
+``cdo_top_fast``. They have the 1.0 GHz grade's function, with the top's
+patched RTL, and its die, core, rows, tile slots, spine, strips and pins, so
+that either grade fills the same place on the die. The revision is the same in
+both grades because the function is the same. A system tells the grades apart
+by the part and not by the engine.
 
 Only the core clock and what follows from it differ. In function mode, clk has
 a 0.909 ns period with 30 ps of setup and 8 ps of hold uncertainty. reg_clk stays

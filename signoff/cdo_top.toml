@@ -62,12 +62,12 @@ reason = "the four-phase request from the reg_clk side and the core's acknowledg
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.held_write", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
-reason = "direction, address and write data are captured with the request and held until the core's acknowledge returns; the core reads them only after the synchronized request rises"
+reason = "direction, address and write data are captured with the request and held until the core's acknowledge returns, and the core reads them only after the synchronized request rises; after a register-port reset the next request can be loaded at H4 of reg_clk, and a cut access is settled by then because clk runs at least as fast as reg_clk (specification, Clocks and modes)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.core_rdata"]
-reason = "read data is held by the core from its acknowledge until the request falls; the register side loads it only after the synchronized acknowledge rises"
+reason = "read data is loaded only at a perform edge, never while the core is in reset, and held from there until the next access, which needs a new request after the acknowledge has fallen; the register side loads it only after the synchronized acknowledge rises, also in the reg_clk cycles after the core has entered reset"
 
 # Supply feed points
 # The feed points are written by the power grid script and follow the die. The committed copy is included

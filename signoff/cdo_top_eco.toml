@@ -1,4 +1,5 @@
 # Sign-off of the top's metal-only change (release 1.3)
+# Release 1.3's configuration. The current build does not make the files that it reads; it runs at commit c9776a7.
 include = ["signoff/cdo_top.limits.toml", "signoff/cdo_top_sources.toml"]
 design = "designs/cdo_top_eco.json"
 patience = 3

@@ -63,12 +63,12 @@ reason = "the four-phase request from the reg_clk side and the core's acknowledg
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.held_write", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
-reason = "direction, address and write data are captured with the request and held until the core's acknowledge returns; the core reads them only after the synchronized request rises"
+reason = "direction, address and write data are captured with the request and held until the core's acknowledge returns, and the core reads them only after the synchronized request rises; after a register-port reset the next request can be loaded at H4 of reg_clk, and a cut access is settled by then because clk runs at least as fast as reg_clk (specification, Clocks and modes)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.core_rdata"]
-reason = "read data is held by the core from its acknowledge until the request falls; the register side loads it only after the synchronized acknowledge rises"
+reason = "read data is loaded only at a perform edge, never while the core is in reset, and held from there until the next access, which needs a new request after the acknowledge has fallen; the register side loads it only after the synchronized acknowledge rises, also in the reg_clk cycles after the core has entered reset"
 
 # Supply feed points
 # The grade has the 1.0 GHz grade's die and grid, so the committed feed points must equal those that its own
@@ -79,7 +79,7 @@ built = "build/cdo_top_fast/floorplan/power_sources.toml"
 
 # The 1.0 GHz grade's outline and pins
 # Either grade must fill the same place on the die, so the die, core and every pin shape and its place on the edge
-# are those of the rebuilt release 1.2 top.
+# are those of the 1.0 GHz grade's top.
 [frozen]
 start = "build/cdo_top/final/cdo_top.def"
 keep = ["pins", "pin_order", "outline"]
