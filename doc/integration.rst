@@ -10,11 +10,12 @@ on the south edge, the vector stream and the register port enter on the west
 edge, and results leave on the north edge. The behaviour at the ports is given
 in the interface specification.
 
-The figures below are taken from the final layouts that the whole sign-off runs
-judged in the release 1.2 run of ``make signoff`` of commit 800ecfb, run 101
-for ``cdo_tile`` and run 102 for ``cdo_top`` in the run table (runs/index.rst), and
-from the project's checks on those layouts (runs/014). The tile's layout is
-byte for byte that of the earlier release runs in runs/013.
+The tile's figures below are taken from the final layout that the whole
+sign-off run judged in the release 1.2 run of ``make signoff`` of commit
+800ecfb (run 101 in the run table, runs/index.rst, and runs/014), which every
+later release rebuilds byte for byte. The top's figures come from the release
+1.5 run (runs/017), whose top is a new layout in release 1.2's die, outline and
+pins.
 
 
 Outline
@@ -176,13 +177,13 @@ their own, fed one buffer stage further up than the rest, and the drain merge
 on a branch fed two stages further up.
 The lanes' branch buffers are sized down so that their registers come no more
 than about 22 ps before the mean arrival (specification, Clocks and modes).
-reg_clk has a separate tree from its pin and clocks the 78 registers on the
+reg_clk has a separate tree from its pin and clocks the 79 registers on the
 register-port side.
 
 The top's tree is balanced to the registers inside the tiles. It therefore
 reaches the 16 tile clock pins early by about the insertion delay of the tile,
-at 301.7 to 336.6 ps at SS and 178.5 to 203.3 ps at FF (port-register clock
-check, runs/014).
+at 304.3 to 334.9 ps at SS and 184.0 to 210.2 ps at FF (port-register clock
+check, release 1.5 run, runs/017).
 
 Insertion delay
 ---------------
@@ -207,27 +208,27 @@ driver of the constraints at the clock pin.
    * - cdo_top
      - clk
      - SS
-     - 548.5
-     - 549.5 (531.0 to 569.7)
-     - 588.2 (568.7 to 607.8)
+     - 545.4
+     - 551.4 (535.3 to 573.5)
+     - 589.7 (572.4 to 611.9)
    * - cdo_top
      - clk
      - FF
-     - 315.7
-     - 315.2 (301.0 to 333.1)
-     - 336.5 (321.3 to 354.7)
+     - 319.6
+     - 328.5 (310.8 to 349.2)
+     - 350.5 (332.1 to 371.8)
    * - cdo_top
      - reg_clk
      - SS
-     - 332.7
-     - 333.1 (324.7 to 340.6)
-     - 357.4 (348.1 to 365.4)
+     - 310.8
+     - 311.0 (307.0 to 314.8)
+     - 335.1 (329.8 to 339.7)
    * - cdo_top
      - reg_clk
      - FF
-     - 200.0
-     - 200.3 (194.7 to 205.6)
-     - 214.7 (208.3 to 220.6)
+     - 188.3
+     - 188.7 (180.3 to 193.8)
+     - 204.0 (193.7 to 210.4)
    * - cdo_tile
      - clk
      - SS
@@ -242,18 +243,19 @@ driver of the constraints at the clock pin.
      - 136.3 (133.7 to 140.1)
 
 The first two figure columns come from the project's port-register clock
-check (``make port-clocks-LEVEL``, runs/014), which reads the final DEF and
+check (``make port-clocks-LEVEL``; the top's rows from the release 1.5 run,
+runs/017, the tile's from runs/014), which reads the final DEF and
 SPEF into the OpenROAD timer and takes the arrival at each register midway
 between the early and the late arrival, which is how the port budgets count. It
-counts 929 port registers on clk and 74 on reg_clk at the top, and 404 in the
+counts 924 port registers on clk and 75 on reg_clk at the top, and 404 in the
 tile. The last column comes from the report that the router writes at the end
 of the final stage (``final.log`` of each level), which reads each arrival as
-the late arrival with the 5% derate and finds 931 and 76 port registers at the
+the late arrival with the 5% derate and finds 926 and 77 port registers at the
 top through the fanout in the netlist. It reads 7 to 8% higher. Use the first
 figures when you compare with the port budgets.
 
-Every port register lies within 21.2 ps of the mean arrival of its clock's
-registers at SS and 17.3 ps at FF at the top (release 1.1: 22.9 and 12.9 ps),
+Every port register lies within 28.2 ps of the mean arrival of its clock's
+registers at SS and 29.6 ps at FF at the top (release 1.2: 21.2 and 17.3 ps),
 and within 4.0 ps in the tile.
 
 
@@ -409,7 +411,7 @@ The top has 12 chains and one scan_en pin, which also holds all clock gates
 open in shift. The 11 chains on clk each thread tile chains and flops of the
 top. Chains 0 to 7 are 4,885 flops long and chains 8 to 10 4,884, so a load
 takes 4,885 shift cycles; the eight CTRL revision read registers on clk added
-one flop to each of chains 0 to 7 in release 1.2. Chain 11 holds the 78
+one flop to each of chains 0 to 7 in release 1.2. Chain 11 holds the 79
 reg_clk flops of the register port alone. The four chains of each
 tile hold 777, 776, 776 and 776 flops and keep their order inside the tile.
 Tiles 0 to 7 form the left column and tiles 8 to 15 the right column, each
@@ -482,8 +484,8 @@ numbered from south to north. The lengths are those of the final netlists.
    * - 11
      - reg_clk
      - none
-     - 78
-     - 78
+     - 79
+     - 79
 
 Chains 0 to 7 enter their first tile directly from their scan_in pin, climb
 the column through the tiles and come back through their flops of the top, so
@@ -491,7 +493,7 @@ that each ends on a flop of the south strip beside its scan_out pin. Chains 8
 to 10 start and end on flops of the south strip and the lowest part of the
 spine, and take the tile rows above chains 0 to 7 and the flops of the north
 strip. Within a run of tiles the scan_out pin of one tile drives the scan_in
-pin of the tile above it across the channel. The engine holds 53,794 scan
+pin of the tile above it across the channel. The engine holds 53,795 scan
 flops.
 
 The chains are stitched in the layout flow, which also replaces the column by
@@ -572,18 +574,18 @@ The static drop limit of 3% per rail is shared out as 1.0% inside the tile and
 
    * - cdo_top
      - 2.0%
-     - 0.639% (4.47 mV)
-     - 0.712% (4.98 mV)
-     - sign-off, run 102
+     - 0.639% (4.48 mV)
+     - 0.823% (5.76 mV)
+     - sign-off, release 1.5 run
 
 The top's worst points lie in the south, on VDD at the south-west tile
-(45.2, 32.4 um) and on VSS at a cell of the south strip at (91.5, 10.8) um.
+(45.2, 32.4 um) and on VSS at a cell of the south strip at (91.9, 10.8) um.
 Release 1.1's VSS drop was 1.112%, at a lane branch buffer in the south strip,
 and the first 1.2 layouts' 1.279%, at a clock leaf buffer in the north strip. In the strips and the spine, each net's M7 straps stand
 every 5.4 um, which halved the top's drop there (runs/008).
 
-The tile drew 8.33 mW and the whole engine 145.8 mW at TT on the workload run
-of the testbench (runs 101 and 102).
+The tile drew 8.33 mW (run 101) and the whole engine 145.8 mW (release 1.5
+run) at TT on the workload run of the testbench.
 
 
 Hand-off views
@@ -666,8 +668,8 @@ data input. The cells are named spare_NN_KIND, and the hand-off folder of each
 level lists them in ``LEVEL_spare_cells.csv`` with their locations. The
 specification, Spare cells and revision, gives the rule that places them.
 
-The groups by region in release 1.2 (the spare-cell check, runs/014) are
-these. The tile's regions are thirds of its width and halves of its height in
+The groups by region are these (the spare-cell check, the tile from runs/014
+and the top from the release 1.5 run, runs/017). The tile's regions are thirds of its width and halves of its height in
 the tile's own coordinates, with its pins on the east edge. In the right
 column the tiles are mirrored, so there the east third faces the spine too.
 One tile group straddles the line between the halves and is counted in the
@@ -691,16 +693,16 @@ half of most of its cells.
      - 153
    * - cdo_top
      - south strip
-     - 7
-     - 77
+     - 6
+     - 66
    * - cdo_top
      - spine
      - 19
      - 209
    * - cdo_top
      - north strip
-     - 22
-     - 242
+     - 23
+     - 253
 
 Every spare input is on its group's tie net, spare_NN_low or spare_NN_high,
 and every output is open. To use a spare cell, you cut the wire of the tie net

@@ -52,22 +52,22 @@ extracted layout.
      - +12.2 ps
    * - cdo_top
      - first closed
-     - 23,443
-     - 80.1%
-     - 9.3%
-     - 10.6%
-     - 46.21 uW own, 254.41 uW with the tiles
-     - +61.0 ps
-     - +9.3 ps
+     - 23,420
+     - 83.2%
+     - 6.8%
+     - 10.0%
+     - 48.02 uW own, 256.22 uW with the tiles
+     - +51.2 ps
+     - +2.3 ps
    * - cdo_top
      - signed off
-     - 23,508
-     - 91.4%
-     - 8.6%
-     - 0.1%
-     - 6.30 uW own, 106.81 uW with the tiles
-     - +22.8 ps
-     - +16.0 ps
+     - 23,659
+     - 89.6%
+     - 10.2%
+     - 0.3%
+     - 7.54 uW own, 108.05 uW with the tiles
+     - +20.6 ps
+     - +15.1 ps
    * - cdo_tile_fast
      - first closed
      - 15,267
@@ -113,12 +113,13 @@ accumulation loop (P4) and the carry-propagate add (P3), which have no stage
 to borrow from. Its signed-off leakage is 38% over the 1.0 GHz tile's. The
 fast top keeps its tiles' share: 139.0 of its 149.1 uW are the 16 tiles.
 
-The 1.0 GHz rows come from the release 1.2 run of ``make signoff``
-(commit 800ecfb, runs/014): the shares and leakage from the project's threshold
-check (``make vt-leakage-cdo_tile vt-leakage-cdo_top``), the signed-off
-databases' slack from the whole sign-off runs (rows 101 and 102), and the first
-closed databases' slack from sign-off runs with ``--only slack`` on the route
-stage's layout (same run). The cells include the spare cells, all RVT:
+The 1.0 GHz tile's rows come from the release 1.2 run of ``make signoff``
+(commit 800ecfb, runs/014), which later releases rebuild byte for byte, and
+the tops' rows from the release 1.5 run (commit fbdbe7b, runs/017): the shares
+and leakage from the project's threshold check (``make vt-leakage-LEVEL``), the
+signed-off databases' slack from the whole sign-off runs, and the first closed
+databases' slack from sign-off runs with ``--only slack`` on the route stage's
+layout (same runs). The cells include the spare cells, all RVT:
 286 in the tile and 528 at the top. Without them the tile's signed-off mix is
 80.18% RVT, 17.49% LVT and 2.33% SLVT. The spares leak 0.024 uW in the tile,
 0.39% of its signed-off leakage. Recovery cut the engine's typical leakage by

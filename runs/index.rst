@@ -162,6 +162,13 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 148  cdo_tile_f sign-off, release +11.5   0         +12.1   1         0     2,595      --release on the 67d935a run: SIGNOFF PASS, 29 passed (016)
 149  cdo_top_f  sign-off, release +21.7   0         +16.4   1,275     0     3,377      --release on the 67d935a run: SIGNOFF PASS, 32 passed (016)
 150  all        CI                n/a     n/a       n/a     n/a       n/a   n/a        .ci/run from a clean clone of 67d935a, empty HOME: 17 steps in 421 s (016)
+151  cdo_top    route, final      +19.7   0         +14.8   1,089     0     n/a        patched RTL; detailed route 17 min at 1 to 28 violations by tile 0's corner pin (017)
+152  cdo_top_f  global route      -20.6   -42.7     +15.9   2,674     n/a   n/a        stopped below the -15 ps floor: vec_valid to ready_q, ready_q placed north (017)
+153  cdo_top_f  route, final      +22.9   0         +0.7    2,137     0     n/a        vector FIFO held in the south strip; -10.8 ps at global route (017)
+154  cdo_top_f  sign-off, slack   +22.6   0         +3.2    n/a       n/a   n/a        row 153's final layout; route stage +22.6 / +0.5 ps (017)
+155  cdo_top    sign-off, slack   +20.6   0         +15.1   n/a       n/a   n/a        row 151's final layout (017)
+156  cdo_top    sign-off, whole   +20.6   0         +15.1   n/a       0     3,334      row 151: 29 passed; levels and record fail, tile not judged in that build (017)
+157  all        CI                n/a     n/a       n/a     n/a       n/a   n/a        .ci/run from a clean clone of fbdbe7b, empty HOME: 15 steps in 970 s beside row 156 (017)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records

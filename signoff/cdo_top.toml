@@ -82,6 +82,8 @@ built = "build/cdo_top/floorplan/power_sources.toml"
 # their read logic 9.0 um2. On the trial build of release 1.2 the logic that the spares displaced took 66.8 um2
 # more of setup repair buffers and 13.6 um2 more of hold cells, so the goal is their sum, 3,377 um2. The spares only leak
 # (0.04 uW) and the read registers add about 0.03 mW of clock and data power, so power stays at 146.6 mW.
+# Release 1.5 keeps both goals. Its new layout of the patched RTL adds release 1.3's idle term and the register
+# port mend, one flop and a few gates, under 1 um2 and 0.01 mW. The release run read 3,333.8 um2 and 145.84 mW.
 [[goal]]
 figure = "cell_area_um2"
 max = 3377
