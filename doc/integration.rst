@@ -833,9 +833,9 @@ the grades apart by the part, not by the engine.
 The tile views of each grade are the tile's own, and the top of each grade
 must take the tile of its own grade. Power, leakage and threshold mix differ
 by grade. On the workload at TT the engine takes 145.8 mW at 1.0 GHz and
-164.9 mW at 1.1 GHz, and it leaks 106.8 uW and 149.1 uW at TT. The worst
-static drop is 0.71% and 1.13% of the supply, within the top's 2.0% share.
-The README's table of release 1.4 gives both grades' figures side by side,
+165.1 mW at 1.1 GHz, and it leaks 108.1 uW and 153.5 uW at TT. The worst
+static drop is 0.82% and 1.24% of the supply, within the top's 2.0% share.
+The README's table of release 1.5 gives both tops' figures side by side,
 and each hand-off folder holds its grade's threshold and leakage report.
 The fast tile's cells and GDS use the same cell name, ``cdo_tile``, as the
 1.0 GHz tile, so that a die takes one grade of the engine and not both.

@@ -88,30 +88,34 @@ extracted layout.
      - +12.1 ps
    * - cdo_top_fast
      - first closed
-     - 24,763
-     - 78.1%
-     - 11.8%
-     - 10.1%
-     - 45.90 uW own, 334.30 uW with the tiles
-     - +21.7 ps
-     - +8.2 ps
+     - 25,032
+     - 76.4%
+     - 7.9%
+     - 15.7%
+     - 70.68 uW own, 359.08 uW with the tiles
+     - +22.6 ps
+     - +0.5 ps
    * - cdo_top_fast
      - signed off
-     - 24,766
-     - 86.6%
-     - 12.7%
-     - 0.7%
-     - 10.12 uW own, 149.11 uW with the tiles
-     - +21.7 ps
-     - +16.4 ps
+     - 25,049
+     - 87.3%
+     - 11.3%
+     - 1.4%
+     - 14.49 uW own, 153.48 uW with the tiles
+     - +22.6 ps
+     - +3.2 ps
 
-The 1.1 GHz levels' rows come from the release 1.4 run of ``make signoff``
-(runs/016), at a 0.909 ns clock, and their tiles' leakage is the fast tile's.
+The 1.1 GHz tile's rows come from the release 1.4 run of ``make signoff``
+(runs/016) and the fast top's from the release 1.5 run (runs/017), at a
+0.909 ns clock, and their tiles' leakage is the fast tile's.
 The fast tile starts with more LVT and SLVT, because synthesis maps for the
 shorter clock, and keeps 3.5% SLVT after recovery, most of it in the
 accumulation loop (P4) and the carry-propagate add (P3), which have no stage
 to borrow from. Its signed-off leakage is 38% over the 1.0 GHz tile's. The
-fast top keeps its tiles' share: 139.0 of its 149.1 uW are the 16 tiles.
+fast top keeps its tiles' share: 139.0 of its 153.5 uW are the 16 tiles.
+Its hold at FF is thin (+3.2 ps signed off, +0.5 ps first closed) on
+res_ready into the result FIFO, whose setup slack equals the repair's setup
+margin, so hold repair could not add delay there.
 
 The 1.0 GHz tile's rows come from the release 1.2 run of ``make signoff``
 (commit 800ecfb, runs/014), which later releases rebuild byte for byte, and

@@ -169,3 +169,70 @@ FF is thin: res_ready into the result FIFO has about 30 ps of setup slack,
 which equals the repair's setup margin, so hold repair could not delay it
 further (RSZ-0064), and sign-off read +3.2 ps on the final layout and +0.5 ps
 on the first closed one. No further attempt was made.
+
+Release run
+-----------
+
+A fresh clone of fbdbe7b, with the locked files beside it and build/ a link to
+an empty folder, ran ``make signoff THREADS=8`` once (20 of its 22 steps passed and none failed by the time this record landed, 243 minutes after it started; the last two, the readings by pipeline stage and the hand-off folders, were still running). It rebuilt
+both tiles with their digests, and both tops with the DEFs of rows 151 and 153
+(9a1b8e0c... and be19e0f2...), so the layouts repeat exactly at a fixed thread
+count. Every whole sign-off run passed with ``--record``, and
+``signoff run --release`` on the same layouts then passed on cdo_tile, cdo_top
+and cdo_tile_fast, beside the later steps of the make run. On cdo_top_fast it
+had passed 30 checks, none failing, and was still running when this record
+landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - cdo_top, 1.4 (changed top) / 1.5
+     - cdo_top_fast, 1.4 / 1.5
+     - Source
+   * - setup SS / hold FF, signed off
+     - +22.8 / +16.0 ps, +20.6 / +15.1 ps
+     - +21.7 / +16.4 ps, +22.6 / +3.2 ps
+     - sign-off
+   * - first closed, setup SS / hold FF
+     - +61.0 / +9.3 ps, +51.2 / +2.3 ps
+     - +21.7 / +8.2 ps, +22.6 / +0.5 ps
+     - sign-off, route stage
+   * - cell area
+     - 3,368.1, 3,333.8 um2
+     - 3,376.6, 3,443.7 um2
+     - sign-off
+   * - power at TT
+     - 145.81, 145.84 mW
+     - 164.91, 165.10 mW
+     - sign-off
+   * - TT leakage with the tiles, signed off
+     - 106.81, 108.05 uW
+     - 149.11, 153.48 uW
+     - threshold check
+   * - hold cells, final
+     - 1,096, 1,617
+     - 2,242, 2,090
+     - hold cell count
+   * - port registers from the mean, clk, SS
+     - 21.2, 28.2 ps
+     - 23.9, 26.5 ps
+     - port-register clock check
+   * - static drop VDD / VSS
+     - 0.64 / 0.71%, 0.64 / 0.82%
+     - 0.76 / 1.13%, 1.24 / 1.07%
+     - sign-off ir
+
+The 1.0 GHz top's port registers now lie 28.2 ps (SS) and 29.6 ps (FF) from
+the mean, within the project's 30 ps but with less room than release 1.2's
+21.2 ps. Flat timing of the 1.0 GHz engine read +11.4 ps setup at SS and
++12.2 ps hold at FF in function mode, and +96.4 ps setup in shift mode.
+The 1.1 GHz engine read +1.5 ps setup at SS in function mode, on the same
+res_ready input into the result FIFO (``u_result_fifo.g_beats.out_last_q``),
+and +10.1 ps hold at FF. With hold at +3.2 ps in sign-off on that input, its
+window is nearly used up at both ends.
+
+Unchecked or not done: the tests were not run on the gate-level netlists
+outside sign-off's own gate-level runs; the fast top was not tuned for more
+hold margin; the 1.0 GHz levels were not read by pipeline stage at 1.0 ns.

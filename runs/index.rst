@@ -169,6 +169,20 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 155  cdo_top    sign-off, slack   +20.6   0         +15.1   n/a       n/a   n/a        row 151's final layout (017)
 156  cdo_top    sign-off, whole   +20.6   0         +15.1   n/a       0     3,334      row 151: 29 passed; levels and record fail, tile not judged in that build (017)
 157  all        CI                n/a     n/a       n/a     n/a       n/a   n/a        .ci/run from a clean clone of fbdbe7b, empty HOME: 15 steps in 970 s beside row 156 (017)
+158  cdo_tile   sign-off, whole   +12.2   0         +12.2   0         0     2,536      release run of fbdbe7b: SIGNOFF PASS, 27 passed, --record, DEF 5eba7649 (017)
+159  cdo_tile   sign-off, slack   +44.5   0         +10.8   n/a       n/a   n/a        release run, first closed database (017)
+160  cdo_top    sign-off, whole   +20.6   0         +15.1   1,089     0     3,334      release run: SIGNOFF PASS, 30 passed, --record, DEF 9a1b8e0c as row 151 (017)
+161  cdo_top    sign-off, slack   +51.2   0         +2.3    n/a       n/a   n/a        release run, first closed database (017)
+162  engine     flat timing       +11.4   0         +12.2   n/a       n/a   n/a        release run, func SS and FF, shift SS +96.4 (017)
+163  cdo_top    own checks        n/a     n/a       n/a     n/a       n/a   n/a        release run: all pass; port clocks 28.2 ps SS, 29.6 ps FF; 1,617 hold cells (017)
+164  cdo_tile_f sign-off, whole   +11.5   0         +12.1   0         0     2,595      release run: SIGNOFF PASS, 28 passed, --record, DEF 7566a53e (017)
+165  cdo_top_f  sign-off, whole   +22.6   0         +3.2    2,137     0     3,444      release run: SIGNOFF PASS, 31 passed, --record, DEF be19e0f2 as row 153 (017)
+166  cdo_top_f  sign-off, slack   +22.6   0         +0.5    n/a       n/a   n/a        release run, first closed database (017)
+167  cdo_tile   sign-off, release +12.2   0         +12.2   0         0     2,536      --release on the fbdbe7b run: SIGNOFF PASS, 28 passed (017)
+168  cdo_top    sign-off, release +20.6   0         +15.1   1,089     0     3,334      --release on the fbdbe7b run: SIGNOFF PASS, 31 passed (017)
+169  cdo_tile_f sign-off, release +11.5   0         +12.1   0         0     2,595      --release on the fbdbe7b run: SIGNOFF PASS, 29 passed (017)
+170  engine_f   flat timing       +1.5    0         +10.1   n/a       n/a   n/a        release run, func SS (res_ready into the result FIFO) and FF; shift SS +35.5 (017)
+171  cdo_top_f  own checks        n/a     n/a       n/a     n/a       n/a   n/a        release run: all pass; port clocks 26.5 ps SS; 2,090 hold cells (017)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records
@@ -190,9 +204,9 @@ Records
 - 014_release_1_2_gains.rst: attempts at release 1.1's gains, and the release 1.2 runs of 56fabbf and 800ecfb
 - 015_release_1_3_eco.rst: release 1.3, the metal-only change of the top, its attempts and the run of a1ee1de
 - 016_release_1_4_fast_grade.rst: release 1.4, the 1.1 GHz grade, its feasibility reading, attempts and release run
+- 017_release_1_5_register_port.rst: release 1.5, the register port mend, its tests, the new layouts of both tops and the run of fbdbe7b
 
-Pictures: cdo_tile_fast_final.png and cdo_top_fast_final.png from the 1.4 run of 67d935a (runs/016);
-cdo_tile_final.png from the 1.2 run of a8ded7b (runs/013), with its spare groups framed, and
-cdo_top_final.png from the 1.3 run of a1ee1de (runs/015), the changed top with its four groups in use framed
-wide; cdo_tile_placed.png and cdo_top_placed.png from the
-release 1.1 run (runs/012), without spares.
+Pictures: cdo_top_final.png and cdo_top_fast_final.png from the 1.5 run of fbdbe7b (runs/017);
+cdo_tile_fast_final.png from the 1.4 run of 67d935a (runs/016);
+cdo_tile_final.png from the 1.2 run of a8ded7b (runs/013), with its spare groups framed;
+cdo_tile_placed.png and cdo_top_placed.png from the release 1.1 run (runs/012), without spares.
