@@ -669,11 +669,11 @@ level lists them in ``LEVEL_spare_cells.csv`` with their locations. The
 specification, Spare cells and revision, gives the rule that places them.
 
 The groups by region are these (the spare-cell check, the tile from runs/014
-and the top from the release 1.5 run, runs/017). The tile's regions are thirds of its width and halves of its height in
-the tile's own coordinates, with its pins on the east edge. In the right
-column the tiles are mirrored, so there the east third faces the spine too.
-One tile group straddles the line between the halves and is counted in the
-half of most of its cells.
+and the top from the release 1.5 run, runs/017). The tile's regions are thirds
+of its width and halves of its height in the tile's own coordinates, with its
+pins on the east edge. In the right column the tiles are mirrored, so there the
+east third faces the spine too. One tile group straddles the line between the
+halves and is counted in the half of most of its cells.
 
 .. list-table::
    :header-rows: 1

@@ -22,11 +22,16 @@ lays out both grades' tops again from the patched RTL. CTRL bits 31:24 read
 `cdo_tile_fast` release 1.4's, with their DEF digests. Every figure below comes
 from one `make signoff` run of that commit from a fresh clone into an empty
 build folder, with the locked files beside it and `THREADS=8` (runs/017, rows
-151 to 171 of [runs/index.rst](runs/index.rst)). The run rebuilt both tiles with their digests
-and built both tops, and gave SIGNOFF PASS with `--record` on `cdo_tile`,
-`cdo_top`, `cdo_tile_fast` and `cdo_top_fast`, the lock check included. Every
-own check of the project passed on all four levels, flat timing of both
-engines too (20 of its 22 steps passed and none failed by the time this record landed, 243 minutes after it started; the last two, the readings by pipeline stage and the hand-off folders, were still running). `signoff run --release` then passed on `cdo_tile`, `cdo_top` and `cdo_tile_fast`, and was still running on `cdo_top_fast` (no check failed so far).
+151 to 171 of [runs/index.rst](runs/index.rst)). The run rebuilt both tiles
+with their digests and built both tops, and gave SIGNOFF PASS with `--record`
+on `cdo_tile`, `cdo_top`, `cdo_tile_fast` and `cdo_top_fast`, the lock check
+included. Every own check of the project passed on all four levels, flat timing
+of both engines too (20 of its 22 steps passed and none failed by the time this
+record landed, 243 minutes after it started; the last two, the readings by
+pipeline stage and the hand-off folders, were still running).
+`signoff run --release` then passed on `cdo_tile`, `cdo_top` and
+`cdo_tile_fast`, and was still running on `cdo_top_fast` (no check failed so
+far).
 
 The faults and the mend (specification, Changes after release 1.2):
 
