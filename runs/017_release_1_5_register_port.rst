@@ -174,14 +174,13 @@ Release run
 -----------
 
 A fresh clone of fbdbe7b, with the locked files beside it and build/ a link to
-an empty folder, ran ``make signoff THREADS=8`` once (20 of its 22 steps passed and none failed by the time this record landed, 243 minutes after it started; the last two, the readings by pipeline stage and the hand-off folders, were still running). It rebuilt
+an empty folder, ran ``make signoff THREADS=8`` once (``signoff: 22 passed, 0 failed``, in 248 minutes beside the ``--release`` runs). It rebuilt
 both tiles with their digests, and both tops with the DEFs of rows 151 and 153
 (9a1b8e0c... and be19e0f2...), so the layouts repeat exactly at a fixed thread
 count. Every whole sign-off run passed with ``--record``, and
-``signoff run --release`` on the same layouts then passed on cdo_tile, cdo_top
-and cdo_tile_fast, beside the later steps of the make run. On cdo_top_fast it
-had passed 30 checks, none failing, and was still running when this record
-landed.
+``signoff run --release`` on the same layouts then passed on all four levels
+(cdo_tile 28 checks, cdo_top 31, cdo_tile_fast 29, cdo_top_fast 32), beside the
+later steps of the make run.
 
 .. list-table::
    :header-rows: 1

@@ -183,6 +183,7 @@ Run  Level      Stage reached     WNS     TNS       Hold    Overflow  DRC   Area
 169  cdo_tile_f sign-off, release +11.5   0         +12.1   0         0     2,595      --release on the fbdbe7b run: SIGNOFF PASS, 29 passed (017)
 170  engine_f   flat timing       +1.5    0         +10.1   n/a       n/a   n/a        release run, func SS (res_ready into the result FIFO) and FF; shift SS +35.5 (017)
 171  cdo_top_f  own checks        n/a     n/a       n/a     n/a       n/a   n/a        release run: all pass; port clocks 26.5 ps SS; 2,090 hold cells (017)
+172  cdo_top_f  sign-off, release +22.6   0         +3.2    2,137     0     3,444      --release on the fbdbe7b run: SIGNOFF PASS, 32 passed (017)
 ==== ========== ================= ======= ========= ======= ========= ===== ========== ==========================================
 
 Records

@@ -22,16 +22,12 @@ lays out both grades' tops again from the patched RTL. CTRL bits 31:24 read
 `cdo_tile_fast` release 1.4's, with their DEF digests. Every figure below comes
 from one `make signoff` run of that commit from a fresh clone into an empty
 build folder, with the locked files beside it and `THREADS=8` (runs/017, rows
-151 to 171 of [runs/index.rst](runs/index.rst)). The run rebuilt both tiles
+151 to 172 of [runs/index.rst](runs/index.rst)). The run rebuilt both tiles
 with their digests and built both tops, and gave SIGNOFF PASS with `--record`
 on `cdo_tile`, `cdo_top`, `cdo_tile_fast` and `cdo_top_fast`, the lock check
 included. Every own check of the project passed on all four levels, flat timing
-of both engines too (20 of its 22 steps passed and none failed by the time this
-record landed, 243 minutes after it started; the last two, the readings by
-pipeline stage and the hand-off folders, were still running).
-`signoff run --release` then passed on `cdo_tile`, `cdo_top` and
-`cdo_tile_fast`, and was still running on `cdo_top_fast` (no check failed so
-far).
+of both engines too (`signoff: 22 passed, 0 failed`, in 248 minutes beside the
+`--release` runs). `signoff run --release` then passed on all four.
 
 The faults and the mend (specification, Changes after release 1.2):
 
@@ -365,7 +361,7 @@ its top had less setup slack than release 1.0. Its figures stay in runs/011.
 
 Release 1.5 is signed off by its `make signoff` run (see Release 1.5 above).
 `signoff run --release` on the same layouts, in the same clone, gave SIGNOFF
-PASS on cdo_tile, cdo_top and cdo_tile_fast (rows 167 to 169); on cdo_top_fast it had passed 30 checks and was still running when this landed. CI (`.ci/run`) passed from a clean
+PASS on all four levels (rows 167 to 169 and 172). CI (`.ci/run`) passed from a clean
 clone of commit fbdbe7b with an empty HOME: 15 steps in 970 s, beside a whole
 sign-off run (row 157). The rows of
 [signoff/pending](signoff/pending) are the two release 1.1 gains under
@@ -559,7 +555,7 @@ Make `build/` a link to a folder outside the checkout (for example under
 | `make cdo_top-final top-handoff` | the top from its patched RTL to GDS on the routed tile's views, and its hand-off views |
 | `make LEVEL-route` | a level's first closed database, before threshold recovery |
 | `make handoff` | the hand-off folder of each level of both grades in build/handoff, with a manifest |
-| `make signoff` | every level of both grades from a clean checkout to GDS, the whole sign-off run of each level, the project's own checks, the readings by pipeline stage, and the hand-off folders (at `THREADS=8`; the 1.5 release run took 243 minutes to its last project checks, beside three `--release` runs) |
+| `make signoff` | every level of both grades from a clean checkout to GDS, the whole sign-off run of each level, the project's own checks, the readings by pipeline stage, and the hand-off folders (248 minutes at `THREADS=8` in the 1.5 release run, beside the `--release` runs) |
 | `make cdo_tile_fast-final tile-fast-handoff` | the 1.1 GHz tile from RTL to GDS, and its hand-off views |
 | `make cdo_top_fast-final top-fast-handoff` | the 1.1 GHz top on the 1.1 GHz tile's views |
 | `make fast-checks` | the project's own checks on both 1.1 GHz levels: scan shift, four-state runs, Vt mix and leakage, port-register clocks, hold cells, spare cells, the top's outline and pins, and flat timing of the 1.1 GHz engine |
